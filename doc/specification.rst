@@ -1,0 +1,599 @@
+cdm_engine specification
+========================
+
+The ``cdm_engine`` block is the photon-timestamp code demultiplexer of one
+zone column of a flash lidar receiver. Four coded emitters fire together, and
+the sensor die streams the timestamps of detected photons into the block. For
+every zone the block scores each photon against the four emitter codes, builds
+one histogram per code, reassigns each photon's weight across the codes in a
+second pass, and sends one result packet with the peak of each code to the
+host fabric. The block is hardened flat in sky130hd and is instanced eight
+times on the receiver die.
+
+This document is the specification. What is visible at the ports and in the
+registers, including every ordering rule, is in the interface description
+(cdm_engine interface). The reference model in ``model/`` follows both
+documents bit for bit.
+
+Function
+--------
+
+Stream words
+~~~~~~~~~~~~
+
+Every 32-bit word on the timestamp port carries its type in bits 31:30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Meaning
+     - Fields
+   * - 00
+     - photon
+     - shot index 21:13 (0 to 511), fine time 12:0 in 125 ps steps
+   * - 01
+     - register write
+     - address 29:24, data 15:0
+   * - 10
+     - code-table write
+     - shot 20:12, code 11:10, offset 7:0
+   * - 11
+     - zone marker
+     - bit 29 set for a zone start, clear for a zone end
+
+Bits not listed are ignored.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Use
+   * - 0x00
+     - CODE_ENABLE
+     - 3:0
+     - 0xF
+     - bit c enables scoring and reassignment of code c
+   * - 0x01
+     - PEAK_FIRST
+     - 8:0
+     - 0
+     - first bin of the peak search
+   * - 0x02
+     - PEAK_LAST
+     - 8:0
+     - 511
+     - last bin of the peak search
+
+A write to any other address is ignored, and so are the unused data bits.
+Registers are written in stream order and never stall the stream. When a zone
+closes, it takes a copy of all three registers, and that copy is used for the
+whole processing of the zone. A core reset restores the reset values.
+
+Zones
+~~~~~
+
+A zone is the photons between a start marker and an end marker. The parser
+is either outside a zone or inside one.
+
+* A photon outside a zone is dropped and counted in the outside counter,
+  which saturates at 127.
+* A start marker outside a zone opens a zone in the next free buffer half.
+  The zone takes the outside counter, which then clears. If the half that is
+  next in turn is not free, the parser stalls on the marker until it is.
+* A photon inside a zone is stored at the next address of the half while
+  fewer than 512 are stored. Later photons are dropped and counted in the
+  zone's overflow counter, which saturates at 63.
+* An end marker inside a zone closes it. The zone gets the next zone number
+  (8 bits, counting from 0 after a core reset and wrapping at 256) and the
+  register copy, and is queued for processing.
+* A start marker inside a zone abandons the open zone and opens a new one in
+  the same half. An abandoned zone gives no packet and uses no zone number.
+* An end marker outside a zone is ignored.
+
+The halves are filled alternately, starting with half 0 after a core reset,
+and zones are processed in the order in which they closed. An abandoned zone
+does not move the turn on.
+
+Code table
+~~~~~~~~~~
+
+The code table holds four 8-bit emission offsets for each of the 512 shots.
+Shot s uses byte c (bits 8c+7:8c) of word s for code c. A code-table write
+replaces one byte. Before it is applied, the write waits in the parser, and
+the stream behind it stalls, until no closed zone is queued or in one of its
+two passes. A zone that is still open when the write arrives is scored with
+the new table. A core reset keeps the table contents. The contents are
+undefined after power-up, so the host writes the whole table before the
+first zone.
+
+Scoring (pass 1)
+~~~~~~~~~~~~~~~~
+
+Every stored photon of a zone is scored against all four codes, in order of
+arrival. With the fine time f and the offsets o_c of the photon's shot, the
+coarse time is t = f >> 4 (0 to 511, in 2 ns units) and the bin of code c is
+b_c = t - o_c (-255 to 511). When b_c is at least 0 and code c is enabled,
+the raw count of bin b_c in the histogram of code c is incremented and the
+hit count h_c of the zone is incremented. Otherwise code c skips the photon in
+both passes.
+
+Each histogram word holds the raw count in bits 15:0 and the weighted count
+in bits 31:16. Neither can exceed 512 in pass 1, so the raw count never
+saturates.
+
+Reassignment (pass 2)
+~~~~~~~~~~~~~~~~~~~~~
+
+The second pass reads the photons again in the same order and computes the
+same bins. For each code c whose bin is valid, the background-subtracted
+count is kept at 512 times scale,
+
+.. code-block:: text
+
+   n_c = max(512 * raw_c - h_c, 0)            19 bits
+   S   = n_0 + n_1 + n_2 + n_3                21 bits
+
+where raw_c is the final pass-1 raw count of the photon's bin and n_c is 0
+for a code whose bin is not valid. The hit count over 512 would be almost
+always 0 as an integer, which is why the scale is kept.
+
+When S is 0, the photon changes nothing. Otherwise the reciprocal of S is
+taken from a normalized mantissa:
+
+.. code-block:: text
+
+   p = floor(log2(S))                         0 to 20
+   m = S >> (p - 8)   if p >= 8               256 to 511
+       S << (8 - p)   otherwise
+   R = floor(2**18 / m)                       513 to 1024
+   w_c = min(128, (n_c * R) >> (p + 3))      0 to 128
+
+and for each code c with a valid bin the weighted count of that bin becomes
+min(0xFFFF, weighted + w_c). The product n_c * R has at most 30 bits. The
+weight is 128 * n_c / S to within about one unit, and the formulas above
+define it exactly. For example, a photon
+whose raw counts are (40, 3, 2, 1) with hit counts (512, 470, 430, 400) has
+n = (19968, 1066, 594, 112), S = 21740, p = 14, m = 339, R = 773 and weights
+(117, 6, 3, 0).
+
+Readout
+~~~~~~~
+
+After pass 2 the four histograms are swept from bin 0 to 511 together. Each
+bin is read and then written with zero, so the histograms are clear for the
+next zone. For each code the sweep keeps the first bin with the largest
+weighted count among the bins from PEAK_FIRST to PEAK_LAST of the zone's
+register copy, with the raw and weighted counts of that bin. When
+PEAK_FIRST is greater than PEAK_LAST, the search window is empty and the code
+reports bin 0 with zero counts.
+
+Result packet
+~~~~~~~~~~~~~
+
+Every zone that closes gives one packet of nine words, an empty zone too: a
+header, then two words for each code in the order 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - header
+     - 31
+     - 1
+   * -
+     - 30:23
+     - zone number
+   * -
+     - 22:16
+     - photons dropped outside a zone before the zone's start marker
+   * -
+     - 15:10
+     - photons dropped past 512 in the zone
+   * -
+     - 9:0
+     - photons stored in the zone (0 to 512)
+   * - peak word of code c
+     - 31
+     - 0
+   * -
+     - 30:29
+     - c
+   * -
+     - 28
+     - 0
+   * -
+     - 24:16
+     - peak bin
+   * -
+     - 15:0
+     - raw count of the peak bin
+   * - weight word of code c
+     - 31
+     - 0
+   * -
+     - 30:29
+     - c
+   * -
+     - 28
+     - 1
+   * -
+     - 15:0
+     - weighted count of the peak bin
+
+Bits not listed are 0. Only a header has bit 31 set, so the host can find the
+start of every packet.
+
+Throughput
+~~~~~~~~~~
+
+The block takes one photon per cycle in each pass. The zone interval, from
+the first pass-1 read of one zone to that of the next with the stamp port
+saturated, is 2n + 525 core_clk cycles for a zone of n photons at
+REASSIGN_CYCLES = 1, and 3n + 524 at REASSIGN_CYCLES = 2. A 512-photon zone
+takes 1,549 cycles against the limit of 1,600. The testbench measures the
+interval between the last result words of consecutive 512-photon zones and
+prints it as ``FIGURE zone_cycles N``.
+
+Clocks, modes and resets
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+     - Setup uncertainty
+   * - core_clk
+     - 11.9 ns (84 MHz)
+     - chip clock generator, TDC reference 672 MHz / 8
+     - main clock
+     - 0.357 ns
+   * - ts_clk
+     - 11.9 ns
+     - forwarded with the timestamp bus
+     - mesochronous, treated as asynchronous
+     - 0.357 ns
+   * - host_clk
+     - 20.0 ns (50 MHz)
+     - readout fabric
+     - asynchronous
+     - 0.600 ns
+   * - scan_clk
+     - 50.0 ns (20 MHz)
+     - test pin
+     - replaces all three in scan shift
+     - 1.500 ns
+
+Hold uncertainty is 0.05 ns for every clock. The setup and hold corner is
+ss_100C_1v60 and the second hold corner is ff_n40C_1v95. Cell and net delays
+carry 5% OCV derates, and the SRAMs, which have a typical view only, 10%.
+
+Each functional clock passes a clock mux (``cdm_clock_mux``) that selects
+scan_clk when test_mode is 1.
+
+Modes
+~~~~~
+
+``func``
+   test_mode and scan_en are 0, and core_clk, ts_clk and host_clk are
+   defined.
+
+``shift``
+   test_mode is 1, only scan_clk is defined, and scan_en is an input timed on
+   scan_clk, so that shift paths are timed and get hold repair.
+
+Clock gating
+~~~~~~~~~~~~
+
+core_clk feeds four regional gates (``cdm_clock_gate``,
+sky130_fd_sc_hd__sdlclkp_4 with its test enable on scan_en) and one ungated
+branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Open while
+   * - gate 1
+     - photon buffer
+     - a zone is open or a zone is in a pass
+   * - gate 2
+     - code table, scoring, four histogram banks
+     - a pass, a sweep or a code-table write
+   * - gate 3
+     - reassignment
+     - pass 2 and its drain
+   * - gate 4
+     - readout and result FIFO write side
+     - a sweep, a packet write, or while a packet waits for confirmation
+   * - ungated
+     - intake parser and FIFO read side, registers, zone sequencer, gate
+       enables, reset sequencer, synchronizers
+     - always
+
+Every enable is a register of the zone sequencer in the ungated region. An
+enable rises one cycle before the first edge that its region needs, because
+the gate's latch takes it during the low phase before that edge. It falls
+only after the region's last access. Clearing an enable stops the region's
+clock cleanly at any time, because the gate's latch is closed while the
+clock is high.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset port (core_rst_n, ts_rst_n,
+host_rst_n). Inside the block every reset is sampled by two flip-flops of
+each domain that needs it, for assertion and for release, so that no flag of a
+running domain changes inside a setup window and no SRAM pin or gate enable
+changes between clock edges. test_mode bypasses the synchronizers, so that the
+reset ports control the flip-flops directly in test.
+
+Core reset alone
+   The core first blocks the stamp port: core_rst_n reaches the ts domain
+   through two ts_clk flip-flops and drops stamp_ready, and the core waits
+   until that state comes back through two core_clk flip-flops. It also waits
+   for a packet write in progress to end (at most 9 cycles, bounded at 16
+   cycles). It then clears the SRAM selects and the four gate enables
+   synchronously, and one cycle later asserts the internal core reset, which
+   clears every other core register asynchronously while the gated clocks are
+   stopped. The stamp FIFO is flushed for as long as the internal reset is
+   held. After the release the readout clears every histogram bin with one
+   512-cycle sweep, and only then does stamp_ready rise. Registers return to
+   their reset values, queued and open zones are dropped, the code table is
+   kept, and packets already written into the result FIFO are still
+   delivered.
+
+ts reset alone
+   stamp_ready is low for as long as the reset is seen in the ts domain. The
+   stamp FIFO keeps the words that it holds, and the zones that they close are
+   processed. The first word accepted after the reset carries a restart flag
+   through the FIFO, and the parser then abandons any open zone before it
+   handles the word. A zone cut by a ts reset is therefore never processed.
+
+Host reset alone
+   result_valid is low while the reset is seen in the host domain. Two
+   host_clk cycles after result_valid has dropped, the read side of the result
+   FIFO starts to flush, and it stops flushing three host_clk cycles before
+   the host side reports itself active again, so that the core always sees
+   the inactive state before the flush and the active state after it. The
+   core then sends again, from its header, the packet that it had not seen
+   read completely. The host may therefore receive a packet twice when the
+   reset comes within a few cycles of the packet's last word, but it never
+   receives words without their header.
+
+Resets together
+   The pointers of both FIFOs are cleared only when the resets of both of
+   their sides are seen together. This gives known pointers after power-up
+   without clearing one side of a FIFO behind the back of the other.
+
+After any core or ts reset the parser is outside a zone and drops photons
+until a start marker.
+
+Every reset port must be held low for at least 400 ns. The longest chain is a
+core reset together with a host reset after power-up: two to three core_clk
+cycles for the synchronizer, up to 16 cycles for the drain bound, two cycles
+to stop the SRAMs and assert the internal reset, and then three host_clk
+cycles until the host side has flushed to the cleared write pointer. That is
+at most 21 core_clk cycles (250 ns) plus 60 ns. A core reset alone needs
+three ts_clk and three core_clk cycles for the stamp-port handshake, and a
+host reset alone needs six host_clk cycles (120 ns). The 400 ns leave margin
+for a ts_clk that is slower than its nominal period by up to 25%. Every clock
+must run while a reset is held.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock region
+     - Contents
+   * - cdm_intake
+     - ts_clk and ungated core
+     - stamp FIFO (16 x 33, Gray pointers), packet parser
+   * - cdm_config
+     - ungated core
+     - registers, zone sequencer, gate enables, code-table write port, core
+       reset sequencer
+   * - cdm_photon_buffer
+     - gate 1
+     - two 512 x 32 SRAMs as a ping-pong, port 0 only
+   * - cdm_code_table
+     - gate 2
+     - two 256 x 32 SRAMs (shots 0 to 255 and 256 to 511), port 0 only
+   * - cdm_scoring, four cdm_hist_bank
+     - gate 2
+     - bin arithmetic, hit counters, four 512 x 32 SRAMs with both ports,
+       increment and forwarding
+   * - cdm_reassign
+     - gate 3
+     - background subtraction, reciprocal, four multipliers
+   * - cdm_readout
+     - gate 4
+     - sweep, peak search, clear, packet build, confirmation and resend
+   * - cdm_result_fifo
+     - gate 4, ungated core and host_clk
+     - 16 x 32 FIFO with Gray pointers, result port, host reset
+
+The SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8 (six) and
+sky130_sram_1kbyte_1rw1r_32x256_8 (two), each behind a wrapper. A macro
+latches its inputs at the rising edge and drives its read data after the
+falling edge, so read data are captured at the next rising edge. A read and a
+write of one address at the same edge return an undefined word.
+
+Front end
+~~~~~~~~~
+
+Both passes share one front end. Edge k below is counted from the edge at
+which the photon buffer latches the photon's read address (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - photon buffer latches the read address
+   * - 1
+     - code tables latch the shot index, which comes straight from the photon
+       buffer's read data through the ping-pong mux (a half-cycle path);
+       the photon's fine time and shot bit 8 are registered
+   * - 2
+     - code data registered, the half selected by shot bit 8
+   * - 3
+     - each bank's read port (port 1) latches b_c, formed in cycle 2
+   * - 4
+     - bank data registered
+
+Pass 1 forms the incremented raw count in cycle 4 and the bank's port 0
+latches the write at edge 5. A read at edge 3 cannot see the writes of the
+two photons before it (one latched at edge 3, which collides, and one at edge
+4), so the increment compares its bin with those two writes and takes the
+newest matching word. Pass-1 writes use the write mask to change only the raw
+half.
+
+Pass 2 forms n_c and S in cycle 4, p, m and R in cycle 5, and the four
+weights and the saturating sums in cycle 6, and port 0 latches the write at
+edge 7. Photon read to histogram write is therefore 5 cycles in pass 1 and 7
+in pass 2, against the limit of 7. Four writes are in flight when a bank is
+read in pass 2, so the bank keeps the last four writes, address and whole
+word, and takes the newest matching one. The raw half of a collided read is
+restored from that history too, because a same-edge collision corrupts the
+whole word. Pass-2 writes use the write mask to change only the weighted half.
+
+Zone schedule
+~~~~~~~~~~~~~
+
+For a zone of n photons (R = REASSIGN_CYCLES), with edges counted from the
+first pass-1 read P1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - pass 1 reads photon i
+     - P1 + i
+   * - pass 2 reads photon i
+     - P2 + R i, with P2 = P1 + n + 2
+   * - sweep reads bin b on port 1
+     - S + b, with S = P2 + R (n - 1) + 8 (S = P1 + 8 when n = 0)
+   * - sweep writes zero to bin b on port 0
+     - S + b + 2
+   * - next zone's first pass-1 read, at the earliest
+     - S + 516
+   * - packet words into the result FIFO
+     - from S + 516, one a cycle, overlapping the next zone
+
+The drain of two cycles after pass 1 makes the first pass-2 read come after
+the last pass-1 write. The sweep starts after the last pass-2 write, and the
+next zone's first bank read comes after the last zero write. The buffer half
+is freed when pass 2 has read its last photon. The sweep of a zone also waits
+until the previous packet has been confirmed (below); with result_ready high
+that happens long before.
+
+REASSIGN_CYCLES (1 or 2, default 1) sets the cycles per photon in pass 2. At
+2 the same pipeline with its four multipliers reads a photon every second
+cycle, so photon read to write stays at 7 cycles.
+
+Result FIFO and confirmation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout holds a packet until it sees the result FIFO read empty after the
+packet's last word, with the host side active throughout. Only then does it
+start the next sweep. While it holds a packet, gate 4 stays open. If it sees
+the host side inactive, it stops writing and, once the host side is active
+again and the FIFO is empty, writes the packet again from its header.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The core is 1.5 wide for 1 high, and its area is (standard-cell area + macro
+area) / 0.46, from the trial synthesis. The eight macros cover 2.09 mm2 (six
+683.1 x 416.54 um and two 479.78 x 397.5 um). The macros stand in two rows
+with a horizontal trunk between them that carries the data flow from west to
+east. Each row holds, from west to east, a photon buffer, a code table and
+two histogram banks, with channels of at least 60 um between macros. The
+photon buffer and code table turn port 0 to the trunk. The histogram banks
+turn their read port to the trunk. Signals route on met1 to met4, and the grid
+uses met4 and met5 with its block pins on met5.
+
+The intake sits at the west end of the trunk beside the stamp pins, scoring
+beside the code tables, the histogram-bank logic and reassignment in the
+trunk between the four banks, and the readout and result FIFO at the east end
+beside the result pins. The clock, reset and scan pins sit in the middle of
+the south edge.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core_clk root is its clock mux, placed in the trunk above the clock pins.
+The four gates and the first buffer of the ungated branch are driven directly
+by the mux, so every gate is one level below the root. Each enable register
+sits beside its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk insertion at ss
+     - Budget
+   * - pin to mux
+     - 0.8 ns
+   * - gate
+     - 0.4 ns
+   * - trunk to the farthest sink (about 1.9 mm)
+     - 1.3 ns
+   * - branch and leaf
+     - 0.7 ns
+   * - total
+     - 3.2 ns of 3.5 ns
+
+Gated and ungated subtrees are balanced together to 0.6 ns of skew. The
+ts_clk and host_clk trees reach the west and east ends of the trunk within
+3.0 ns and 0.5 ns of skew.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+SRAM read to register
+   Read data leave about 6.5 ns into the cycle at ss (half a period, 0.53 ns,
+   10% derate). After 0.357 ns of uncertainty, skew, OCV and the setup of a
+   scan flip-flop about 3.9 ns remain, so a buffer or the capturing register
+   sits within 100 um of every read-data pin, whose load limit is 27.6 fF.
+
+Photon buffer to code table address
+   The same 3.9 ns for the ping-pong mux and the wire between the two macro
+   columns, which stand side by side.
+
+Gate enable
+   Launched at up to 3.5 ns of insertion and needed at the gate, which sees
+   the clock at about 0.8 ns, so about 7 ns remain from the enable register to
+   its gate.
+
+Scan
+~~~~
+
+Every flip-flop is replaced with a scan flip-flop in eight chains, balanced to
+within 10% and ordered by placement. A chain that passes from one clock tree
+to another gets a lockup latch (sky130_fd_sc_hd__dlxtn_1), and no chain ends
+on the first stage of a synchronizer. The scan ports exist in the RTL, with
+scan_out tied low until the chains are stitched.
