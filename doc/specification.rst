@@ -95,6 +95,8 @@ is either outside a zone or inside one.
   register copy, and is queued for processing.
 * A start marker inside a zone abandons the open zone and opens a new one in
   the same half. An abandoned zone gives no packet and uses no zone number.
+  The new zone reports no photons dropped outside, so the outside count taken
+  by the abandoned zone is lost.
 * An end marker outside a zone is ignored.
 
 The halves are filled alternately, starting with half 0 after a core reset,
@@ -237,9 +239,12 @@ Throughput
 
 The block takes one photon per cycle in each pass. The zone interval, from
 the first pass-1 read of one zone to that of the next with the stamp port
-saturated, is 2n + 525 core_clk cycles for a zone of n photons at
-REASSIGN_CYCLES = 1, and 3n + 524 at REASSIGN_CYCLES = 2. A 512-photon zone
-takes 1,549 cycles against the limit of 1,600. The testbench measures the
+saturated, is 2n + 525 core_clk cycles for a zone of n photons (n at least
+1) at REASSIGN_CYCLES = 1, and 3n + 524 at REASSIGN_CYCLES = 2. An empty zone
+takes 524 cycles at either setting. A 512-photon zone takes 1,549 cycles
+against the limit of 1,600 at REASSIGN_CYCLES = 1, and 2,060 cycles at 2,
+which misses that limit and stays within the 2,150 cycles that the fallback
+is allowed. The testbench measures the
 interval between the last result words of consecutive 512-photon zones and
 prints it as ``FIGURE zone_cycles N``.
 
@@ -295,6 +300,9 @@ Modes
 ``shift``
    test_mode is 1, only scan_clk is defined, and scan_en is an input timed on
    scan_clk, so that shift paths are timed and get hold repair.
+
+In func the scan ports, and in shift the stamp and result ports, are false
+paths, each with its reason in the constraints.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -364,6 +372,7 @@ ts reset alone
    processed. The first word accepted after the reset carries a restart flag
    through the FIFO, and the parser then abandons any open zone before it
    handles the word. A zone cut by a ts reset is therefore never processed.
+   The outside counter is kept.
 
 Host reset alone
    result_valid is low while the reset is seen in the host domain. Two
@@ -393,7 +402,8 @@ at most 21 core_clk cycles (250 ns) plus 60 ns. A core reset alone needs
 three ts_clk and three core_clk cycles for the stamp-port handshake, and a
 host reset alone needs six host_clk cycles (120 ns). The 400 ns leave margin
 for a ts_clk that is slower than its nominal period by up to 25%. Every clock
-must run while a reset is held.
+must run while a reset is held. After power-up all three resets must be held
+low together for at least 400 ns.
 
 Units and pipeline
 ------------------
@@ -515,8 +525,11 @@ cycle, so photon read to write stays at 7 cycles.
 Result FIFO and confirmation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout holds a packet until it sees the result FIFO read empty after the
-packet's last word, with the host side active throughout. Only then does it
+The readout writes a packet only when it sees the result FIFO read empty
+and the host side active, also for the first packet after a core reset, so
+the FIFO never holds more than one packet of its own. It holds the packet
+until it sees the result FIFO read empty after the packet's last word, with
+the host side active throughout. Only then does it
 start the next sweep. While it holds a packet, gate 4 stays open. If it sees
 the host side inactive, it stops writing and, once the host side is active
 again and the FIFO is empty, writes the packet again from its header.
@@ -534,8 +547,11 @@ with a horizontal trunk between them that carries the data flow from west to
 east. Each row holds, from west to east, a photon buffer, a code table and
 two histogram banks, with channels of at least 60 um between macros. The
 photon buffer and code table turn port 0 to the trunk. The histogram banks
-turn their read port to the trunk. Signals route on met1 to met4, and the grid
-uses met4 and met5 with its block pins on met5.
+turn their read port to the trunk. Seven of the nine read-address pins of a
+512 x 32 macro sit on its end edge, so the read address of each histogram bank
+runs through the channel beside the bank, and its tracks count in the channel
+width. Signals route on met1 to met4, and the grid uses met4 and met5 with its
+block pins on met5.
 
 The intake sits at the west end of the trunk beside the stamp pins, scoring
 beside the code tables, the histogram-bank logic and reassignment in the

@@ -1,0 +1,248 @@
+cdm_engine design review
+========================
+
+The plan of the block was reviewed before design work started, for ordinary
+operation, for limits, errors and mode changes, and against the budgets.
+Twelve findings came out of it (1 to 12), and each was fixed in the plan.
+The fixes are in the cdm_engine specification, except where a row says
+otherwise. A second reading of the plan
+found six further cases (13 to 18). The specification already answers each
+of them, in several cases with a different mechanism than the one first
+suggested, and the rows give the answer that holds.
+
+Sections are those of the cdm_engine specification unless another document
+is named. Every covering check is planned, and its status is updated as the
+run lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+     - Status
+   * - 1
+     - A reset from another domain acted on running logic at any instant. A
+       host reset just before a core edge cleared the FIFO full flag inside
+       the readout's setup window, and a word was skipped or the state
+       machine hung. A core reset dropped stamp_ready unaligned to ts_clk.
+     - high
+     - Every reset reaches each domain through two of its own flip-flops,
+       for assertion and release, and a host reset makes the readout resend
+       its packet from the header. Clocks, modes and resets, Resets, and
+       Units and pipeline, Result FIFO and confirmation.
+     - Testbench runs test=reset_core, test=reset_ts and test=reset_host
+       with each reset stepped through every cycle of a transfer.
+       Clock-domain crossing check on the final netlist.
+     - planned
+   * - 2
+     - In the stream Z0 E0 Z1 E1 W, the code-table write was applied in the
+       idle cycle between the two zones, so zone 1, closed before W, was
+       scored with the new table.
+     - medium
+     - A code-table write waits in the parser, and the stream behind it,
+       until no closed zone is queued or in a pass. Function, Code table.
+     - Testbench run test=config_order with Z0 E0 Z1 E1 W and Z0 E0 Z1 W E1.
+     - planned
+   * - 3
+     - Nothing realigned the stream after a reset. A core reset after photon
+       200 of a zone flushed the FIFO, and the remaining 311 photons with
+       the end marker were reported as a normal zone.
+     - medium
+     - Zones open with a start marker, and after a core or ts reset the
+       parser drops photons until the next one. Function, Zones, and
+       Clocks, modes and resets, Resets.
+     - Testbench runs test=reset_core and test=reset_ts check that no zone
+       cut by a reset gives a packet.
+     - planned
+   * - 4
+     - The background h_c / 512 is 0 or 1 as an integer. Hit counts (512,
+       470, 430, 400) gave backgrounds (1, 0, 0, 0) instead of about (1.0,
+       0.92, 0.84, 0.78), and the true code lost a third of its weight.
+     - high
+     - Counts are kept at 512 times scale, n_c = max(512 raw_c - h_c, 0) in
+       19 bits and S in 21 bits. Function, Reassignment (pass 2).
+     - Reference model check of the worked example. Testbench run
+       test=background with a background and one return per code.
+     - planned
+   * - 5
+     - scan_en was held by case analysis in both modes, so it was never
+       timed, and sign-off rejects an inserted enable that is constant in
+       every mode. In shift the functional outputs had no output delay, and
+       in func the stitched scan_out had none.
+     - medium
+     - scan_en is an input timed on scan_clk in shift, with the budget of
+       scan_in, and every port is constrained or a commented false path in
+       each mode. Clocks, modes and resets, Modes, and cdm_engine
+       interface, Ports.
+     - Early and full sign-off timing in func and shift, with the check for
+       unconstrained ports.
+     - planned
+   * - 6
+     - Pass 2 wrote about 10 cycles after its photon read, against the limit
+       of 7 that holds for both passes. With a registered front end the bank
+       data came at edge 5, and one cycle could not hold the sum,
+       reciprocal, multiply and add.
+     - medium
+     - The photon buffer's read data drive the code-table address directly
+       (a half-cycle path), so bank data come at edge 4, pass 1 writes at
+       edge 5 and pass 2 at edge 7. Units and pipeline, Front end.
+     - Placed and sign-off timing report of the half-cycle path and of
+       cycle 6. Assertion in the bank RTL on the read-to-write latency.
+     - planned
+   * - 7
+     - A same-edge read and write of one bin returns an undefined word.
+       Forwarding only the weighted half left the raw half, which feeds n_c
+       and S, corrupt. With 100 photons in one bin about one in five
+       collides, and a behavioural SRAM model hides it.
+     - medium
+     - Each bank keeps its last four writes as whole words and forwards the
+       newest match. Units and pipeline, Front end.
+     - Testbench run test=collide with the SRAM model that returns X on a
+       same-edge collision.
+     - planned
+   * - 8
+     - Seven of the nine read-address pins of a 512 x 32 bank sit on its end
+       edge, 320 to 416 um from the read-data edge that faces the trunk.
+     - low
+     - The read address is routed through the channel beside the bank and
+       counted in its tracks and in the address timing. Physical design,
+       Floorplan sets the channels (at least 60 um) but does not yet name
+       this route.
+     - Placement and global-route congestion maps. Placed timing report of
+       the bank read-address paths.
+     - planned
+   * - 9
+     - The gates cannot see the clock at 0.3 ns. The pin is 537 um from the
+       mux, which costs 0.46 ns, so they see it at about 0.8 ns. The
+       farthest sink is 1.95 mm away, and clkbuf_16 stages at 650 um give
+       3.36 ns derated (4.03 ns at 325 um) against 3.5 ns.
+     - medium
+     - A stage-by-stage insertion budget of 3.2 ns of 3.5 ns, with the
+       gates one level below the mux and seeing the clock at 0.8 ns.
+       Physical design, Clock structure.
+     - Per-region insertion and skew report at ss and ff on the routed
+       design.
+     - planned
+   * - 10
+     - A register write between zones stalled the stream behind it. One
+       write per zone with the stamp port saturated gave about 2,080 cycles
+       per zone against 1,600.
+     - medium
+     - Register writes never stall, and each zone copies the registers when
+       it closes. Function, Registers.
+     - Testbench run test=register_per_zone, FIGURE zone_cycles at most
+       1,600.
+     - planned
+   * - 11
+     - The SRAM read budget was taken as 4.7 ns, but uncertainty, skew,
+       clock OCV and scan flip-flop setup leave about 3.9 ns. A read-data
+       pin allows 27.6 fF (about 115 um of met3), so an unbuffered wire
+       across the trunk breaks its limit.
+     - low
+     - A 3.9 ns budget, and a buffer or the capture register within 100 um
+       of every read-data pin. Physical design, Timing budgets.
+     - Placed timing report of the SRAM read paths. Sign-off capacitance
+       check on the read-data nets.
+     - planned
+   * - 12
+     - The code table was left ungated, although only intake and
+       configuration may stay ungated. Its two macros' clocks cost about
+       4.6 mW at idle.
+     - low
+     - The code table sits under gate 2, which also opens for code-table
+       writes. Clocks, modes and resets, Clock gating.
+     - Idle power report. Clock structure report with the code-table macros
+       below gate 2.
+     - planned
+   * - 13
+     - After one zone both result FIFO pointers are 9 and gate 4 is closed.
+       A host reset alone cleared the read pointer while the write pointer,
+       without a clock edge, kept 9, and the nine old words came out again
+       behind a valid header.
+     - high
+     - Neither pointer is cleared by one side's reset alone. A host reset
+       flushes the read side up to the write pointer, so no old word comes
+       out. Clocks, modes and resets, Resets (Host reset alone, Resets
+       together).
+     - Testbench run test=reset_host_idle with gate 4 closed and both
+       pointers nonzero, expecting no word.
+     - planned
+   * - 14
+     - A ts reset cleared the stamp FIFO write pointer at once, and for one
+       core cycle the FIFO looked non-empty. The parser took a stale word
+       from 16 writes back, such as the previous end marker, and closed a
+       cut zone. Equal synchronizer delays in simulation hide it.
+     - medium
+     - A ts reset alone clears no pointer and the FIFO keeps its words. The
+       first word after the reset carries a restart flag, and the parser
+       abandons the open zone before it handles that word. Clocks, modes
+       and resets, Resets (ts reset alone).
+     - Testbench run test=reset_ts_stale with an open zone, equal nonzero
+       pointers and a synchronizer model that adds a random cycle. The cut
+       zone gives no packet.
+     - planned
+   * - 15
+     - A core reset during a code-table write cleared the address, select
+       and write flip-flops asynchronously at slightly different times, so
+       the macro could write shot 256 instead of 300, and gate 2 could pass
+       a short pulse. RTL simulation and static timing both miss it.
+     - high
+     - The core reset clears the SRAM selects and gate enables synchronously
+       and asserts the internal reset one cycle later, with the gated clocks
+       stopped. Clocks, modes and resets, Resets (Core reset alone).
+     - Testbench run test=reset_core_table with the reset stepped through a
+       code-table write, and an assertion that every SRAM select and gate
+       enable is low when the internal reset asserts.
+     - planned
+   * - 16
+     - A packet takes 107 ns to write and at least 180 ns to read. A host
+       reset after word 5 had been read flushed words 6 to 9, and the
+       readout, already done with the packet, sent nothing again. With
+       result_ready low a whole packet could be lost.
+     - medium
+     - The readout holds each packet until it sees the FIFO read empty with
+       the host side active throughout, and only then starts the next
+       sweep. After a host reset it writes the packet again from its
+       header. Units and pipeline, Result FIFO and confirmation.
+     - Testbench run test=reset_host with the reset at every word of a
+       packet and with result_ready held low. Every packet arrives complete
+       at least once.
+     - planned
+   * - 17
+     - With the stamp port saturated, a core reset cleared the parser and
+       the FIFO read side at once, while stamp_ready stayed high for two or
+       three ts_clk cycles and the port took words that the flush then
+       dropped.
+     - medium
+     - The core reset first drops stamp_ready through two ts_clk flip-flops
+       and waits to see that state in the core before it resets anything.
+       Words taken before it fell can still be flushed, so the host repeats
+       recent configuration (cdm_engine interface, Resets). Clocks, modes
+       and resets, Resets (Core reset alone).
+     - Testbench run test=reset_core with the stamp port saturated, and an
+       assertion that no word is accepted while the internal core reset is
+       asserted.
+     - planned
+   * - 18
+     - At REASSIGN_CYCLES = 2 with two multipliers for four codes, codes 2
+       and 3 would multiply in cycle 7 and write at edge 8, beyond the limit
+       of 7 cycles.
+     - low
+     - The setting keeps all four multipliers and reads a photon every
+       second cycle, so every code still writes at edge 7. A 512-photon
+       zone then takes 2,060 cycles, above 1,600. Units and pipeline, Zone
+       schedule.
+     - Testbench run at REASSIGN_CYCLES = 2 with the bank latency assertion.
+       Synthesis area report at both settings.
+     - planned
+
+The reviews also checked and found sound the pass-1 forwarding depth, the
+drain between the passes, the bin range of -255 to 511, saturation of the
+weighted count, an empty zone and a zero weight sum, the lockup latch
+polarity, the gate-enable budget, the port budgets at the pins, scan shift
+timing, the core size, the pin counts per edge, the channel track counts and
+static IR drop fed from met5.
