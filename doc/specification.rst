@@ -327,11 +327,12 @@ branch.
      - reassignment
      - pass 2 and its drain
    * - gate 4
-     - readout and result FIFO write side
+     - readout zone data and peak registers, result FIFO memory
      - a sweep, a packet write, or while a packet waits for confirmation
    * - ungated
      - intake parser and FIFO read side, registers, zone sequencer, gate
-       enables, reset sequencer, synchronizers
+       enables, reset sequencer, readout sweep and packet control, result
+       FIFO write pointer, synchronizers
      - always
 
 Every enable is a register of the zone sequencer in the ungated region. An
@@ -340,6 +341,10 @@ the gate's latch takes it during the low phase before that edge. It falls
 only after the region's last access. Clearing an enable stops the region's
 clock cleanly at any time, because the gate's latch is closed while the
 clock is high.
+
+The readout's sweep and packet control is a small state machine on the
+ungated clock. It must leave reset, and follow the host side's state, while
+gate 4 is closed, and it is what keeps gate 4 open while a packet waits.
 
 Resets
 ~~~~~~
@@ -435,7 +440,7 @@ Units and pipeline
      - gate 3
      - background subtraction, reciprocal, four multipliers
    * - cdm_readout
-     - gate 4
+     - gate 4 and ungated core
      - sweep, peak search, clear, packet build, confirmation and resend
    * - cdm_result_fifo
      - gate 4, ungated core and host_clk
