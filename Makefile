@@ -1,0 +1,101 @@
+# cdm_engine implementation: synthesis to global placement
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+LIB_DIR = $(BUILD_DIR)/lib
+LOG_DIR = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+STAMP_DIR = $(BUILD_DIR)/inputs
+SYNTH_DIR = $(BUILD_DIR)/synth
+SRAM_FLOW_LIBS = $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
+
+export DESIGN THREADS TECH_LEF CELL_LEF SLOW_LIB FAST_LIB RC_TCL TRACKS_TCL SITE TAP_CELL TAP_DISTANCE
+export SRAMS SRAM_LEFS SRAM_FLOW_LIBS DONT_USE_CELLS FLOW_SDC RTL_FILES BUILD_DIR SYNTH_DIR REPORT_DIR
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO SRAM_TOP_PITCH SRAM_TOP_OFFSET
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CONTROL_PIN_SPAN SIGNAL_LAYERS CLOCK_LAYERS
+export GRID_PITCH_MET4 GRID_PITCH_MET5 GRID_WIDTH PLACE_DENSITY ENDCAP_CELL
+
+.PHONY: synth floorplan scan pdn place check-floorplan test-check-floorplan FORCE
+
+synth: $(SYNTH_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.png $(REPORT_DIR)/place_timing_func.rpt $(REPORT_DIR)/place_timing_shift.rpt
+
+# Each stage hangs on a list of its inputs' checksums, which is rewritten
+# only when the content changes, so a touched file alone rebuilds nothing
+define record_inputs
+	@mkdir -p $(@D)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_FLOW_LIBS) flow/config.mk tools/tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/1_synth.v flow/floorplan.tcl flow/config.mk $(SRAM_FLOW_LIBS)
+SCAN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
+PDN_INPUTS = $(BUILD_DIR)/3_scan.odb flow/pdn.tcl flow/config.mk
+PLACE_INPUTS = $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+
+$(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
+	$(call record_inputs,$(SYNTH_INPUTS))
+$(STAMP_DIR)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call record_inputs,$(FLOORPLAN_INPUTS))
+$(STAMP_DIR)/scan: $(SCAN_INPUTS) FORCE
+	$(call record_inputs,$(SCAN_INPUTS))
+$(STAMP_DIR)/pdn: $(PDN_INPUTS) FORCE
+	$(call record_inputs,$(PDN_INPUTS))
+$(STAMP_DIR)/place: $(PLACE_INPUTS) FORCE
+	$(call record_inputs,$(PLACE_INPUTS))
+
+# SRAM views without the 0.04 ns slew limit on address and mask pins, which
+# no cell meets at the slow corner; the constraints set a limit there instead
+$(LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(SYNTH_DIR)/1_synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_scan.odb: $(STAMP_DIR)/scan
+	$(PNR) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/3_scan.log
+
+$(BUILD_DIR)/4_pdn.odb: $(STAMP_DIR)/pdn
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/4_pdn.log
+
+$(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
+	$(PNR) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log
+
+$(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
+
+# Placed timing under each sign-off mode's own constraints
+$(REPORT_DIR)/place_timing_%.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tcl constraints/cdm_engine_%.sdc
+	MODE=$* MODE_SDC=constraints/cdm_engine_$*.sdc $(PNR) flow/report_timing.tcl 2>&1 | tee $(LOG_DIR)/5_place_timing_$*.log
+
+# Picture of the placed block, drawn offscreen from the DEF
+$(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen timeout 300 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
+	  2>&1 | tee $(LOG_DIR)/5_place_picture.log
+
+# Floorplan and scan targets of the placed layout
+CHECK_ARGUMENTS = --floorplan $(BUILD_DIR)/2_floorplan.def --placed $(BUILD_DIR)/5_place.def \
+  --config flow/config.mk $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+
+check-floorplan: $(BUILD_DIR)/5_place.def
+	python3 scripts/check_floorplan.py $(CHECK_ARGUMENTS)
+
+test-check-floorplan: $(BUILD_DIR)/5_place.def
+	python3 scripts/test_check_floorplan.py $(CHECK_ARGUMENTS)

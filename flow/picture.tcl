@@ -1,0 +1,28 @@
+# Picture of the placed block: cells, SRAMs and blockages, without the grid
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_def $::env(BUILD_DIR)/5_place.def
+
+# A failing command would leave the window open, so any error ends the run.
+if {[catch {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible true
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  save_image -width 1600 \
+    -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
+    $::env(BUILD_DIR)/5_place.png
+} message]} {
+  puts stderr $message
+  exit 1
+}
+exit
