@@ -79,6 +79,11 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 
 # Reset ports
 set reset_ports [get_ports {core_rst_n ts_rst_n host_rst_n}]
+# The flow times each reset port from its own domain's clock, so that the
+# timer has the paths and the bounds below act on them.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock ts_clk 0.0 [get_ports ts_rst_n]
+set_input_delay -clock host_clk 0.0 [get_ports host_rst_n]
 # The resets are asynchronous. In test they bypass the synchronizers and
 # reach the registers' clears, changing only between patterns.
 set_max_delay -ignore_clock_latency 25.0 -from $reset_ports

@@ -163,19 +163,21 @@ proc raise_to_grid {y height} {
   expr {$y + round($lift / 0.005) * 0.005}
 }
 
+# Each row stands one outer strip in from the core edge. The banks take
+# their writes on port 0 from that strip, and the bank logic that drives
+# them is placed there.
 proc place_row {row turns edge} {
   global core_x0 core_x1 core_y0 core_y1 gaps
+  set strip $::env(OUTER_STRIP)
   set x $core_x0
   foreach inst $row turn $turns gap [concat $gaps 0] {
     set height [height_of $inst]
     if {$edge eq "south"} {
-      set y $core_y0
-      if {![on_grid [expr {$y + $height}]]} {
-        set y [raise_to_grid $y $height]
-      }
+      set y [expr {$core_y0 + $strip}]
     } else {
-      set y [expr {$core_y1 - $height}]
+      set y [expr {$core_y1 - $strip - $height - $::env(SRAM_TOP_PITCH)}]
     }
+    set y [raise_to_grid $y $height]
     if {$inst eq [lindex $row end]} {
       set x [expr {$core_x1 - [width_of $inst]}]
     }

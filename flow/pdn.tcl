@@ -35,4 +35,21 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# Every supply pin on its net, and each net in one piece
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$term getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $::env(BUILD_DIR)/4_pdn.odb

@@ -14,6 +14,9 @@ report_worst_slack -max -digits 3 > $report
 report_tns -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
+
+# Endpoints behind false paths (scan ports in func, functional ports in
+# shift) are listed here too; the flow's own check uses the flow SDC.
 check_setup -verbose >> $report
 
 puts "$::env(MODE): worst setup slack [format %.3f [sta::worst_slack -max]] ns,\

@@ -179,9 +179,10 @@ def main():
         faces = TURNS[component["orient"]][masters[component["master"]]["edges"][pin]]
         checks.item("orientation", faces == trunk,
                     f"{name} {component['orient']} turns {port} {faces}, trunk {trunk}")
-        flush = abs(box[1] - core[1]) < 1e-3 or abs(box[3] - core[3]) < 1e-3 or \
-            component["master"] == SRAM_1K and box[1] - core[1] < pitch
-        checks.item("flush with core", flush, name)
+        strip = min(box[1] - core[1], core[3] - box[3])
+        outer_strip = float(settings["OUTER_STRIP"])
+        checks.item("outer strip", outer_strip - 1e-3 <= strip <= outer_strip + 2 * pitch,
+                    f"{name} {strip:.2f} um from the core edge, strip {outer_strip:.0f} um")
         offset = box[3] % pitch
         checks.item("top edge on grid", low - 1e-3 <= offset <= high + 1e-3,
                     f"{name} top {box[3]:.2f}, {offset:.2f} above a multiple of {pitch}")
