@@ -18,7 +18,7 @@ read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
 link_design
 read_sdc $::env(FLOW_SDC)
 
-synthesize
+synthesize -stages $::env(SYNTH_DIR)/stages
 report_results
 
 set out $::env(SYNTH_DIR)

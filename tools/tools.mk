@@ -6,3 +6,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # Floorplan, scan, grid and placement: laypnr runs OpenROAD's Tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence of a netlist with the RTL: eqcheck, driven by a script
+EQUIV = tools/equiv.sh
+
+# Constraint queries that matched nothing, from the layout tool's messages
+LOG_CHECK = tools/check_log.sh
