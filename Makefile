@@ -99,3 +99,28 @@ check-floorplan: $(BUILD_DIR)/5_place.def
 
 test-check-floorplan: $(BUILD_DIR)/5_place.def
 	python3 scripts/test_check_floorplan.py $(CHECK_ARGUMENTS)
+
+# Equivalence of the placed netlist with the RTL, in functional mode
+equiv: $(BUILD_DIR)/5_place.odb
+	$(EQUIV) $(BUILD_DIR)/5_place.v $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv $(SLOW_LIB) $(SRAM_FLOW_LIBS)
+
+# Landing checks
+SIGNOFF_CONFIG = signoff/cdm_engine.toml
+SIGNOFF_DIR = build/signoff
+
+.PHONY: ci ci-function ci-flow ci-early equiv test-model
+
+test-model:
+	python3 -m unittest discover -s model
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/ci-function
+
+ci-flow: place $(REPORT_DIR)/place_timing_func.rpt $(REPORT_DIR)/place_timing_shift.rpt
+	$(LOG_CHECK) $(LOG_DIR)/5_place.log $(LOG_DIR)/5_place_timing_func.log $(LOG_DIR)/5_place_timing_shift.log
+	$(MAKE) check-floorplan test-check-floorplan
+
+ci-early: $(BUILD_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_DIR)/ci-early
+
+ci: test-model ci-function ci-flow equiv ci-early

@@ -94,6 +94,7 @@ check_placement -verbose
 
 write_db $::env(BUILD_DIR)/5_place.odb
 write_def $::env(BUILD_DIR)/5_place.def
+write_verilog $::env(BUILD_DIR)/5_place.v
 
 # Timing at ss_100C_1v60 with ideal clocks
 estimate_parasitics -placement
