@@ -51,11 +51,19 @@ set_input_delay -clock host_clk -max 8.0 [get_ports result_ready]
 set_input_delay -clock host_clk -min 0.0 [get_ports result_ready]
 
 # Scan ports
-# scan_in reaches only the scan data pins of the chains, which scan_en = 0
-# deselects; the shift mode times it.
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out carries the ends of the chains, which matter only in shift.
-set_false_path -to [get_ports {scan_out[*]}]
+# A chain ends on a core_clk or a ts_clk flip-flop, whose output also
+# toggles in function, so scan_out is timed on both clocks here; the
+# crossing bound below holds the pair that does not launch it. scan_in
+# reaches only scan data pins, which scan_en = 0 deselects.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ts_outside [at_mean_arrival ts_clk]
+set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 2.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$ts_outside -max 2.0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$ts_outside -min 0.0 -add_delay [get_ports {scan_out[*]}]
 
 # Crossings between functional clocks
 # Every crossing goes through a synchronizer or waits for one, as FIFO

@@ -15,10 +15,15 @@ if {[catch {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Blockages/*" visible true
 
+  # Cells are below a pixel at this size, so their density is shown instead
+  gui::set_heatmap Placement GridX 50
+  gui::set_heatmap Placement GridY 50
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  save_image -width 1600 \
+  save_image -width 640 \
     -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
     $::env(BUILD_DIR)/5_place.png
 } message]} {

@@ -1,7 +1,10 @@
 # Scan chains by placement, sourced after global placement
 #
-# Flip-flops are ordered by clock tree (ts_clk, core_clk, host_clk) and then
-# along a serpentine over the die, and the order is cut into equal chains.
+# Flip-flops are ordered by clock tree and then along a serpentine over the
+# die, and the order is cut into equal chains. The host_clk flip-flops sit
+# between two parts of the core_clk ones, so that every change of tree is
+# one that the constraints bound (ts to core, core to host, host to core)
+# and every chain ends on core_clk.
 # Where a chain passes from one tree to the next, a lockup latch that is open
 # while the launching clock is low holds the last bit of the first tree for
 # half a cycle. A chain never ends on the first stage of a synchronizer,
@@ -56,12 +59,15 @@ foreach inst [$block getInsts] {
   lappend members($tree) [list $row $key $inst]
 }
 
-set order {}
 foreach tree $trees {
+  set sorted($tree) {}
   foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $members($tree)]] {
-    lappend order [list $tree [lindex $entry 2]]
+    lappend sorted($tree) [list $tree [lindex $entry 2]]
   }
 }
+set half [expr {[llength $sorted(core)] / 2}]
+set order [concat $sorted(ts) [lrange $sorted(core) 0 [expr {$half - 1}]] \
+  $sorted(host) [lrange $sorted(core) $half end]]
 set total [llength $order]
 if {$total == 0} {
   error "no scan flip-flops found"
