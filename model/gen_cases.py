@@ -245,6 +245,12 @@ def case_edges(rng):
     for shot, fine in scene(rng, table, 100):
         stream.word(model.photon(shot, fine) | rng.randrange(256) << 22)
     stream.end("photons with bits 29:22 set")
+
+    # empty zones in both halves, each after a zone with photons in the other
+    stream.zone([], "empty zone in half 1")
+    stream.zone(scene(rng, table, 40), "40 photons")
+    stream.zone(scene(rng, table, 40), "40 photons")
+    stream.zone([], "empty zone in half 0")
     return stream, "Zone sizes, counters, bins, weights, search windows and markers at their limits."
 
 

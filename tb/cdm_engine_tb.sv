@@ -13,6 +13,8 @@ module cdm_engine_tb;
   localparam int CLEAR_SWEEP_CYCLES = 512;
   localparam int READY_RISE_CYCLES = 700;
   localparam int ZONE_CYCLES_MAX = 1600;
+  localparam int FULL_ZONE_CYCLES = 2 * 512 + 525;
+  localparam real ZONE_JITTER_CYCLES = 2.5;
   localparam int FULL_ZONE = 512;
   localparam real DRIVE_NS = 1.0;
 
@@ -174,6 +176,7 @@ module cdm_engine_tb;
   int history_count;
   int interval_count;
   int interval_max;
+  real interval_sum;
   real steady_begin;
   real steady_end;
 
@@ -309,6 +312,7 @@ module cdm_engine_tb;
     history_count = 0;
     interval_count = 0;
     interval_max = 0;
+    interval_sum = 0.0;
     steady_begin = -1.0;
     steady_end = -1.0;
     last_core_reset_time = 0.0;
@@ -662,6 +666,7 @@ module cdm_engine_tb;
       return;
     cycles = int'((history_time[0] - history_time[1]) / core_period + 0.5);
     interval_count++;
+    interval_sum += (history_time[0] - history_time[1]) / core_period;
     if (cycles > interval_max)
       interval_max = cycles;
     if (steady_begin < 0.0)
@@ -1024,6 +1029,13 @@ module cdm_engine_tb;
     $display("FIGURE load_begin_ns %0.1f", steady_begin);
     $display("FIGURE load_end_ns %0.1f", steady_end);
     note($sformatf("%0d zone intervals measured, the largest %0d core_clk cycles", interval_count, interval_max));
+
+    // The intervals follow one another, so the sampling on host_clk adds up
+    // to less than one host_clk period over all of them together.
+    if (interval_count > 0 && (interval_sum - interval_count * FULL_ZONE_CYCLES > ZONE_JITTER_CYCLES
+                               || interval_count * FULL_ZONE_CYCLES - interval_sum > ZONE_JITTER_CYCLES))
+      fail($sformatf("%0d zone intervals take %0.1f core_clk cycles, not %0d each", interval_count, interval_sum,
+                     FULL_ZONE_CYCLES));
 
     // Idle stretch with the clocks running and the link up
     stamps_before = stamps_taken;
