@@ -332,7 +332,7 @@ branch.
    * - ungated
      - intake parser and FIFO read side, registers, zone sequencer, gate
        enables, reset sequencer, readout sweep and packet control, result
-       FIFO write pointer, synchronizers
+       FIFO write pointer, photon read tags, synchronizers
      - always
 
 Every enable is a register of the zone sequencer in the ungated region. An
@@ -342,8 +342,11 @@ only after the region's last access. Clearing an enable stops the region's
 clock cleanly at any time, because the gate's latch is closed while the
 clock is high.
 
-The readout's sweep and packet control is a small state machine on the
-ungated clock. It must leave reset, and follow the host side's state, while
+The photon buffer's read tags, which tell the code table that a read is
+due, also run on the ungated clock. The internal reset can be low from
+power-up with no edge at all, and a flip-flop behind a closed gate would then
+keep its start value in an event-driven simulation. The readout's sweep and
+packet control is a small state machine on the ungated clock. It must leave reset, and follow the host side's state, while
 gate 4 is closed, and it is what keeps gate 4 open while a packet waits.
 
 Resets

@@ -256,6 +256,7 @@ module cdm_engine #(
   // Front end
   cdm_photon_buffer u_photon_buffer (
     .clk           (clk_g1),
+    .clk_core      (clk_core),
     .reset_n       (core_reset_n),
     .quiesce       (quiesce),
     .write_request (buffer_write),

@@ -5,6 +5,7 @@
 
 module cdm_photon_buffer (
   input  logic        clk,
+  input  logic        clk_core,
   input  logic        reset_n,
   input  logic        quiesce,
 
@@ -63,7 +64,11 @@ module cdm_photon_buffer (
   end
 
   // Read tags and half mux
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The tags run on the ungated clock, because the code table samples them
+  // while gate 1 is stopped. An internal reset that is already low at
+  // power-up gives no edge, so gated flip-flops would keep their start values
+  // until gate 1 first opens.
+  always_ff @(posedge clk_core or negedge reset_n) begin
     if (!reset_n) begin
       lookup <= 1'b0;
       lookup_pass2 <= 1'b0;
