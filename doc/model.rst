@@ -132,7 +132,9 @@ scheduled intervals of a case add up to at most 23,500 core_clk cycles.
      - 512-photon zones back to back, each a uniform background with one
        return per code spread over a few bins, random shots. It gives the
        sustained throughput (FIGURE zone_cycles, 1549 cycles at
-       REASSIGN_CYCLES = 1) and the activity for power.
+       REASSIGN_CYCLES = 1) and the activity for power. One register write
+       per zone, and three between the code-table writes, each writing a
+       register's reset value, show that register writes never stall.
    * - random
      - 12
      - zone sizes 0 to 600, one register write per zone (before, inside or
@@ -140,7 +142,7 @@ scheduled intervals of a case add up to at most 23,500 core_clk cycles.
        write after every zone, photons outside zones and idle gaps of 1 to
        2000 cycles
    * - edges
-     - 17
+     - 21
      - zones of 0, 1, 512, 513 and 600 photons, the outside counter at 127,
        the overflow counter at 63, bins below 0, one bin hit by every photon,
        a zero weight sum, code 0 alone with 512 photons in one bin (0xFE00),
@@ -161,7 +163,11 @@ scheduled intervals of a case add up to at most 23,500 core_clk cycles.
    * - reset
      - 6
      - full zones with distinct packets and idle gaps, for core, ts and host
-       resets applied by the testbench
+       resets applied by the testbench, and a burst of 48 code-table writes
+       that rewrite 12 shots with the values they hold, for core resets
+       during table writes. Every zone has a photon of each code from those
+       shots and from shots 0 and 256 in its peak bin, so any corrupted
+       table byte changes a packet.
    * - registers
      - 27
      - every CODE_ENABLE value, search windows at the ends of the bin range,

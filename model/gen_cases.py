@@ -116,10 +116,30 @@ def in_bin(rng, table, code, position, count, shots=None):
 def case_workload(rng):
     stream = Stream()
     table = random_table(rng)
-    stream.whole_table(table)
+    writes = [(CODE_ENABLE, 0xF), (PEAK_FIRST, 0), (PEAK_LAST, 511)]
+    for shot in range(model.SHOTS):
+        if shot in (128, 256, 384):
+            stream.register(*writes[shot // 128 - 1])
+        for code in range(model.CODES):
+            stream.table_byte(shot, code, table[shot][code])
+
+    # one register write per zone, at its reset value, alternately inside and after the zone
     for index in range(8):
-        stream.zone(scene(rng, table, 512), f"512 photons, background and one return per code ({index})")
-    return stream, "Eight full zones back to back, for the sustained workload and the zone interval."
+        photons = scene(rng, table, 512)
+        address, data = writes[index % len(writes)]
+        inside = index % 2 == 0
+        stream.start()
+        stream.photons(photons[:256])
+        if inside:
+            stream.register(address, data)
+        stream.photons(photons[256:])
+        place = "inside" if inside else "after"
+        stream.end(f"512 photons, background and one return per code, register write {place} the zone ({index})")
+        if not inside:
+            stream.register(address, data)
+    return stream, ("Eight full zones back to back, for the sustained workload and the zone interval. Register writes "
+                    "between the code-table writes and one per zone, which must not stall the stream, rewrite the "
+                    "registers with their reset values.")
 
 
 def case_random(rng):
@@ -354,15 +374,36 @@ def case_reset(rng):
     stream = Stream()
     table = random_table(rng)
     stream.whole_table(table)
+
+    # Rewrite shots whose offsets differ from those of shots 0 and 256, and are
+    # not 0, so that a rewrite landing on shot 0 or 256 or with a cleared byte
+    # would change the peak of every zone.
+    def distinct(shot):
+        return all(table[shot][code] not in (0, table[0][code], table[256][code]) for code in range(model.CODES))
+
+    rewritten = sorted(rng.sample([shot for shot in range(1, 256) if distinct(shot)], 6)
+                       + rng.sample([shot for shot in range(257, 512) if distinct(shot)], 6))
+    for shot in rewritten:
+        for code in range(model.CODES):
+            stream.table_byte(shot, code, table[shot][code])
+    marked = [0, 256] + rewritten
+
     for index in range(6):
         distances = [20 + 40 * index + 9 * code for code in range(model.CODES)]
+        photons = [(shot, fine_time(rng, table[shot][code] + distances[code] + 1))
+                   for code in range(model.CODES) for shot in marked]
+        photons += scene(rng, table, 512 - len(photons), share=0.15, distances=distances)
+        rng.shuffle(photons)
         label = "512 photons, returns at bins " + ", ".join(map(str, distances))
-        stream.zone(scene(rng, table, 512, share=0.15, distances=distances), label)
+        stream.zone(photons, label)
         stream.idle(300)
     note = ("Resets may be applied once the first packet has been received, because the code table is then "
             "complete and a core reset keeps it. Around a reset, packets may be lost or repeated, but every "
             "packet received must equal one of the packets of reset.result.hex, apart from the zone number and "
-            "the outside count in the header (bits 30:16).")
+            "the outside count in the header (bits 30:16). After the whole table, the bytes of shots "
+            + ", ".join(map(str, rewritten)) + " are written again with the values they hold, and the testbench "
+            "repeats these writes around core resets. Every zone has one photon of each code from each of these "
+            "shots and from shots 0 and 256 in the bin after the return, which is then the peak bin.")
     return stream, "Full zones with distinct packets, for core, ts and host resets. " + note
 
 

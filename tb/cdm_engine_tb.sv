@@ -79,7 +79,9 @@ module cdm_engine_tb;
   int stamp_gap_pct;
   int ready_low_pct;
   int sweep_steps;
+  int table_positions;
   bit loose;
+  bit prologue_flow;
   bit cycle_stream;
   bit stall_windows;
   bit verbose;
@@ -134,12 +136,17 @@ module cdm_engine_tb;
   bit entry_mid_zone [STREAM_DEPTH];
   int pauses_before [STREAM_DEPTH];
   int zone_end_entry [ZONE_LIMIT];
+  int rewrite_begin;
 
   // Stamp port state
   int stream_index;
   int gap_left;
   bit stream_done;
   bit stamp_enabled;
+  bit stream_paused;
+  bit replay_active;
+  int replay_return;
+  int replay_taken;
   bit stall_active;
   longint stamps_taken;
   int taken_index;
@@ -237,6 +244,7 @@ module cdm_engine_tb;
     stamp_gap_pct = 0;
     ready_low_pct = 0;
     sweep_steps = 40;
+    table_positions = 12;
     loose = 1'b0;
     cycle_stream = 1'b0;
     stall_windows = 1'b0;
@@ -261,12 +269,17 @@ module cdm_engine_tb;
     endcase
     if ($value$plusargs("case=%s", text))
       case_name = text;
+
+    // A faster ts_clk fills the stamp FIFO on a long stream of any kind
+    prologue_flow = ts_period >= core_period;
     if ($value$plusargs("stamp_gaps=%d", number))
       stamp_gap_pct = number;
     if ($value$plusargs("ready_low=%d", number))
       ready_low_pct = number;
     if ($value$plusargs("sweep_steps=%d", number))
       sweep_steps = number;
+    if ($value$plusargs("table_resets=%d", number))
+      table_positions = number;
     if ($value$plusargs("watchdog_us=%f", value))
       watchdog_ns = value * 1000.0;
     verbose = $test$plusargs("verbose");
@@ -288,6 +301,10 @@ module cdm_engine_tb;
     gap_left = 0;
     stream_done = 1'b0;
     stamp_enabled = 1'b0;
+    stream_paused = 1'b0;
+    replay_active = 1'b0;
+    replay_return = 0;
+    replay_taken = 0;
     stall_active = 1'b0;
     stamps_taken = 0;
     taken_index = -1;
@@ -343,6 +360,7 @@ module cdm_engine_tb;
     logic [31:0] word;
     bit open_zone;
     int opened_at;
+    bit written [2048];
 
     stream_path = {case_dir, "/", case_name, ".stream.hex"};
     result_path = {case_dir, "/", case_name, ".result.hex"};
@@ -432,6 +450,19 @@ module cdm_engine_tb;
         end
       end
     end
+    // Code-table writes before the first zone that rewrite a byte already written
+    rewrite_begin = -1;
+    for (int index = 0; index < 2048; index++)
+      written[index] = 1'b0;
+    for (int index = 0; index < prologue_end && rewrite_begin < 0; index++) begin
+      word = stream_mem[index][31:0];
+      if (stream_mem[index][35:32] == ENTRY_STAMP && word[31:30] == 2'b10) begin
+        if (written[{word[20:12], word[11:10]}])
+          rewrite_begin = index;
+        written[{word[20:12], word[11:10]}] = 1'b1;
+      end
+    end
+
     if (zone_total != result_words / PACKET_WORDS || prologue_end < 0) begin
       fail($sformatf("case %s closes %0d zones for %0d packets", case_name, zone_total, result_words / PACKET_WORDS));
       end_run();
@@ -475,6 +506,13 @@ module cdm_engine_tb;
     if (entry_closes[stream_index] >= 0)
       zone_close_time[entry_closes[stream_index]] = $realtime;
     stream_index++;
+    if (replay_active) begin
+      replay_taken++;
+      if (stream_index == prologue_end) begin
+        stream_index = replay_return;
+        replay_active = 1'b0;
+      end
+    end
     advance_stream();
     ->stamp_event;
   endtask
@@ -486,6 +524,10 @@ module cdm_engine_tb;
     end
     if (stamp_valid && !taken)
       return;
+    if (stream_paused) begin
+      stamp_valid = 1'b0;
+      return;
+    end
     if (gap_left > 0) begin
       gap_left--;
       stamp_valid = 1'b0;
@@ -523,6 +565,11 @@ module cdm_engine_tb;
                    && $realtime - core_release_time > READY_RISE_CYCLES * core_period) begin
         fail($sformatf("stamp_ready still low %0d core_clk cycles after the core reset ended", READY_RISE_CYCLES));
         ready_rise_pending = 1'b0;
+      end else if (stamp_valid && prologue_flow && !ready_rise_pending && !replay_active && stream_index < prologue_end
+                   && core_rst_n && ts_rst_n) begin
+        fail($sformatf("stamp_ready fell at stream entry %0d, before the first zone, where no word may wait",
+                       stream_index));
+        prologue_flow = 1'b0;
       end else if (ts_rst_n && core_rst_n && $isunknown(stamp_ready)) begin
         fail("stamp_ready is unknown");
       end
@@ -941,6 +988,55 @@ module cdm_engine_tb;
     wait_until(next_header - 100.0);
     pulse_reset(1'b1, 1'b0, 1'b0, 3.0 * RESET_MIN_NS, "core alone around a packet write");
     wait_recovery(1'b0, last_release_time, 150000.0);
+
+    run_table_resets(table_positions);
+  endtask
+
+  // Core resets during a burst of code-table writes that rewrite bytes with
+  // the values they hold. The stream stops after an end marker until the
+  // zone's packet is out, so that the writes are applied one a cycle from a
+  // known start. A write that a reset cuts must be dropped or completed, and
+  // one that lands on a cleared address or with cleared data changes the peak
+  // of every later zone.
+  task automatic run_table_resets(input int positions);
+    real offset;
+    int zone;
+    real deadline;
+    if (rewrite_begin < 0) begin
+      fail($sformatf("case %s has no code-table rewrites before its first zone", case_name));
+      return;
+    end
+    for (int step = 0; step < positions && !finished; step++) begin
+      do
+        @(stamp_event);
+      while (!finished && entry_closes[taken_index] < 0);
+      stream_paused = 1'b1;
+      zone = entry_closes[taken_index];
+      deadline = $realtime + 150000.0;
+      while (!finished && last_zone != zone && $realtime < deadline)
+        @(packet_event or posedge host_clk);
+      if (last_zone != zone)
+        fail($sformatf("no packet of case zone %0d before the code-table rewrites", zone));
+      #(1000.0);
+
+      replay_return = stream_index;
+      stream_index = rewrite_begin;
+      replay_taken = 0;
+      replay_active = 1'b1;
+      stream_paused = 1'b0;
+      while (!finished && replay_taken == 0)
+        @(stamp_event);
+
+      // Steps of 3.13 cycles, so that the reset meets every phase of both clocks
+      offset = (0.5 + 3.13 * step) * core_period;
+      #(offset);
+      if (!replay_active)
+        fail("the core reset came after the last code-table rewrite was taken");
+      pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_NS,
+                  $sformatf("core, %0.2f ns after the first of %0d code-table rewrites, %0d taken", offset,
+                            prologue_end - rewrite_begin, replay_taken));
+      wait_recovery(1'b0, last_release_time, 150000.0);
+    end
   endtask
 
   // Resets swept over the phases of transfers between the clocks: an end
