@@ -11,8 +11,8 @@ of them, in several cases with a different mechanism than the one first
 suggested, and the rows give the answer that holds.
 
 Sections are those of the cdm_engine specification unless another document
-is named. Every covering check is planned, and its status is updated as the
-run lands.
+is named. The status column says what has run on the design as it stands.
+Checks that need the routed layout are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +34,11 @@ run lands.
        for assertion and release, and a host reset makes the readout resend
        its packet from the header. Clocks, modes and resets, Resets, and
        Units and pipeline, Result FIFO and confirmation.
-     - Testbench runs test=reset_core, test=reset_ts and test=reset_host
-       with each reset stepped through every cycle of a transfer.
-       Clock-domain crossing check on the final netlist.
-     - planned
+     - Testbench runs test=resets (each reset alone, together, in a zone,
+       inside a packet, with result_ready low) and test=reset_sweep (resets
+       stepped over the phases of both crossings). Clock-domain crossing
+       check on the final netlist.
+     - bench runs pass; crossings planned
    * - 2
      - In the stream Z0 E0 Z1 E1 W, the code-table write was applied in the
        idle cycle between the two zones, so zone 1, closed before W, was
@@ -45,8 +46,9 @@ run lands.
      - medium
      - A code-table write waits in the parser, and the stream behind it,
        until no closed zone is queued or in a pass. Function, Code table.
-     - Testbench run test=config_order with Z0 E0 Z1 E1 W and Z0 E0 Z1 W E1.
-     - planned
+     - Testbench run test=ordering, code-table and register writes right
+       after end markers while zones are queued.
+     - passes
    * - 3
      - Nothing realigned the stream after a reset. A core reset after photon
        200 of a zone flushed the FIFO, and the remaining 311 photons with
@@ -55,9 +57,9 @@ run lands.
      - Zones open with a start marker, and after a core or ts reset the
        parser drops photons until the next one. Function, Zones, and
        Clocks, modes and resets, Resets.
-     - Testbench runs test=reset_core and test=reset_ts check that no zone
-       cut by a reset gives a packet.
-     - planned
+     - Testbench runs test=resets and test=reset_sweep: every packet must
+       equal one of a whole zone's packets.
+     - passes
    * - 4
      - The background h_c / 512 is 0 or 1 as an integer. Hit counts (512,
        470, 430, 400) gave backgrounds (1, 0, 0, 0) instead of about (1.0,
@@ -65,9 +67,9 @@ run lands.
      - high
      - Counts are kept at 512 times scale, n_c = max(512 raw_c - h_c, 0) in
        19 bits and S in 21 bits. Function, Reassignment (pass 2).
-     - Reference model check of the worked example. Testbench run
-       test=background with a background and one return per code.
-     - planned
+     - Reference model unit test of the worked example. Testbench run
+       test=edges with a background-only zone and one return per code.
+     - passes
    * - 5
      - scan_en was held by case analysis in both modes, so it was never
        timed, and sign-off rejects an inserted enable that is constant in
@@ -78,9 +80,10 @@ run lands.
        scan_in, and every port is constrained or a commented false path in
        each mode. Clocks, modes and resets, Modes, and cdm_engine
        interface, Ports.
-     - Early and full sign-off timing in func and shift, with the check for
-       unconstrained ports.
-     - planned
+     - Early sign-off run on the placed layout (sdc, constrained,
+       exceptions in func and shift, run r03). Full sign-off timing in both
+       modes.
+     - early run passes; full run planned
    * - 6
      - Pass 2 wrote about 10 cycles after its photon read, against the limit
        of 7 that holds for both passes. With a registered front end the bank
@@ -90,9 +93,11 @@ run lands.
      - The photon buffer's read data drive the code-table address directly
        (a half-cycle path), so bank data come at edge 4, pass 1 writes at
        edge 5 and pass 2 at edge 7. Units and pipeline, Front end.
-     - Placed and sign-off timing report of the half-cycle path and of
-       cycle 6. Assertion in the bank RTL on the read-to-write latency.
-     - planned
+     - Placed timing of the half-cycle path (+2.40 ns, run r02) and of
+       cycle 6 into the banks (runs r02 to r04). Read-to-write latency
+       assertions in cdm_hist_bank, active in every bench run. Sign-off
+       timing.
+     - placed timing met; sign-off planned
    * - 7
      - A same-edge read and write of one bin returns an undefined word.
        Forwarding only the weighted half left the raw half, which feeds n_c
@@ -103,7 +108,7 @@ run lands.
        newest match. Units and pipeline, Front end.
      - Testbench run test=collide with the SRAM model that returns X on a
        same-edge collision.
-     - planned
+     - passes
    * - 8
      - Seven of the nine read-address pins of a 512 x 32 bank sit on its end
        edge, 320 to 416 um from the read-data edge that faces the trunk.
@@ -112,9 +117,9 @@ run lands.
        counted in its tracks and in the address timing. Physical design,
        Floorplan sets the channels (at least 60 um) but does not yet name
        this route.
-     - Placement and global-route congestion maps. Placed timing report of
-       the bank read-address paths.
-     - planned
+     - Placement density picture (runs r03, r04). Global-route congestion
+       map and placed timing of the bank read-address paths.
+     - congestion planned
    * - 9
      - The gates cannot see the clock at 0.3 ns. The pin is 537 um from the
        mux, which costs 0.46 ns, so they see it at about 0.8 ns. The
@@ -134,9 +139,10 @@ run lands.
      - medium
      - Register writes never stall, and each zone copies the registers when
        it closes. Function, Registers.
-     - Testbench run test=register_per_zone, FIGURE zone_cycles at most
-       1,600.
-     - planned
+     - Testbench run test=workload with one register write per zone: six
+       intervals of 1,549 cycles, and a check that stamp_ready never falls
+       for a register write.
+     - passes
    * - 11
      - The SRAM read budget was taken as 4.7 ns, but uncertainty, skew,
        clock OCV and scan flip-flop setup leave about 3.9 ns. A read-data
@@ -145,9 +151,10 @@ run lands.
      - low
      - A 3.9 ns budget, and a buffer or the capture register within 100 um
        of every read-data pin. Physical design, Timing budgets.
-     - Placed timing report of the SRAM read paths. Sign-off capacitance
-       check on the read-data nets.
-     - planned
+     - Placed timing of the SRAM read paths (code table +2.90 ns, bank read
+       +4.10 ns, run r02). Sign-off capacitance check on the read-data
+       nets.
+     - placed timing met; electrical planned
    * - 12
      - The code table was left ungated, although only intake and
        configuration may stay ungated. Its two macros' clocks cost about
@@ -155,9 +162,9 @@ run lands.
      - low
      - The code table sits under gate 2, which also opens for code-table
        writes. Clocks, modes and resets, Clock gating.
-     - Idle power report. Clock structure report with the code-table macros
-       below gate 2.
-     - planned
+     - The code-table wrapper is clocked by gate 2 in the RTL. Idle power
+       measurement from the workload's idle stretch.
+     - RTL as specified; idle power planned
    * - 13
      - After one zone both result FIFO pointers are 9 and gate 4 is closed.
        A host reset alone cleared the read pointer while the write pointer,
@@ -168,9 +175,9 @@ run lands.
        flushes the read side up to the write pointer, so no old word comes
        out. Clocks, modes and resets, Resets (Host reset alone, Resets
        together).
-     - Testbench run test=reset_host_idle with gate 4 closed and both
-       pointers nonzero, expecting no word.
-     - planned
+     - Testbench run test=resets with a host reset between packets, when
+       gate 4 is closed: no word may come out.
+     - passes
    * - 14
      - A ts reset cleared the stamp FIFO write pointer at once, and for one
        core cycle the FIFO looked non-empty. The parser took a stale word
@@ -181,10 +188,9 @@ run lands.
        first word after the reset carries a restart flag, and the parser
        abandons the open zone before it handles that word. Clocks, modes
        and resets, Resets (ts reset alone).
-     - Testbench run test=reset_ts_stale with an open zone, equal nonzero
-       pointers and a synchronizer model that adds a random cycle. The cut
-       zone gives no packet.
-     - planned
+     - Testbench run test=reset_sweep with ts resets stepped over seven
+       ts_clk cycles around an end marker: the cut zone gives no packet.
+     - passes
    * - 15
      - A core reset during a code-table write cleared the address, select
        and write flip-flops asynchronously at slightly different times, so
@@ -194,10 +200,10 @@ run lands.
      - The core reset clears the SRAM selects and gate enables synchronously
        and asserts the internal reset one cycle later, with the gated clocks
        stopped. Clocks, modes and resets, Resets (Core reset alone).
-     - Testbench run test=reset_core_table with the reset stepped through a
-       code-table write, and an assertion that every SRAM select and gate
-       enable is low when the internal reset asserts.
-     - planned
+     - Testbench run test=resets with a core reset at twelve points of a
+       burst of code-table rewrites; every later packet must match the
+       model. A deliberately broken copy of the RTL was seen to fail it.
+     - passes
    * - 16
      - A packet takes 107 ns to write and at least 180 ns to read. A host
        reset after word 5 had been read flushed words 6 to 9, and the
@@ -208,10 +214,9 @@ run lands.
        the host side active throughout, and only then starts the next
        sweep. After a host reset it writes the packet again from its
        header. Units and pipeline, Result FIFO and confirmation.
-     - Testbench run test=reset_host with the reset at every word of a
-       packet and with result_ready held low. Every packet arrives complete
-       at least once.
-     - planned
+     - Testbench run test=resets with host resets inside a packet and with
+       result_ready low: every packet arrives whole at least once.
+     - passes
    * - 17
      - With the stamp port saturated, a core reset cleared the parser and
        the FIFO read side at once, while stamp_ready stayed high for two or
@@ -223,10 +228,10 @@ run lands.
        Words taken before it fell can still be flushed, so the host repeats
        recent configuration (cdm_engine interface, Resets). Clocks, modes
        and resets, Resets (Core reset alone).
-     - Testbench run test=reset_core with the stamp port saturated, and an
-       assertion that no word is accepted while the internal core reset is
-       asserted.
-     - planned
+     - Testbench checks in every run that no stamp word is accepted later
+       than three ts_clk edges after core_rst_n falls and until the
+       clearing sweep ends.
+     - passes
    * - 18
      - At REASSIGN_CYCLES = 2 with two multipliers for four codes, codes 2
        and 3 would multiply in cycle 7 and write at edge 8, beyond the limit
@@ -236,9 +241,10 @@ run lands.
        second cycle, so every code still writes at edge 7. A 512-photon
        zone then takes 2,060 cycles, above 1,600. Units and pipeline, Zone
        schedule.
-     - Testbench run at REASSIGN_CYCLES = 2 with the bank latency assertion.
-       Synthesis area report at both settings.
-     - planned
+     - Synthesis at both settings (run r01). A testbench run at
+       REASSIGN_CYCLES = 2 is not possible in the sign-off bench, which
+       keeps the default parameter.
+     - synthesis done; no bench run at 2
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the
