@@ -45,3 +45,12 @@ without taps and end caps; the eight macros add 2.09 mm2.
      - not routed
      - not routed
      - 17,798 placed
+   * - `r04 <r04_read_tags_fix.rst>`_
+     - see the record
+     - detailed placement
+     - +0.263
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 12,833 synthesized
