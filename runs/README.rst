@@ -46,7 +46,7 @@ without taps and end caps; the eight macros add 2.09 mm2.
      - not routed
      - 17,798 placed
    * - `r04 <r04_read_tags_fix.rst>`_
-     - see the record
+     - 3f017d6
      - detailed placement
      - +0.263
      - 0

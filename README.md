@@ -16,23 +16,24 @@ The layout is placed, not yet routed, so **the block is not signed off**.
 
 ## Targets and results
 
-Figures from commit 7ba4eb2 (RTL and flow), runs r01 to r03 in `runs/` and
-the sign-off command's function checks on the same RTL.
+Figures from commit 3f017d6 (RTL, testbench and flow): run r04 in `runs/`,
+and the sign-off command's function checks on the same tree.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
 | Zone of 512 photons, both passes, readout and clear | at most 1,600 core_clk cycles | 1,550 (testbench, workload run) | met |
-| Setup, func, ss_100C_1v60 | no negative slack | -0.124 ns placed, ideal clocks (r03) | open |
-| Setup, shift, ss_100C_1v60 | no negative slack | +20.33 ns placed, ideal clocks (r03) | open until routed |
+| Setup, func, ss_100C_1v60 | no negative slack | +0.263 ns placed, ideal clocks (r04) | open until routed |
+| Setup, shift, ss_100C_1v60 | no negative slack | +20.3 ns placed, ideal clocks (r04) | open until routed |
 | Hold, ss and ff_n40C_1v95 | no negative slack | not run (no clock tree yet) | open |
 | core_clk insertion delay, skew | 3.5 ns, 0.6 ns | not run | open |
 | ts_clk and host_clk insertion delay, skew | 3.0 ns, 0.5 ns | not run | open |
-| Four regional gates within two levels of the root | yes | gates placed one level below the core_clk mux (r03) | open until the tree is built |
+| Four regional gates within two levels of the root | yes | gates placed one level below the core_clk mux (r04) | open until the tree is built |
 | Idle standard-cell power | at most 15% of full load | not run | open |
 | Static IR drop | at most 3% per rail | not run | open |
 | Utilization at the floorplan | 46% | 46.2%, core 2,709.4 x 1,789.8 um | met |
-| Placed cells | about 36,000 planned, 72,000 ceiling | 17,798 placed, 13,012 synthesized | below plan (r01) |
+| Placed cells | about 36,000 planned, 72,000 ceiling | 17,680 placed, 12,833 synthesized | a third of the plan (r01, r04) |
 | Testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs pass; coverage passes | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 22 of 30 (73%), 15 of 20 | open: the eight survivors change no output, see tb/README.rst |
 | Equivalence of the placed netlist | proved | proved in functional mode | met |
 
 ## Using the repository
@@ -74,10 +75,11 @@ content of its inputs changes.
 
 Closed: the specification, the interface description and the review table;
 the reference model and its cases; the whole RTL at full size; the testbench
-(12 runs, 27 s); the constraints by mode; synthesis, floorplan, grid, scan
+(12 runs, about 15 s); the constraints by mode; synthesis, floorplan, grid, scan
 swap and stitching, clock-root placement and placement; equivalence of the
 placed netlist; the early sign-off run.
 
-Open: clock trees, routing, GDS and the full sign-off run; hold; the pass-2
-write path to the banks (-0.124 ns placed); the RTL freeze; see
+Open: clock trees, routing, GDS and the full sign-off run; hold; the
+pass-2 write path to the banks, which has only 0.26 ns placed; the mutation
+score (listed in `signoff/pending`); the RTL freeze; see
 `doc/design_review.rst` for the checks still planned.
