@@ -550,7 +550,13 @@ Floorplan
 
 The core is 1.5 wide for 1 high, and its area is (standard-cell area + macro
 area) / 0.46, from the trial synthesis. The eight macros cover 2.09 mm2 (six
-683.1 x 416.54 um and two 479.78 x 397.5 um). The macros stand in two rows
+683.1 x 416.54 um and two 479.78 x 397.5 um). The trial synthesis gives
+0.153 mm2 of standard cells, so the core needs 4.87 mm2, which at 1.5 to 1
+is 2,703 um wide. A macro row with its three channels needs 2,709 um, so the
+core is widened to that: 2,709.4 x 1,789.8 um (46.2%), in a die of
+2,739.8 x 1,827.8 um. Each macro row stands 120 um inside the core edge, and
+that outer strip takes the banks' write ports and the logic that drives
+them. The trunk between the rows is then about 700 um high. The macros stand in two rows
 with a horizontal trunk between them that carries the data flow from west to
 east. Each row holds, from west to east, a photon buffer, a code table and
 two histogram banks, with channels of at least 60 um between macros. The
@@ -617,7 +623,8 @@ Scan
 ~~~~
 
 Every flip-flop is replaced with a scan flip-flop in eight chains, balanced to
-within 10% and ordered by placement. A chain that passes from one clock tree
+within 10% and ordered by placement. With 3,745 flip-flops a chain holds 468
+or 469. A chain that passes from one clock tree
 to another gets a lockup latch (sky130_fd_sc_hd__dlxtn_1), and no chain ends
 on the first stage of a synchronizer. The scan ports exist in the RTL, with
 scan_out tied low until the chains are stitched.
