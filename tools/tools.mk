@@ -12,3 +12,6 @@ EQUIV = tools/equiv.sh
 
 # Constraint queries that matched nothing, from the layout tool's messages
 LOG_CHECK = tools/check_log.sh
+
+# Clock tree options that only the layout tool's tree builder takes
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW)
