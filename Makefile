@@ -23,8 +23,9 @@ export SRAMS SRAM_FLOW_LEFS SRAM_FLOW_LIBS DONT_USE_CELLS FLOW_SDC RTL_FILES BUI
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO OUTER_STRIP SRAM_TOP_PITCH SRAM_TOP_OFFSET
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CONTROL_PIN_SPAN SIGNAL_LAYERS CLOCK_LAYERS
 export GRID_PITCH_MET4 GRID_PITCH_MET5 GRID_WIDTH PLACE_DENSITY ENDCAP_CELL
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW HOLD_MARGIN
-export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_STEP
+export CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN
+export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL
 
 .PHONY: synth floorplan scan pdn place cts global-route route gds check-floorplan test-check-floorplan FORCE
 
@@ -123,17 +124,16 @@ $(REPORT_DIR)/%_clocks.rpt: $(BUILD_DIR)/%.odb flow/report_clocks.tcl constraint
 	STAGE=$* MODE=func MODE_SDC=constraints/cdm_engine_func.sdc PARASITICS=$(PARASITICS) \
 	  $(PNR) flow/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/$*_clocks.log
 
-# GDS: the DEF streamed with the cells' and SRAMs' layouts by KLayout, as
-# the platform does it; the technology file finds its LEFs from the DEF's
-# folder, so they are copied there.
+# GDS: the routed DEF merged with the cells' and SRAMs' layouts by KLayout,
+# as the platform does it. The technology file names its LEFs relative to
+# the DEF's folder; with other paths the vias are lost with a warning only.
 GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
 $(BUILD_DIR)/8_route.gds: $(BUILD_DIR)/8_route.def $(SRAM_FLOW_LEFS)
-	cp $(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEFS) $(BUILD_DIR)/
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEFS),<lef-files>$(notdir $(lef))</lef-files>)|' \
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEFS),<lef-files>$(shell realpath --relative-to=$(BUILD_DIR) $(lef))</lef-files>)|' \
 	  $(PLATFORM_DIR)/sky130hd.lyt > $(BUILD_DIR)/sky130hd.lyt
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_FILES)" \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $<) -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/sky130hd.lyt -rd layer_map="" \
-	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/8_route_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/8_route_gds.log
 
 # Placed timing under each sign-off mode's own constraints
 $(REPORT_DIR)/place_timing_%.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tcl constraints/cdm_engine_%.sdc

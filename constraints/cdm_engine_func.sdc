@@ -54,12 +54,20 @@ set_input_delay -clock host_clk -min 0.0 [get_ports result_ready]
 # A chain ends on a core_clk or a ts_clk flip-flop, whose output also
 # toggles in function, so scan_out is timed on both clocks here; the
 # crossing bound below holds the pair that does not launch it. scan_in
-# reaches only scan data pins, which scan_en = 0 deselects.
+# reaches only scan data pins, which scan_en = 0 deselects. Chains 0 and 1
+# start on ts_clk flip-flops, because the stitching takes the ts_clk tree
+# first, so their inputs are timed on ts_clk and the others on core_clk.
+# The shift mode's hold buffers sit on these inputs, so their func budget is
+# kept small.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ts_outside [at_mean_arrival ts_clk]
-set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set ts_chain_inputs [get_ports {scan_in[0] scan_in[1]}]
+set core_chain_inputs [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$ts_outside -max 0.5 $ts_chain_inputs
+set_input_delay {*}$ts_outside -min 0.0 $ts_chain_inputs
+set_input_delay {*}$core_outside -max 0.5 $core_chain_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_chain_inputs
 set_output_delay {*}$core_outside -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$ts_outside -max 2.0 -add_delay [get_ports {scan_out[*]}]

@@ -9,6 +9,7 @@ CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 SITE = unithd
@@ -19,7 +20,6 @@ ENDCAP_CELL = sky130_fd_sc_hd__decap_3
 # SRAMs, with a typical view only
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_LEFS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)
 SRAM_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
 
 # Cells that the platform keeps out of the netlist
@@ -53,3 +53,25 @@ GRID_WIDTH = 1.6
 
 # Placement
 PLACE_DENSITY = 0.62
+
+# Clock trees
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_MAX_SKEW = 0.5
+CTS_MAX_SINK_SLEW = 0.3
+CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
+CTS_BALANCE_STEP = 0.15
+HOLD_MARGIN = 0.1
+SETUP_MARGIN = 0.1
+
+# Global and detailed routing
+ROUTING_ADJUSTMENTS = met1 0.45 met2 0.3 met3 0.1 met4 0.1
+DIODE_CELL = sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN = 30
+FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Extraction, by the kit's rules at each corner
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_RULES_SLOW = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_RULES_FAST = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+RCX_RULES_TYPICAL = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre

@@ -3,7 +3,7 @@
 # Design
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-foreach lef $::env(SRAM_LEFS) {
+foreach lef $::env(SRAM_FLOW_LEFS) {
   read_lef $lef
 }
 read_liberty $::env(SLOW_LIB)

@@ -1,11 +1,12 @@
-# Picture of the placed block: cells, SRAMs and blockages, without the grid
+# Picture of a stage: cell density, SRAMs and blockages, without the grid,
+# and the congestion markers of global routing where given
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-foreach lef $::env(SRAM_LEFS) {
+foreach lef $::env(SRAM_FLOW_LEFS) {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/5_place.def
+read_def $::env(BUILD_DIR)/$::env(STAGE).def
 
 # A failing command would leave the window open, so any error ends the run.
 if {[catch {
@@ -21,11 +22,16 @@ if {[catch {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 
   set block [ord::get_db_block]
+  if {[info exists ::env(MARKERS)]} {
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(MARKERS)]
+    gui::select_marker_category $markers
+  }
+
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   save_image -width 640 \
     -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
-    $::env(BUILD_DIR)/5_place.png
+    $::env(BUILD_DIR)/$::env(STAGE).png
 } message]} {
   puts stderr $message
   exit 1

@@ -4,7 +4,10 @@ Runs
 Every run that decided something has a record here. Figures are at
 ss_100C_1v60 in func, with 5% OCV (10% on the SRAMs), the locked uncertainty
 and ideal clocks until the clock tree exists. Area is the standard-cell area
-without taps and end caps; the eight macros add 2.09 mm2.
+without taps, end caps and fill; the eight macros add 2.09 mm2. From r05 on
+the clocks are propagated and hold is given at both corners. The worst slack
+then includes two scan_in paths that the func constraints put under a
+crossing bound (r05), so the core_clk slack stands beside it.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +57,30 @@ without taps and end caps; the eight macros add 2.09 mm2.
      - not routed
      - not routed
      - 12,833 synthesized
+   * - `r05 <r05_clock_trees.rst>`_
+     - on b33455f
+     - clock trees, repair
+     - -5.092 (core_clk +0.564)
+     - -10.062
+     - +0.188 ss, +0.100 ff
+     - not routed
+     - not routed
+     - 18,082 cells, 0.221 mm2
+   * - `r06 <r06_global_route.rst>`_
+     - on b33455f
+     - global routing, repair, antennas
+     - -7.021 (core_clk +0.398)
+     - -13.826
+     - +0.388 ss, +0.121 ff
+     - none short of tracks, 185 edges over the reserve
+     - not routed
+     - 19,321 cells, 0.234 mm2
+   * - `r07 <r07_detailed_route.rst>`_
+     - on b33455f
+     - detailed routing, fill, GDS
+     - -6.856 (core_clk +0.338)
+     - -13.673
+     - +0.367 ss, +0.119 ff
+     - as r06
+     - 0 (router and sign-off check)
+     - 19,602 cells, 0.235 mm2

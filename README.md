@@ -48,6 +48,7 @@ off.
 |---|---|
 | `make ci` | the landing checks (the test command): model unit tests, sign-off lock, design, bench and mutants, the flow through placement with its checks, equivalence, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/flow/` |
+| `make cts`, `make global-route`, `make route`, `make gds` | clock trees, global and detailed routing, each with its clock and timing report, and the merged GDS |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
@@ -64,7 +65,7 @@ content of its inputs changes.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected results |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | floorplan, scan, grid, stitching and placement scripts, and their settings |
+| `flow/` | floorplan, scan, grid, stitching, placement, clock tree and routing scripts, and their settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the floorplan and scan check |
 | `signoff/` | the sign-off configuration and the locked limits |
