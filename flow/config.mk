@@ -53,6 +53,7 @@ GRID_WIDTH = 1.6
 
 # Placement
 PLACE_DENSITY = 0.62
+SLEW_MARGIN = 10
 
 # Clock trees
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16

@@ -128,7 +128,8 @@ set_propagated_clock [all_clocks]
 
 # Repair
 estimate_parasitics -placement
-repair_design
+# A routed slew came out 1 ps over the SDC limit, so repair keeps a margin.
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -20,10 +20,12 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 source flow/stitch.tcl
 
-# Buffer the wide nets (scan enable, resets, SRAM address fan-out) before
-# judging timing, as the next stage would.
+# Every port gets its own buffer, and the wide nets (scan enable, resets,
+# SRAM address fan-out) are buffered before timing is judged, as the next
+# stage would.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Clock roots
 # The core_clk mux stands in the trunk at the top of the channel above the

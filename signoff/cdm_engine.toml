@@ -54,3 +54,38 @@ input_ns = [0.0, 0.5]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
+
+# Bits 23:22 of a stream word carry no field in any word type.
+[[allow]]
+what = "unread_input"
+names = ["stamp_data[22]", "stamp_data[23]"]
+reason = "reserved bits of every stream word type, ignored by the parser"
+
+# Crossings in func
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ts_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "each reset port is sampled by two plain flip-flops of every domain that needs it, for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.u_stamp_fifo.write_gray", "u_intake.u_stamp_fifo.read_gray", "u_result_fifo.write_gray", "u_result_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_sequencer.core_busy", "u_intake.u_stamp_fifo.ts_block", "u_result_fifo.host_side_active"]
+reason = "single-bit status flags of one domain's reset state, held for many cycles of the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_intake.u_stamp_fifo.memory", "u_result_fifo.memory"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# Crossings in shift
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ts_rst_n", "host_rst_n", "stamp_data", "stamp_valid", "result_ready"]
+modes = ["shift"]
+reason = "in scan shift only the chains move on scan_clk; the functional ports are held still and their paths are false paths in the shift constraints"
