@@ -80,10 +80,10 @@ Checks that need the routed layout are still planned.
        scan_in, and every port is constrained or a commented false path in
        each mode. Clocks, modes and resets, Modes, and cdm_engine
        interface, Ports.
-     - Early sign-off run on the placed layout (sdc, constrained,
-       exceptions in func and shift, run r03). Full sign-off timing in both
-       modes.
-     - early run passes; full run planned
+     - Early sign-off run on the placed layout (run r03). Full sign-off run
+       r08: sdc, constrained, exceptions and slack pass in func and shift
+       at ss and ff.
+     - passes (r08)
    * - 6
      - Pass 2 wrote about 10 cycles after its photon read, against the limit
        of 7 that holds for both passes. With a registered front end the bank
@@ -93,11 +93,10 @@ Checks that need the routed layout are still planned.
      - The photon buffer's read data drive the code-table address directly
        (a half-cycle path), so bank data come at edge 4, pass 1 writes at
        edge 5 and pass 2 at edge 7. Units and pipeline, Front end.
-     - Placed timing of the half-cycle path (+2.40 ns, run r02) and of
-       cycle 6 into the banks (runs r02 to r04). Read-to-write latency
-       assertions in cdm_hist_bank, active in every bench run. Sign-off
-       timing.
-     - placed timing met; sign-off planned
+     - Placed timing of the half-cycle path (+2.40 ns, run r02). Read-to-
+       write latency assertions in cdm_hist_bank, active in every bench
+       run. Sign-off slack in every mode and corner (r08).
+     - passes (r08)
    * - 7
      - A same-edge read and write of one bin returns an undefined word.
        Forwarding only the weighted half left the raw half, which feeds n_c
@@ -117,9 +116,10 @@ Checks that need the routed layout are still planned.
        counted in its tracks and in the address timing. Physical design,
        Floorplan sets the channels (at least 60 um) but does not yet name
        this route.
-     - Placement density picture (runs r03, r04). Global-route congestion
-       map and placed timing of the bank read-address paths.
-     - congestion planned
+     - Global-route congestion (r06): no edge short of tracks, 185 edges
+       one track over the reserve east of the trunk's middle. Detailed
+       routing clean (r07, r08).
+     - routes clean; the crowded block is open
    * - 9
      - The gates cannot see the clock at 0.3 ns. The pin is 537 um from the
        mux, which costs 0.46 ns, so they see it at about 0.8 ns. The
@@ -130,8 +130,9 @@ Checks that need the routed layout are still planned.
        gates one level below the mux and seeing the clock at 0.8 ns.
        Physical design, Clock structure.
      - Per-region insertion and skew report at ss and ff on the routed
-       design.
-     - planned
+       design (r05 to r08).
+     - missed: latest core_clk sinks 3.56 to 3.86 ns at ss against 3.5 ns;
+       skew within 0.6 ns
    * - 10
      - A register write between zones stalled the stream behind it. One
        write per zone with the stamp port saturated gave about 2,080 cycles
@@ -152,9 +153,8 @@ Checks that need the routed layout are still planned.
      - A 3.9 ns budget, and a buffer or the capture register within 100 um
        of every read-data pin. Physical design, Timing budgets.
      - Placed timing of the SRAM read paths (code table +2.90 ns, bank read
-       +4.10 ns, run r02). Sign-off capacitance check on the read-data
-       nets.
-     - placed timing met; electrical planned
+       +4.10 ns, run r02). Sign-off slack and electrical checks (r08).
+     - slack passes; electrical rerun after the port-buffer fix
    * - 12
      - The code table was left ungated, although only intake and
        configuration may stay ungated. Its two macros' clocks cost about
@@ -162,8 +162,9 @@ Checks that need the routed layout are still planned.
      - low
      - The code table sits under gate 2, which also opens for code-table
        writes. Clocks, modes and resets, Clock gating.
-     - The code-table wrapper is clocked by gate 2 in the RTL. Idle power
-       measurement from the workload's idle stretch.
+     - The code-table wrapper is clocked by gate 2 in the RTL. Sign-off
+       power of the workload (94.7 mW, r08). Idle power measurement from
+       the workload's idle stretch.
      - RTL as specified; idle power planned
    * - 13
      - After one zone both result FIFO pointers are 9 and gate 4 is closed.

@@ -84,3 +84,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - as r06
      - 0 (router and sign-off check)
      - 19,602 cells, 0.235 mm2
+   * - `r08 <r08_first_signoff.rst>`_
+     - 436b714
+     - full sign-off run on r07
+     - +0.557 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - as r06
+     - 0 (DRC deck and router)
+     - 12,825 synthesized, 0.235 mm2
