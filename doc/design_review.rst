@@ -153,8 +153,8 @@ Checks that need the routed layout are still planned.
      - A 3.9 ns budget, and a buffer or the capture register within 100 um
        of every read-data pin. Physical design, Timing budgets.
      - Placed timing of the SRAM read paths (code table +2.90 ns, bank read
-       +4.10 ns, run r02). Sign-off slack and electrical checks (r08).
-     - slack passes; electrical rerun after the port-buffer fix
+       +4.10 ns, run r02). Sign-off slack and electrical checks (r08, r09).
+     - passes (r09)
    * - 12
      - The code table was left ungated, although only intake and
        configuration may stay ungated. Its two macros' clocks cost about

@@ -93,3 +93,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - as r06
      - 0 (DRC deck and router)
      - 12,825 synthesized, 0.235 mm2
+   * - `r09 <r09_second_signoff.rst>`_
+     - 9cd2d81
+     - full sign-off run, SIGNOFF OPEN
+     - +0.322 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - none
+     - 0 (DRC deck and router)
+     - 12,825 synthesized, 0.231 mm2

@@ -12,29 +12,33 @@ times on the receiver die.
 
 ![Placed layout, cell density over the two macro rows and the trunk](runs/cdm_engine_placed.png)
 
-The layout is placed, not yet routed, so **the block is not signed off**.
+The layout is routed and its last full sign-off run ended SIGNOFF OPEN, with
+28 checks passed and only the mutation score open, so **the block is not
+signed off**. The core_clk insertion delay, which the command does not
+judge, is also missed (`signoff/pending`).
 
 ## Targets and results
 
-Figures from commit 3f017d6 (RTL, testbench and flow): run r04 in `runs/`,
-and the sign-off command's function checks on the same tree.
+Figures from commit 9cd2d81: the full sign-off run r09 on the routed layout,
+and the runs named in `runs/README.rst`.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
 | Zone of 512 photons, both passes, readout and clear | at most 1,600 core_clk cycles | 1,550 (testbench, workload run) | met |
-| Setup, func, ss_100C_1v60 | no negative slack | +0.263 ns placed, ideal clocks (r04) | open until routed |
-| Setup, shift, ss_100C_1v60 | no negative slack | +20.3 ns placed, ideal clocks (r04) | open until routed |
-| Hold, ss and ff_n40C_1v95 | no negative slack | not run (no clock tree yet) | open |
-| core_clk insertion delay, skew | 3.5 ns, 0.6 ns | not run | open |
-| ts_clk and host_clk insertion delay, skew | 3.0 ns, 0.5 ns | not run | open |
-| Four regional gates within two levels of the root | yes | gates placed one level below the core_clk mux (r04) | open until the tree is built |
-| Idle standard-cell power | at most 15% of full load | not run | open |
-| Static IR drop | at most 3% per rail | not run | open |
-| Utilization at the floorplan | 46% | 46.2%, core 2,709.4 x 1,789.8 um | met |
-| Placed cells | about 36,000 planned, 72,000 ceiling | 17,680 placed, 12,833 synthesized | a third of the plan (r01, r04) |
+| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted | no negative slack | setup +0.322 ns, hold +0.089 ns (sign-off, r09) | met |
+| core_clk insertion delay | at most 3.5 ns at every flop and macro clock pin | 3.56 to 3.86 ns at the latest sinks at ss (r07, r08) | missed |
+| core_clk skew across gated and ungated regions | at most 0.6 ns | 0.42 ns at ss (r08) | met |
+| ts_clk and host_clk insertion delay, skew | 3.0 ns, 0.5 ns | 2.29 ns and 0.15 ns, 2.09 ns and 0.11 ns at ss (r08) | met |
+| Four regional gates within two levels of the root | yes | each gate driven directly by the core_clk mux (r05) | met |
+| Idle standard-cell power | at most 15% of full load | not measured; full load is 94.3 mW (r09) | open |
+| Static IR drop | at most 3% per rail | passes sign-off (r09) | met |
+| DRC and LVS | clean | clean (sign-off, r09) | met |
+| Utilization at the floorplan | 46% | 46.2%, core 2,709.4 x 1,789.8 um, die 2,739.8 x 1,827.8 um | met |
+| Cells | about 36,000 planned, 72,000 ceiling | 12,825 synthesized, about 19,600 routed | a third of the plan (r01) |
 | Testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs pass; coverage passes | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 22 of 30 (73%), 15 of 20 | open: the eight survivors change no output, see tb/README.rst |
-| Equivalence of the placed netlist | proved | proved in functional mode | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 22 to 23 of 30, 15 of 20 | open: the survivors change no output, see tb/README.rst |
+| Equivalence | routed netlist proved | equiv and rtl pass (r09) | met |
+| Scan shift, four-state reset simulations | own scripts pass | not written yet | open |
 
 ## Using the repository
 
@@ -76,11 +80,11 @@ content of its inputs changes.
 
 Closed: the specification, the interface description and the review table;
 the reference model and its cases; the whole RTL at full size; the testbench
-(12 runs, about 15 s); the constraints by mode; synthesis, floorplan, grid, scan
-swap and stitching, clock-root placement and placement; equivalence of the
-placed netlist; the early sign-off run.
+(12 runs, about 15 s); the constraints by mode; the flow from synthesis to a
+routed, filled layout and its GDS, with scan chains, clock trees and
+equivalence; every check of the sign-off command but the mutation score.
 
-Open: clock trees, routing, GDS and the full sign-off run; hold; the
-pass-2 write path to the banks, which has only 0.26 ns placed; the mutation
-score (listed in `signoff/pending`); the RTL freeze; see
-`doc/design_review.rst` for the checks still planned.
+Open: the core_clk insertion delay, which the hand-placed trunks of the
+specification are meant to bring under 3.5 ns; the mutation score; idle power;
+the scan shift and four-state reset simulations and `make signoff`; the RTL
+freeze. `doc/design_review.rst` has the status of every review finding.
