@@ -6,7 +6,7 @@ kept under their RTL names and the SRAM views read last.
 
 .. code-block:: text
 
-   FLOW-040 13012 cells, 3745 of them registers, area 2241358.6
+   synthesis: 13012 cells, 3745 of them registers, area 2241358.6 um2 with the SRAMs
    standard cells 152702.7 um2, macros 2088655.9 um2
 
 The planned size was about 36,000 placed cells. The block comes out at about

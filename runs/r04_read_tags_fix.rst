@@ -9,11 +9,11 @@ the block, and the flow ran again from synthesis to placement.
 
 .. code-block:: text
 
-   FLOW-040 12833 cells, 3745 of them registers, area 2240918.2
+   synthesis: 12833 cells, 3745 of them registers, area 2240918.2 um2 with the SRAMs
    Stitched 3745 flip-flops into 8 chains with 3 lockup latches
    Placed: worst setup slack 0.263 ns, total negative slack 0.000 ns
    shift: worst setup slack +20.3 ns
-   eqcheck: EQUIVALENT, placed netlist against the RTL, scan_en = test_mode = 0
+   equivalence: proved, placed netlist against the RTL, scan_en = test_mode = 0
 
 .. list-table::
    :header-rows: 1

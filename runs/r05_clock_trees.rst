@@ -16,11 +16,11 @@ Three tries decided the structure.
 
 .. code-block:: text
 
-   builder alone     CTS-0901 Latency 3854.6 - 3987.6 ps, skew 133.0 ps
+   builder alone     latency 3854.6 - 3987.6 ps, skew 133.0 ps
                      u_gate1.u_gate sdlclkp_1 (710,320), u_gate4 sdlclkp_2 (1815,807)
-   roots held        CTS-0901 Latency 3262.1 - 3482.1 ps, skew 220.0 ps
+   roots held        latency 3262.1 - 3482.1 ps, skew 220.0 ps
                      mux -> clkbuf_0 -> clkbuf_leaf_0 -> clkbuf_leaf_1 -> clkbuf_leaf_2 -> u_gate3
-   mux drives five   CTS-0912 The tree of core_clk has a skew of 888.2 ps
+   mux drives five   core_clk tree skew 888.2 ps
                      Branch means at ss: 3.136 3.393 3.057 3.043 2.688   (gates 1 to 4, ungated)
                      Branch means at ss: 3.323 3.393 3.370 3.365 3.299   (after two rounds)
 

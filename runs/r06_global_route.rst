@@ -12,8 +12,8 @@ protected too.
 
 .. code-block:: text
 
-   GRT-9010 103 gcell edges exceed the adjusted capacity by 109 tracks; all have free tracks.
-   GRT-9011 Tightest area (1876.8, 924.6) (1904.4, 952.2) um: 109% of what detailed routing can fill
+   global route: 103 gcell edges exceed the adjusted capacity by 109 tracks; all have free tracks.
+   global route: tightest area (1876.8, 924.6) (1904.4, 952.2) um: 109% of what detailed routing can fill
    met2  473570  116478  24.60%  0 / 2 / 82
 
 No edge is short of real tracks at any point below. What is left over is

@@ -11,13 +11,13 @@ The platform's single rule set had read 0.1 ns less clock latency at ss
 
 .. code-block:: text
 
-   DRT-0199 Number of violations = 976, 469, 212, 100, 41, 0, 0, 0
-   GRT-0302 Inserted 649 jumpers for 748 nets.
+   router violations by iteration: 976, 469, 212, 100, 41, 0, 0, 0
+   antenna jumpers: 649 on 748 nets
    detailed_route: wall 16.41 s, cpu 66.53 s
    Total wire length = 1879326 um.   Total number of vias = 193480.
    check_antennas: 0 net violations, 0 pin violations
    [INFO] All LEF cells have matching GDS/OAS cells
-   equivalence: EQUIVALENT, scan_en=0, test_mode=0, 8 SRAMs compared at their pins
+   equivalence: proved, scan_en=0, test_mode=0, 8 SRAMs compared at their pins
 
 The router cleared the 185 edges that global routing had left over its
 reserve in six iterations, and its antenna cure put jumpers on 649 nets and
