@@ -15,3 +15,12 @@ LOG_CHECK = tools/check_log.sh
 
 # Clock tree options that only the layout tool's tree builder takes
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW)
+
+# Gate-level simulation of a netlist with the kit's cell models
+GATE_SIM = tools/gate_sim.sh
+
+# Switching activity of the workload run on a netlist, by the simulator
+POWER_SIM = POWER_SIM_THREADS=$(THREADS) tools/power_sim.sh
+
+# Testbench build and runs against another copy of the RTL
+BENCH_SIM = tools/bench_sim.sh
