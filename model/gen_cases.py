@@ -266,10 +266,14 @@ def case_edges(rng):
         stream.word(model.photon(shot, fine) | rng.randrange(256) << 22)
     stream.end("photons with bits 29:22 set")
 
-    # empty zones in both halves, each after a zone with photons in the other
+    # empty zones in both halves, each after a zone with photons in the other,
+    # and a zone in which no word has bit 29 clear
     stream.zone([], "empty zone in half 1")
     stream.zone(scene(rng, table, 40), "40 photons")
-    stream.zone(scene(rng, table, 40), "40 photons")
+    stream.start()
+    for shot, fine in scene(rng, table, 40):
+        stream.word(model.photon(shot, fine) | 1 << 29)
+    stream.end("40 photons with bit 29 set, in half 1")
     stream.zone([], "empty zone in half 0")
     return stream, "Zone sizes, counters, bins, weights, search windows and markers at their limits."
 

@@ -12,8 +12,6 @@ module cdm_engine_tb;
   localparam int RESET_LAG = 3;
   localparam int CLEAR_SWEEP_CYCLES = 512;
   localparam int READY_RISE_CYCLES = 700;
-  localparam int ZONE_CYCLES_MAX = 1600;
-  localparam int FULL_ZONE_CYCLES = 2 * 512 + 525;
   localparam real ZONE_JITTER_CYCLES = 2.5;
   localparam int FULL_ZONE = 512;
   localparam real DRIVE_NS = 1.0;
@@ -80,6 +78,9 @@ module cdm_engine_tb;
   int ready_low_pct;
   int sweep_steps;
   int table_positions;
+  int reassign_cycles;
+  int full_zone_cycles;
+  int zone_cycles_max;
   bit loose;
   bit prologue_flow;
   bit cycle_stream;
@@ -284,6 +285,20 @@ module cdm_engine_tb;
       watchdog_ns = value * 1000.0;
     verbose = $test$plusargs("verbose");
 
+    // Interval and limit of a 512-photon zone at the RTL's REASSIGN_CYCLES
+    reassign_cycles = 1;
+    if ($value$plusargs("reassign_cycles=%d", number))
+      reassign_cycles = number;
+    full_zone_cycles = 2 * FULL_ZONE + 525;
+    zone_cycles_max = 1600;
+    if (reassign_cycles == 2) begin
+      full_zone_cycles = 3 * FULL_ZONE + 524;
+      zone_cycles_max = 2150;
+    end else if (reassign_cycles != 1) begin
+      fail($sformatf("+reassign_cycles=%0d, where only 1 and 2 exist", reassign_cycles));
+      end_run();
+    end
+
     stamp_draw = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     ready_draw = 32'h0BAD_F00D ^ (seed * 32'h85EB_CA6B);
     plan_draw = 32'h5EED_0001 ^ (seed * 32'hC2B2_AE35);
@@ -293,6 +308,9 @@ module cdm_engine_tb;
 
     $display("cdm_engine_tb: test %s, case %s, seed %0d, core_clk %0.3f ns, ts_clk %0.3f ns at %0.3f ns, host_clk %0.3f ns",
              test_name, case_name, seed, core_period, ts_period, ts_phase, host_period);
+    if (reassign_cycles != 1)
+      $display("cdm_engine_tb: REASSIGN_CYCLES %0d, 512-photon zone interval %0d and limit %0d core_clk cycles",
+               reassign_cycles, full_zone_cycles, zone_cycles_max);
   endtask
 
   task automatic clear_state();
@@ -721,8 +739,8 @@ module cdm_engine_tb;
     steady_end = history_time[0];
     if (verbose)
       note($sformatf("zone interval %0d core_clk cycles", cycles));
-    if (cycles > ZONE_CYCLES_MAX)
-      fail($sformatf("512-photon zone interval of %0d core_clk cycles, above %0d", cycles, ZONE_CYCLES_MAX));
+    if (cycles > zone_cycles_max)
+      fail($sformatf("512-photon zone interval of %0d core_clk cycles, above %0d", cycles, zone_cycles_max));
   endtask
 
   // Packets after resets
@@ -1128,10 +1146,10 @@ module cdm_engine_tb;
 
     // The intervals follow one another, so the sampling on host_clk adds up
     // to less than one host_clk period over all of them together.
-    if (interval_count > 0 && (interval_sum - interval_count * FULL_ZONE_CYCLES > ZONE_JITTER_CYCLES
-                               || interval_count * FULL_ZONE_CYCLES - interval_sum > ZONE_JITTER_CYCLES))
+    if (interval_count > 0 && (interval_sum - interval_count * full_zone_cycles > ZONE_JITTER_CYCLES
+                               || interval_count * full_zone_cycles - interval_sum > ZONE_JITTER_CYCLES))
       fail($sformatf("%0d zone intervals take %0.1f core_clk cycles, not %0d each", interval_count, interval_sum,
-                     FULL_ZONE_CYCLES));
+                     full_zone_cycles));
 
     // Idle stretch with the clocks running and the link up
     stamps_before = stamps_taken;
