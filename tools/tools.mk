@@ -13,6 +13,9 @@ EQUIV = tools/equiv.sh
 # Constraint queries that matched nothing, from the layout tool's messages
 LOG_CHECK = tools/check_log.sh
 
+# Repair of the routed layout, by a command that only the layout tool has
+ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+
 # Clock tree options that only the layout tool's tree builder takes
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW)
 
