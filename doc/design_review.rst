@@ -4,6 +4,8 @@ cdm_engine design review
 The plan of the block was reviewed before design work started, for ordinary
 operation, for limits, errors and mode changes, and against the budgets.
 Twelve findings came out of it (1 to 12), and each was fixed in the plan.
+Row 19 came from the first idle power measurement on the routed layout and
+changed the clock structure, so it went through the same review.
 The fixes are in the cdm_engine specification, except where a row says
 otherwise. A second reading of the plan
 found six further cases (13 to 18). The specification already answers each
@@ -12,7 +14,6 @@ suggested, and the rows give the answer that holds.
 
 Sections are those of the cdm_engine specification unless another document
 is named. The status column says what has run on the design as it stands.
-Checks that need the routed layout are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +243,25 @@ Checks that need the routed layout are still planned.
        second cycle, so every code still writes at edge 7. A 512-photon
        zone then takes 2,060 cycles, above 1,600. Units and pipeline, Zone
        schedule.
-     - Synthesis at both settings (run r01). A testbench run at
-       REASSIGN_CYCLES = 2 is not possible in the sign-off bench, which
-       keeps the default parameter.
-     - synthesis done; no bench run at 2
+     - Synthesis at both settings (run r01). The sign-off bench keeps the
+       default parameter, so ``make test-reassign2`` runs all twelve bench
+       runs against a copy of the RTL with the default set to 2, where the
+       bench expects 3n + 524 cycles and at most 2,150.
+     - passes (2,061 cycles a zone)
+   * - 19
+     - The routed layout of run r09 took 29.8% of full-load standard-cell
+       power at idle at ss and 30.4% at ff, against at most 15%. Nearly all
+       of it was the clock of registers that never stop: the 528 stamp FIFO
+       flip-flops on ts_clk, 631 ungated core flip-flops, and their trees.
+     - medium
+     - Three storage gates of the regional gates' cell stop the clock of the
+       stamp FIFO words, of the configuration registers and zone records,
+       and of the parser's write fields, each open exactly in the cycles
+       in which those registers load. They stand one level below their mux
+       like the regional gates. Clocks, modes and resets, Clock gating.
+     - Idle power check on the routed layout (``make idle-power``) at ss
+       and ff; all testbench runs, equivalence and the clock check.
+     - see the README
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

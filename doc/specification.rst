@@ -342,6 +342,40 @@ only after the region's last access. Clearing an enable stops the region's
 clock cleanly at any time, because the gate's latch is closed while the
 clock is high.
 
+Inside the ungated regions three storage gates of the same cell stop the
+clock of registers that load only on an event, so that an idle link costs
+little clock power. Idle standard-cell power must stay within 15% of the
+workload's, and without them the ungated flip-flops and their trees took
+about 30%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage gate
+     - Clock
+     - Registers
+     - Open while
+   * - stamp FIFO memory
+     - ts_clk
+     - the 16 x 33 FIFO words
+     - a word is pushed
+   * - configuration records
+     - core_clk
+     - the three registers, both zone records, the active zone and its
+       sweep copies, the code-table write fields
+     - a register write, a zone end, a zone start, a sweep start or a
+       code-table write
+   * - parser fields
+     - core_clk
+     - the holding register and the address and data fields of photon
+       buffer, register and code-table writes
+     - a word is taken from the FIFO or consumed
+
+Each storage gate opens in exactly the cycles in which its registers load,
+so the registers hold the same values as on a free clock wherever they are
+used. The write fields of the parser and the configuration keep their last
+write between writes, and they are read only together with their strobes.
+
 The photon buffer's read tags, which tell the code table that a read is
 due, also run on the ungated clock. The internal reset can be low from
 power-up with no edge at all, and a flip-flop behind a closed gate would then
@@ -577,29 +611,45 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The core_clk root is its clock mux, placed in the trunk above the clock pins.
-The four gates and the first buffer of the ungated branch are driven directly
-by the mux, so every gate is one level below the root. Each enable register
-sits beside its gate.
+The four regional gates, the two core_clk storage gates and the first buffer
+of the ungated branch are driven directly by the mux, so every gate is one
+level below the root. Each regional enable register sits beside its gate.
+The stamp FIFO's storage gate stands beside the ts_clk mux in the same way.
+The muxes are sky130_fd_sc_hd__mux2_8, because the core_clk mux drives seven
+cells and a mux2_4 there cost about 0.1 ns.
+Each clock pin has a clkbuf_16 just inside the core that drives the wire up
+to its mux.
+
+Below each gate, the ungated root buffer and each of the ts_clk and host_clk
+muxes, one clkbuf_16 beside it drives a row of clkbuf_16 cluster drivers, one
+for each compact cluster of at most 200 sinks and 1,000 um. The tree builder
+builds each cluster's tree from its driver. A small cluster farther than
+1,000 um from its root (the photon buffer's clock pins at the west end) has
+its driver halfway out. Clusters whose sinks arrive early get delay buffers
+ahead of their drivers until every cluster of a clock is within 0.15 ns of
+the latest. Trees built by the tree builder across a whole region, and
+trunks of clkbuf_16 out to taps in the middle of each cluster, both reached
+about 3.7 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - core_clk insertion at ss
      - Budget
-   * - pin to mux
+   * - pin to mux, with the pin buffer
      - 0.8 ns
-   * - gate
-     - 0.4 ns
-   * - trunk to the farthest sink (about 1.9 mm)
-     - 1.3 ns
-   * - branch and leaf
-     - 0.7 ns
+   * - gate and the buffer beside it
+     - 0.6 ns
+   * - cluster driver
+     - 0.3 ns
+   * - cluster tree (four to five cells)
+     - 1.6 ns
    * - total
-     - 3.2 ns of 3.5 ns
+     - 3.3 ns of 3.5 ns
 
 Gated and ungated subtrees are balanced together to 0.6 ns of skew. The
-ts_clk and host_clk trees reach the west and east ends of the trunk within
-3.0 ns and 0.5 ns of skew.
+ts_clk and host_clk trees reach their registers within 3.0 ns and 0.5 ns of
+skew. Insertion delay and skew are measured without the OCV derates.
 
 Timing budgets
 ~~~~~~~~~~~~~~

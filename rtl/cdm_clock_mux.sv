@@ -7,7 +7,7 @@ module cdm_clock_mux (
   output logic clk
 );
 
-  sky130_fd_sc_hd__mux2_4 u_mux (
+  sky130_fd_sc_hd__mux2_8 u_mux (
     .A0 (func_clk),
     .A1 (scan_clk),
     .S  (test_mode),

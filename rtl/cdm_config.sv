@@ -9,6 +9,7 @@ module cdm_config #(
 ) (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // reset
   input  logic        core_rst_n,
@@ -89,6 +90,7 @@ module cdm_config #(
   logic         free_half;
   logic         sweep_load;
   logic         in_pass;
+  logic         record_clk;
 
   // Core reset
   cdm_core_reset u_core_reset (
@@ -102,8 +104,18 @@ module cdm_config #(
     .fifo_flush     (fifo_flush)
   );
 
-  // Registers
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  // Registers, zone records and code-table write fields
+  // They load only on a register write, a zone end, a zone start, a sweep
+  // start or a code-table write, so they run on a clock of their own that is
+  // idle in between.
+  cdm_clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (register_write || zone_close || zone_take || sweep_load || table_request),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       code_enable <= 4'hf;
       first_bin <= 9'd0;
@@ -138,7 +150,7 @@ module cdm_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (zone_close && (zone_half == 1'(h))) begin
         half_record[h].count <= zone_count;
@@ -157,7 +169,7 @@ module cdm_config #(
   assign table_block = (|half_busy) || in_pass;
 
   // Active zone and sweep copies
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  always_ff @(posedge record_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       active <= '0;
       header_zone <= '0;
@@ -192,10 +204,12 @@ module cdm_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    table_address <= table_shot;
-    table_mask <= 4'b0001 << table_code;
-    table_data <= {4{table_offset}};
+  always_ff @(posedge record_clk) begin
+    if (table_request) begin
+      table_address <= table_shot;
+      table_mask <= 4'b0001 << table_code;
+      table_data <= {4{table_offset}};
+    end
   end
 
   // Zone sequencer

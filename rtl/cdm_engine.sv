@@ -172,6 +172,7 @@ module cdm_engine #(
     .clk_ts           (clk_ts),
     .clk_core         (clk_core),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .ts_rst_n         (ts_rst_n),
     .core_rst_n       (core_rst_n),
     .core_reset_n     (core_reset_n),
@@ -208,6 +209,7 @@ module cdm_engine #(
   ) u_config (
     .clk              (clk_core),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .core_rst_n       (core_rst_n),
     .ts_blocked       (ts_blocked),
     .packet_writing   (packet_writing),

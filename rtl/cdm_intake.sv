@@ -4,6 +4,7 @@ module cdm_intake (
   input  logic        clk_ts,
   input  logic        clk_core,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ts_rst_n,
   input  logic        core_rst_n,
   input  logic        core_reset_n,
@@ -54,6 +55,7 @@ module cdm_intake (
     .clk_ts       (clk_ts),
     .clk_core     (clk_core),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .ts_rst_n     (ts_rst_n),
     .core_rst_n   (core_rst_n),
     .flush        (fifo_flush),
@@ -69,6 +71,7 @@ module cdm_intake (
 
   cdm_parser u_parser (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .reset_n          (core_reset_n),
     .fifo_word        (fifo_word),
     .fifo_empty       (fifo_empty),

@@ -7,6 +7,7 @@
 
 module cdm_parser (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   // stamp FIFO
@@ -53,6 +54,7 @@ module cdm_parser (
   logic        word_valid;
   logic        stall;
   logic        consume;
+  logic        field_clk;
   logic        inside_now;
   logic [1:0]  word_type;
   logic        start_marker;
@@ -74,12 +76,28 @@ module cdm_parser (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
-      word <= '0;
     end else if (fifo_pop) begin
       word_valid <= 1'b1;
-      word <= fifo_word;
     end else if (consume) begin
       word_valid <= 1'b0;
+    end
+  end
+
+  // The holding register and the write fields below load only on a pop or
+  // a consumed word, so they run on a clock of their own that stops at idle.
+  // The write fields are read only together with their strobes.
+  cdm_clock_gate u_field_gate (
+    .clk     (clk),
+    .enable  (fifo_pop || consume),
+    .scan_en (scan_en),
+    .gclk    (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word <= '0;
+    end else if (fifo_pop) begin
+      word <= fifo_word;
     end
   end
 
@@ -143,10 +161,12 @@ module cdm_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    buffer_half <= fill_half;
-    buffer_address <= zone_count[8:0];
-    buffer_data <= {word[21:13], word[12:4]};
+  always_ff @(posedge field_clk) begin
+    if (consume) begin
+      buffer_half <= fill_half;
+      buffer_address <= zone_count[8:0];
+      buffer_data <= {word[21:13], word[12:4]};
+    end
   end
 
   // Register and code-table writes
@@ -160,12 +180,14 @@ module cdm_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    register_address <= word[29:24];
-    register_data <= word[8:0];
-    table_shot <= word[20:12];
-    table_code <= word[11:10];
-    table_offset <= word[7:0];
+  always_ff @(posedge field_clk) begin
+    if (consume) begin
+      register_address <= word[29:24];
+      register_data <= word[8:0];
+      table_shot <= word[20:12];
+      table_code <= word[11:10];
+      table_offset <= word[7:0];
+    end
   end
 
 endmodule

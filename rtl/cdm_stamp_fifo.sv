@@ -9,6 +9,7 @@ module cdm_stamp_fifo (
   input  logic        clk_ts,
   input  logic        clk_core,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ts_rst_n,
   input  logic        core_rst_n,
   input  logic        flush,
@@ -23,6 +24,7 @@ module cdm_stamp_fifo (
 );
 
   logic [32:0] memory [16];
+  logic        memory_clk;
 
   logic       ts_rst_sync_n;
   logic       core_rst_ts_sync_n;
@@ -88,7 +90,16 @@ module cdm_stamp_fifo (
     end
   end
 
-  always_ff @(posedge clk_ts) begin
+  // The storage is clocked only on a push, so that an idle link costs no
+  // clock power in its 528 flip-flops.
+  cdm_clock_gate u_memory_gate (
+    .clk     (clk_ts),
+    .enable  (push),
+    .scan_en (scan_en),
+    .gclk    (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     if (push) begin
       memory[write_binary[3:0]] <= {restart, stamp_data};
     end
