@@ -23,8 +23,9 @@ export SRAMS SRAM_FLOW_LEFS SRAM_FLOW_LIBS DONT_USE_CELLS FLOW_SDC RTL_FILES BUI
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO OUTER_STRIP SRAM_TOP_PITCH SRAM_TOP_OFFSET
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CONTROL_PIN_SPAN SIGNAL_LAYERS CLOCK_LAYERS
 export GRID_PITCH_MET4 GRID_PITCH_MET5 GRID_WIDTH PLACE_DENSITY SLEW_MARGIN ENDCAP_CELL
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_STEP
-export CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_ROUNDS CTS_BALANCE_OFFSET
+export CTS_TOOL_ARGS ROUTED_REPAIR_HOOK HOLD_MARGIN SETUP_MARGIN CLOCK_CLUSTER_SINKS CLOCK_CLUSTER_SPAN CLOCK_FAR_CLUSTER CLOCK_FAR_SHARE CLOCK_FAR_SINKS
+export CORE_INSERTION_LIMIT CORE_SKEW_LIMIT PORT_CLOCK_INSERTION_LIMIT PORT_CLOCK_SKEW_LIMIT
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL
 
 .PHONY: synth floorplan scan pdn place cts global-route route gds check-floorplan test-check-floorplan FORCE
@@ -52,9 +53,9 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/1_synth.v flow/floorplan.tcl flow/config.mk $(SR
 SCAN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
 PDN_INPUTS = $(BUILD_DIR)/3_scan.odb flow/pdn.tcl flow/config.mk
 PLACE_INPUTS = $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
-CTS_INPUTS = $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+CTS_INPUTS = $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_balance.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
-ROUTE_INPUTS = $(BUILD_DIR)/7_global_route.odb flow/route.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+ROUTE_INPUTS = $(BUILD_DIR)/7_global_route.odb flow/route.tcl $(ROUTED_REPAIR_HOOK) flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 
 $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 	$(call record_inputs,$(SYNTH_INPUTS))
@@ -120,9 +121,9 @@ $(BUILD_DIR)/8_route.def: $(BUILD_DIR)/8_route.odb
 $(REPORT_DIR)/6_cts_clocks.rpt: PARASITICS = placement
 $(REPORT_DIR)/7_global_route_clocks.rpt: PARASITICS = global_routing
 $(REPORT_DIR)/8_route_clocks.rpt: PARASITICS = extraction
-$(REPORT_DIR)/%_clocks.rpt: $(BUILD_DIR)/%.odb flow/report_clocks.tcl constraints/cdm_engine_func.sdc
+$(REPORT_DIR)/%_clocks.rpt: $(BUILD_DIR)/%.odb flow/report_clocks.tcl constraints/cdm_engine_func.sdc flow/config.mk
 	STAGE=$* MODE=func MODE_SDC=constraints/cdm_engine_func.sdc PARASITICS=$(PARASITICS) \
-	  $(PNR) flow/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/$*_clocks.log
+	  REPORT_DIR=$(REPORT_DIR) $(PNR) flow/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/$*_clocks.log
 
 # GDS: the routed DEF merged with the cells' and SRAMs' layouts by KLayout,
 # as the platform does it. The technology file names its LEFs relative to
@@ -184,3 +185,121 @@ ci-early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_DIR)/ci-early
 
 ci: test-model ci-function ci-flow equiv ci-early
+
+# Sign-off
+# The flow to GDS, the sign-off command in both modes, and the project's own
+# checks of what it does not measure. Every check runs, and the target fails
+# at the end if any of them failed.
+OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
+  idle-power test-idle-power check-floorplan test-check-floorplan handoff
+
+.PHONY: signoff own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
+  idle-power test-idle-power handoff
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(LOG_DIR)/signoff.log
+	$(MAKE) own-checks
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# Insertion delay and skew by region at ss and ff on the extracted layout,
+# against the specification's targets, and the same check seen to fail
+# with a limit that no tree meets
+check-clocks: $(REPORT_DIR)/8_route_clocks.rpt
+	@sed -n '/^PASS$$/,$$p;/^FAIL$$/,$$p' $<
+	@tail -n +1 $< | grep -qx PASS
+
+test-check-clocks: $(BUILD_DIR)/8_route.odb
+	@mkdir -p $(BUILD_DIR)/test-clocks
+	STAGE=8_route MODE=func MODE_SDC=constraints/cdm_engine_func.sdc PARASITICS=extraction \
+	  CORE_INSERTION_LIMIT=1.0 REPORT_DIR=$(BUILD_DIR)/test-clocks \
+	  $(PNR) flow/report_clocks.tcl > $(BUILD_DIR)/test-clocks/run.log 2>&1
+	grep -qx FAIL $(BUILD_DIR)/test-clocks/8_route_clocks.rpt
+	grep -q "core_clk insertion .* over 1.00 ns" $(BUILD_DIR)/test-clocks/8_route_clocks.rpt
+	@echo "the clock check fails on a 1.0 ns insertion limit, as it must"
+
+# Scan shift through every chain and the four-state power-up reset, on the
+# routed netlist, each also run on broken copies that must fail
+GATESIM_DIR = build/gatesim
+ROUTED_NETLIST = $(BUILD_DIR)/8_route.v
+CHAIN_REPORT = $(REPORT_DIR)/scan_chains.rpt
+
+$(ROUTED_NETLIST): $(BUILD_DIR)/8_route.odb
+
+scan-shift: $(ROUTED_NETLIST)
+	@mkdir -p $(GATESIM_DIR)
+	python3 scripts/gate_netlist.py plusargs $(CHAIN_REPORT) > $(GATESIM_DIR)/scan_chains.args
+	$(GATE_SIM) $(ROUTED_NETLIST) tb/gate/scan_shift_tb.sv scan_shift_tb $$(< $(GATESIM_DIR)/scan_chains.args) \
+	  2>&1 | tee $(GATESIM_DIR)/scan_shift.log
+
+test-scan-shift: $(ROUTED_NETLIST)
+	python3 scripts/test_gate_sim.py scan --sim $(GATE_SIM) --netlist $(ROUTED_NETLIST) --report $(CHAIN_REPORT) \
+	  --work $(GATESIM_DIR)
+
+reset-x: $(ROUTED_NETLIST)
+	@mkdir -p $(GATESIM_DIR)
+	$(GATE_SIM) $(ROUTED_NETLIST) tb/gate/reset_x_tb.sv reset_x_tb 2>&1 | tee $(GATESIM_DIR)/reset_x.log
+
+test-reset-x: $(ROUTED_NETLIST)
+	python3 scripts/test_gate_sim.py reset --sim $(GATE_SIM) --netlist $(ROUTED_NETLIST) --work $(GATESIM_DIR)
+
+# Idle standard-cell power against full load, from the workload run on the
+# routed netlist at both sign-off corners
+POWER_DIR = build/power
+POWER_NETLIST = $(BUILD_DIR)/8_route.v
+POWER_ODB = $(BUILD_DIR)/8_route.odb
+POWER_SPEF_SS = $(BUILD_DIR)/8_route_ss.spef
+POWER_SPEF_FF = $(BUILD_DIR)/8_route_ff.spef
+POWER_ARGUMENTS = --windows $(POWER_DIR)/sim/windows.txt --load-saif $(POWER_DIR)/sim/load.saif \
+  --idle-saif $(POWER_DIR)/sim/idle.saif --reports $(POWER_DIR)/reports
+
+$(POWER_DIR)/sim/load.saif $(POWER_DIR)/sim/idle.saif $(POWER_DIR)/sim/windows.txt &: $(POWER_NETLIST) \
+    tb/cdm_engine_tb.sv tb/files.f tb/gate/power_harness.sv tools/power_sim.sh scripts/idle_power_saif.py
+	@mkdir -p $(POWER_DIR)/sim
+	$(POWER_SIM) $(POWER_NETLIST) $(POWER_DIR)/sim 2>&1 | tee $(POWER_DIR)/power_sim.log
+
+$(POWER_DIR)/reports/power_%.rpt: $(POWER_DIR)/sim/%.saif $(POWER_ODB) $(POWER_SPEF_SS) $(POWER_SPEF_FF) \
+    flow/report_power.tcl constraints/cdm_engine_func.sdc $(SRAM_FLOW_LIBS)
+	@mkdir -p $(POWER_DIR)/reports
+	POWER_WINDOW=$* POWER_SAIF=$< POWER_ODB=$(POWER_ODB) POWER_SPEF_SS=$(POWER_SPEF_SS) POWER_SPEF_FF=$(POWER_SPEF_FF) \
+	  MODE_SDC=constraints/cdm_engine_func.sdc POWER_REPORT_DIR=$(POWER_DIR)/reports \
+	  $(PNR) flow/report_power.tcl 2>&1 | tee $(POWER_DIR)/report_power_$*.log
+
+idle-power: $(POWER_DIR)/reports/power_load.rpt $(POWER_DIR)/reports/power_idle.rpt
+	python3 scripts/idle_power.py $(POWER_ARGUMENTS) 2>&1 | tee $(POWER_DIR)/idle_power.rpt
+
+test-idle-power: $(POWER_DIR)/reports/power_load.rpt $(POWER_DIR)/reports/power_idle.rpt
+	python3 scripts/idle_power_test.py $(POWER_ARGUMENTS)
+
+# REASSIGN_CYCLES = 2, which the sign-off bench cannot set: every run of the
+# bench against a copy of the RTL with that default
+test-reassign2:
+	BENCH_SIM=$(BENCH_SIM) scripts/bench_reassign2.sh build/reassign2
+
+# Hand-off views of the routed block, each corner's model in a run of its own
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_SDCS = constraints/cdm_engine_func.sdc constraints/cdm_engine_shift.sdc
+HANDOFF_ENV = STAGE=8_route MODE_SDC=constraints/cdm_engine_func.sdc MODE_SDCS="$(HANDOFF_SDCS)"
+
+handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+	$(LOG_CHECK) $(LOG_DIR)/handoff_ss.log $(LOG_DIR)/handoff_ff.log
+	VIEW=readback $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_readback.log
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) --design $(DESIGN) 2>&1 | tee $(LOG_DIR)/handoff_check.log
+
+# The abstract run also writes the pin order and copies the netlist, the
+# parasitics, the mode constraints and the GDS, whose pins then get their
+# drawing shapes
+$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/8_route.gds flow/handoff.tcl $(HANDOFF_SDCS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW=abstract $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_abstract.log
+	python3 scripts/gds_pin_drawing.py $(HANDOFF_DIR)/$(DESIGN).gds --top $(DESIGN)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/8_route.odb flow/handoff.tcl constraints/cdm_engine_func.sdc $(SRAM_FLOW_LIBS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW=timing CORNER=$* $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log

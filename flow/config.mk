@@ -53,17 +53,30 @@ GRID_WIDTH = 1.6
 
 # Placement
 PLACE_DENSITY = 0.62
-SLEW_MARGIN = 10
+SLEW_MARGIN = 30
 
 # Clock trees
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
-CTS_MAX_SKEW = 0.5
+CTS_MAX_SKEW = 0.15
 CTS_MAX_SINK_SLEW = 0.3
 CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
+CLOCK_CLUSTER_SINKS = 200
+CLOCK_CLUSTER_SPAN = 1000
+CLOCK_FAR_CLUSTER = 1000
+CLOCK_FAR_SHARE = 0.35
+CLOCK_FAR_SINKS = 24
 CTS_BALANCE_STEP = 0.15
+CTS_BALANCE_ROUNDS = 8
+CTS_BALANCE_OFFSET = 0.15
 HOLD_MARGIN = 0.1
 SETUP_MARGIN = 0.1
+
+# Clock targets of the specification, judged on the routed layout
+CORE_INSERTION_LIMIT = 3.5
+CORE_SKEW_LIMIT = 0.6
+PORT_CLOCK_INSERTION_LIMIT = 3.0
+PORT_CLOCK_SKEW_LIMIT = 0.5
 
 # Global and detailed routing
 ROUTING_ADJUSTMENTS = met1 0.45 met2 0.3 met3 0.1 met4 0.1

@@ -30,7 +30,8 @@ global_route -verbose
 # then routed afresh, since an incremental route left far more edges over
 # their reserve.
 estimate_parasitics -global_routing
-# A routed slew came out 1 ps over the SDC limit, so repair keeps a margin.
+# Detailed routing lengthens some scan and repair nets, which put pins up to
+# 0.23 ns over the SDC's slew limit (run r12), so repair keeps a margin.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -62,10 +62,12 @@ proc move_to {inst x y} {
 
 set gates [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
-if {[llength $gates] != 4} {
-  error "expected four clock gates, found [llength $gates]"
+set regional_gates [lmap gate $gates {expr {[string match u_gate?.u_gate [$gate getName]] ? $gate : [continue]}}]
+set local_gates [lmap gate $gates {expr {$gate in $regional_gates ? [continue] : $gate}}]
+if {[llength $regional_gates] != 4} {
+  error "expected four regional clock gates, found [llength $regional_gates]"
 }
-set core_mux [driver_of [[[lindex $gates 0] findITerm CLK] getNet]]
+set core_mux [driver_of [[[lindex $regional_gates 0] findITerm CLK] getNet]]
 set ts_mux [port_mux ts_clk]
 set host_mux [port_mux host_clk]
 
@@ -86,9 +88,24 @@ set root_y [expr {$trunk_low + $::env(MACRO_HALO) + 5}]
 move_to $core_mux $pin_x $root_y
 move_to $ts_mux [expr {$pin_x - 40}] $root_y
 move_to $host_mux [expr {$pin_x + 40}] $root_y
-foreach gate $gates offset {-24 -8 8 24} {
+foreach gate $regional_gates offset {-24 -8 8 24} {
   move_to $gate [expr {$pin_x + $offset}] [expr {$root_y + 8}]
   move_to [driver_of [[$gate findITerm GATE] getNet]] [expr {$pin_x + $offset}] [expr {$root_y + 14}]
+}
+
+# The storage gates of intake and configuration stand beside their own mux,
+# one level below it like the regional gates, so that their registers are
+# not a level later than the rest of the tree.
+set core_offset 56
+set ts_offset -40
+foreach gate $local_gates {
+  if {[driver_of [[$gate findITerm CLK] getNet]] eq $ts_mux} {
+    move_to $gate [expr {$pin_x + $ts_offset}] [expr {$root_y + 8}]
+    incr ts_offset -16
+  } else {
+    move_to $gate [expr {$pin_x + $core_offset}] [expr {$root_y + 8}]
+    incr core_offset 16
+  }
 }
 
 detailed_placement

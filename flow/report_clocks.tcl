@@ -24,22 +24,42 @@ switch $::env(PARASITICS) {
   }
 }
 
-# Region of a clock sink, by the first cell above it that is no buffer
+# Insertion delay is read without the OCV derates, which are timing margins
+# and not part of the tree. The timing section below restores them.
+unset_timing_derate
+
+# Region of a clock sink, by the first gate or mux above it
 set block [ord::get_db_block]
 set region_of_root [dict create \
   u_gate1.u_gate "gate 1" u_gate2.u_gate "gate 2" u_gate3.u_gate "gate 3" \
   u_gate4.u_gate "gate 4" u_core_clock_mux.u_mux ungated \
+  u_intake.u_stamp_fifo.u_memory_gate.u_gate "ts storage" \
+  u_config.u_record_gate.u_gate "records" u_intake.u_parser.u_field_gate.u_gate "fields" \
   u_ts_clock_mux.u_mux ts_clk u_host_clock_mux.u_mux host_clk]
+set clock_of_region [dict create "ts storage" ts_clk ts_clk ts_clk host_clk host_clk]
+
+proc driver_of {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc first_input {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A A0 CLK}} {
+      return $input
+    }
+  }
+  return ""
+}
 
 proc region_of {term} {
   global region_of_root
   while 1 {
-    set driver ""
-    foreach other [[$term getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [driver_of $term]
     if {$driver eq ""} {
       return unknown
     }
@@ -50,12 +70,11 @@ proc region_of {term} {
     if {![regexp {__(clk)?(buf|inv|dly)} [[$driver getMaster] getName]]} {
       return "unknown ($name)"
     }
-    set term [lindex [lmap input [$driver getITerms] {
-      expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? $input : [continue]}}] 0]
+    set term [first_input $driver]
   }
 }
 
-# Rising-edge arrival at a clock pin, midway between early and late
+# Rising-edge arrival at a clock pin
 proc arrival {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
   set head "($clock ^) r "
@@ -86,7 +105,90 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slowest edge at a register clock pin
+# Limits per clock, from the specification's targets
+set insertion_limit [dict create core_clk $::env(CORE_INSERTION_LIMIT) \
+  ts_clk $::env(PORT_CLOCK_INSERTION_LIMIT) host_clk $::env(PORT_CLOCK_INSERTION_LIMIT)]
+set skew_limit [dict create core_clk $::env(CORE_SKEW_LIMIT) \
+  ts_clk $::env(PORT_CLOCK_SKEW_LIMIT) host_clk $::env(PORT_CLOCK_SKEW_LIMIT)]
+set failures {}
+
+set report [open $::env(REPORT_DIR)/$::env(STAGE)_clocks.rpt w]
+puts $report "Latency from the clock pin to every register and macro clock pin, without OCV derates (ns)"
+puts $report ""
+puts $report [format "%-10s %-9s %5s %-3s %8s %8s %8s %8s  %s" region sinks count at min mean max spread latest]
+foreach corner {ss ff} {
+  set domain [dict create]
+  foreach key [lsort [dict keys $sinks]] {
+    lassign $key region kind
+    set clock [expr {[dict exists $clock_of_region $region] ? [dict get $clock_of_region $region] : "core_clk"}]
+    if {[string match unknown* $region]} {
+      lappend failures "[llength [dict get $sinks $key]] $kind clock pins under no known root ($region)"
+    }
+    set times {}
+    set latest ""
+    foreach name [dict get $sinks $key] {
+      set both [arrival [get_pins $name] $clock $corner]
+      if {$both eq ""} {
+        lappend failures "$name has no $clock arrival at $corner"
+        continue
+      }
+      set time [lindex $both 1]
+      if {![llength $times] || $time > [tcl::mathfunc::max {*}$times]} {
+        set latest $name
+      }
+      lappend times $time
+      dict lappend domain $clock $time
+    }
+    if {![llength $times]} continue
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report [format "%-10s %-9s %5d %-3s %8.3f %8.3f %8.3f %8.3f  %s" \
+      $region $kind [llength $times] $corner $low \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] $latest]
+  }
+  puts $report ""
+  dict for {clock times} $domain {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set skew [expr {$high - $low}]
+    puts $report [format "%-8s at %s: insertion %.3f to %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
+      $clock $corner $low $high [dict get $insertion_limit $clock] $skew [dict get $skew_limit $clock]]
+    if {$high > [dict get $insertion_limit $clock]} {
+      lappend failures [format "%s insertion %.3f ns at %s over %.2f ns" $clock $high $corner [dict get $insertion_limit $clock]]
+    }
+    if {$skew > [dict get $skew_limit $clock]} {
+      lappend failures [format "%s skew %.3f ns at %s over %.2f ns" $clock $skew $corner [dict get $skew_limit $clock]]
+    }
+  }
+  puts $report ""
+}
+
+# Gate depth
+# Every regional gate must be within two cells of the core_clk root mux.
+foreach name {u_gate1.u_gate u_gate2.u_gate u_gate3.u_gate u_gate4.u_gate} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend failures "regional gate $name is missing"
+    continue
+  }
+  set levels 0
+  set term [$inst findITerm CLK]
+  while {$levels < 3} {
+    incr levels
+    set driver [driver_of $term]
+    if {$driver eq "" || [$driver getName] eq "u_core_clock_mux.u_mux"} break
+    set term [first_input $driver]
+  }
+  puts $report "$name: [expr {$driver eq "" ? "no driver" : "level $levels below u_core_clock_mux.u_mux"}]"
+  if {$driver eq "" || $levels > 2} {
+    lappend failures "regional gate $name is not within two levels of the core_clk root"
+  }
+}
+puts $report ""
+
+# Clock-pin slew
+# The constraints set no slew limit on clock paths (no -clock_path limit),
+# so the slowest edge at the clock pins is reported, not judged.
 proc worst_slew {pins corner} {
   set worst 0.0
   set at ""
@@ -101,59 +203,24 @@ proc worst_slew {pins corner} {
   }
   list $worst $at
 }
-
-set report [open $::env(REPORT_DIR)/$::env(STAGE)_clocks.rpt w]
-puts $report [format "%-10s %-9s %5s %-3s %8s %8s %8s %8s %8s %8s  %s" \
-  region sinks count at early mean late skew min max latest]
-foreach corner {ss ff} {
-  foreach key [lsort [dict keys $sinks]] {
-    lassign $key region kind
-    set clock [expr {$region in {ts_clk host_clk} ? $region : "core_clk"}]
-    set middles {}
-    set earlies {}
-    set lates {}
-    set latest ""
-    foreach name [dict get $sinks $key] {
-      set times [arrival [get_pins $name] $clock $corner]
-      if {$times eq ""} continue
-      lassign $times early late
-      lappend earlies $early
-      lappend lates $late
-      set middle [expr {($early + $late) / 2}]
-      if {![llength $middles] || $middle > [tcl::mathfunc::max {*}$middles]} {
-        set latest $name
-      }
-      lappend middles $middle
-    }
-    if {![llength $middles]} {
-      puts $report [format "%-10s %-9s %5d %-3s untimed" $region $kind [llength [dict get $sinks $key]] $corner]
-      continue
-    }
-    set low [tcl::mathfunc::min {*}$middles]
-    set high [tcl::mathfunc::max {*}$middles]
-    puts $report [format "%-10s %-9s %5d %-3s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" \
-      $region $kind [llength $middles] $corner [tcl::mathfunc::min {*}$earlies] \
-      [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}] [tcl::mathfunc::max {*}$lates] \
-      [expr {$high - $low}] $low $high $latest]
-  }
-}
-puts $report ""
 set clock_pins [get_pins [concat {*}[dict values $sinks]]]
 foreach corner {tt ss} {
   lassign [worst_slew $clock_pins $corner] slew pin
   puts $report [format "slowest clock edge at %s: %.3f ns at %s" $corner $slew $pin]
 }
 puts $report ""
-foreach corner {ss ff} {
-  puts $report "Skew at $corner, registers that share a path"
-  with_output_to_variable text {report_clock_skew -scenes $corner -digits 3}
-  puts $report $text
-  with_output_to_variable text {report_clock_skew -hold -scenes $corner -digits 3}
-  puts $report $text
+puts $report [expr {[llength $failures] ? "FAIL" : "PASS"}]
+foreach failure $failures {
+  puts $report "  $failure"
 }
 close $report
+puts "Clock check of $::env(STAGE): [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+foreach failure $failures {
+  puts "  $failure"
+}
 
-# Timing
+# Timing, with the derates again
+read_sdc $::env(MODE_SDC)
 set timing_report $::env(REPORT_DIR)/$::env(STAGE)_timing_$::env(MODE).rpt
 set report [open $timing_report w]
 foreach {corner side} {ss max ss min ff min} {

@@ -16,6 +16,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 detailed_route -output_drc $::env(REPORT_DIR)/8_route_drc.rpt -verbose 1
 
+# Repair on the routed wires
+# Detailed routing detours some nets through the crowded trunk, and scan
+# hops there came out up to 0.09 ns over the slew limit even with the 30%
+# margin of the earlier repairs (run r12). The layout tool's own repair on
+# extracted wires mends them and routes again; it comes from the tool
+# include, as it is no OpenROAD command.
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTED_REPAIR_HOOK)
+}
+
 # Fill
 filler_placement $::env(FILL_CELLS)
 global_connect

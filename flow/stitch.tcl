@@ -46,9 +46,9 @@ foreach inst [$block getInsts] {
   }
   set clock_driver [driver_name [[$inst findITerm CLK] getNet]]
   switch -glob -- $clock_driver {
-    u_ts_clock_mux* { set tree ts }
+    u_ts_clock_mux* - u_intake.u_stamp_fifo.u_memory_gate* { set tree ts }
     u_host_clock_mux* { set tree host }
-    u_core_clock_mux* - u_gate* { set tree core }
+    u_core_clock_mux* - u_gate* - u_config.u_record_gate* - u_intake.u_parser.u_field_gate* { set tree core }
     default { error "[$inst getName]: clock driven by $clock_driver, not a known root" }
   }
   set box [$inst getBBox]
