@@ -188,7 +188,8 @@ ci: test-model ci-function ci-flow equiv ci-early
 
 # Sign-off
 # The flow to GDS, the sign-off command in both modes, and the project's own
-# checks of what it does not measure. Every check runs, and the target fails
+# checks of what it does not measure. SIGNOFF_ARGS=--record writes the
+# command's figures into runs/signoff.csv. Every check runs, and the target fails
 # at the end if any of them failed.
 OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
   idle-power test-idle-power check-floorplan test-check-floorplan handoff
@@ -197,7 +198,7 @@ OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x t
   idle-power test-idle-power handoff
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(LOG_DIR)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(LOG_DIR)/signoff.log
 	$(MAKE) own-checks
 
 own-checks:
