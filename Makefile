@@ -129,10 +129,12 @@ $(REPORT_DIR)/%_clocks.rpt: $(BUILD_DIR)/%.odb flow/report_clocks.tcl constraint
 # as the platform does it. The technology file names its LEFs relative to
 # the DEF's folder; with other paths the vias are lost with a warning only.
 GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
-$(BUILD_DIR)/8_route.gds: $(BUILD_DIR)/8_route.def $(SRAM_FLOW_LEFS)
+# The DEF is written by the route stage, which make does not see, so the
+# GDS hangs on the database and reads the DEF beside it.
+$(BUILD_DIR)/8_route.gds: $(BUILD_DIR)/8_route.odb $(SRAM_FLOW_LEFS)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEFS),<lef-files>$(shell realpath --relative-to=$(BUILD_DIR) $(lef))</lef-files>)|' \
 	  $(PLATFORM_DIR)/sky130hd.lyt > $(BUILD_DIR)/sky130hd.lyt
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $<) -rd in_files="$(GDS_FILES)" \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD_DIR)/8_route.def) -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/sky130hd.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/8_route_gds.log
 
@@ -141,7 +143,7 @@ $(REPORT_DIR)/place_timing_%.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tc
 	MODE=$* MODE_SDC=constraints/cdm_engine_$*.sdc $(PNR) flow/report_timing.tcl 2>&1 | tee $(LOG_DIR)/5_place_timing_$*.log
 
 # Picture of the placed block, drawn offscreen from the DEF
-$(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.def flow/picture.tcl
+$(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/picture.tcl
 	STAGE=5_place QT_QPA_PLATFORM=offscreen timeout 300 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
 	  2>&1 | tee $(LOG_DIR)/5_place_picture.log
 
@@ -260,7 +262,7 @@ POWER_SPEF_FF = $(BUILD_DIR)/8_route_ff.spef
 POWER_ARGUMENTS = --windows $(POWER_DIR)/sim/windows.txt --load-saif $(POWER_DIR)/sim/load.saif \
   --idle-saif $(POWER_DIR)/sim/idle.saif --reports $(POWER_DIR)/reports
 
-$(POWER_DIR)/sim/load.saif $(POWER_DIR)/sim/idle.saif $(POWER_DIR)/sim/windows.txt &: $(POWER_NETLIST) \
+$(POWER_DIR)/sim/load.saif $(POWER_DIR)/sim/idle.saif $(POWER_DIR)/sim/windows.txt &: $(POWER_ODB) \
     tb/cdm_engine_tb.sv tb/files.f tb/gate/power_harness.sv tools/power_sim.sh scripts/idle_power_saif.py
 	@mkdir -p $(POWER_DIR)/sim
 	$(POWER_SIM) $(POWER_NETLIST) $(POWER_DIR)/sim 2>&1 | tee $(POWER_DIR)/power_sim.log
