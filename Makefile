@@ -147,6 +147,11 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/picture.tcl
 	STAGE=5_place QT_QPA_PLATFORM=offscreen timeout 300 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
 	  2>&1 | tee $(LOG_DIR)/5_place_picture.log
 
+# The routed layout with its wires, for the README
+$(BUILD_DIR)/8_route.png: $(BUILD_DIR)/8_route.odb flow/picture.tcl
+	STAGE=8_route WIRES=1 QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
+	  2>&1 | tee $(LOG_DIR)/8_route_picture.log
+
 # The same with the places where global routing is over capacity
 $(BUILD_DIR)/7_global_route.png: $(BUILD_DIR)/7_global_route.odb flow/picture.tcl
 	STAGE=7_global_route MARKERS=$(REPORT_DIR)/7_congestion.rpt QT_QPA_PLATFORM=offscreen \

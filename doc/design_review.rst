@@ -38,8 +38,8 @@ is named. The status column says what has run on the design as it stands.
      - Testbench runs test=resets (each reset alone, together, in a zone,
        inside a packet, with result_ready low) and test=reset_sweep (resets
        stepped over the phases of both crossings). Clock-domain crossing
-       check on the final netlist.
-     - bench runs pass; crossings planned
+       check on the final netlist (r13).
+     - passes (r13)
    * - 2
      - In the stream Z0 E0 Z1 E1 W, the code-table write was applied in the
        idle cycle between the two zones, so zone 1, closed before W, was
@@ -84,7 +84,7 @@ is named. The status column says what has run on the design as it stands.
      - Early sign-off run on the placed layout (run r03). Full sign-off run
        r08: sdc, constrained, exceptions and slack pass in func and shift
        at ss and ff.
-     - passes (r08)
+     - passes (r08, r13)
    * - 6
      - Pass 2 wrote about 10 cycles after its photon read, against the limit
        of 7 that holds for both passes. With a registered front end the bank
@@ -97,7 +97,7 @@ is named. The status column says what has run on the design as it stands.
      - Placed timing of the half-cycle path (+2.40 ns, run r02). Read-to-
        write latency assertions in cdm_hist_bank, active in every bench
        run. Sign-off slack in every mode and corner (r08).
-     - passes (r08)
+     - passes (r08, r13)
    * - 7
      - A same-edge read and write of one bin returns an undefined word.
        Forwarding only the weighted half left the raw half, which feeds n_c
@@ -130,10 +130,11 @@ is named. The status column says what has run on the design as it stands.
      - A stage-by-stage insertion budget of 3.2 ns of 3.5 ns, with the
        gates one level below the mux and seeing the clock at 0.8 ns.
        Physical design, Clock structure.
-     - Per-region insertion and skew report at ss and ff on the routed
-       design (r05 to r08).
-     - missed: latest core_clk sinks 3.56 to 3.86 ns at ss against 3.5 ns;
-       skew within 0.6 ns
+     - Per-region insertion and skew check at ss and ff on the extracted
+       layout, ``make check-clocks`` (r05 to r08, r10, r13). Region-wide
+       trees reached 3.86 ns; trees built by cluster below drivers beside
+       each gate reach 2.80 to 3.15 ns with 0.35 ns of skew (r13).
+     - passes (r13)
    * - 10
      - A register write between zones stalled the stream behind it. One
        write per zone with the stamp port saturated gave about 2,080 cycles
@@ -155,7 +156,7 @@ is named. The status column says what has run on the design as it stands.
        of every read-data pin. Physical design, Timing budgets.
      - Placed timing of the SRAM read paths (code table +2.90 ns, bank read
        +4.10 ns, run r02). Sign-off slack and electrical checks (r08, r09).
-     - passes (r09)
+     - passes (r09, r13)
    * - 12
      - The code table was left ungated, although only intake and
        configuration may stay ungated. Its two macros' clocks cost about
@@ -164,9 +165,9 @@ is named. The status column says what has run on the design as it stands.
      - The code table sits under gate 2, which also opens for code-table
        writes. Clocks, modes and resets, Clock gating.
      - The code-table wrapper is clocked by gate 2 in the RTL. Sign-off
-       power of the workload (94.7 mW, r08). Idle power measurement from
-       the workload's idle stretch.
-     - RTL as specified; idle power planned
+       power of the workload (92.4 mW, r13). Idle power check on the
+       workload's idle stretch, ``make idle-power`` (r11, r13).
+     - passes (r13)
    * - 13
      - After one zone both result FIFO pointers are 9 and gate 4 is closed.
        A host reset alone cleared the read pointer while the write pointer,
@@ -260,8 +261,9 @@ is named. The status column says what has run on the design as it stands.
        in which those registers load. They stand one level below their mux
        like the regional gates. Clocks, modes and resets, Clock gating.
      - Idle power check on the routed layout (``make idle-power``) at ss
-       and ff; all testbench runs, equivalence and the clock check.
-     - see the README
+       and ff: 12.9% and 12.3% (r13); all testbench runs, equivalence and
+       the clock check (r13).
+     - passes (r13)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

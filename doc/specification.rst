@@ -607,6 +607,28 @@ trunk between the four banks, and the readout and result FIFO at the east end
 beside the result pins. The clock, reset and scan pins sit in the middle of
 the south edge.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit 49da63c on, the commit that added the storage
+gates. The outline is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 2,739.76 x 1,827.84 um
+   * - core
+     - 2,709.40 x 1,789.76 um, lower-left corner at (15.18, 19.04) um
+   * - utilization at the floorplan
+     - 46.2% (0.153 mm2 of standard cells and 2.09 mm2 of macros)
+
+A later change of function is an ECO on the routed database. Its RTL and
+test changes are a patch that the Makefile applies to a copy, and the
+outline, the pins and the macro places stay as they are.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
@@ -623,11 +645,14 @@ to its mux.
 Below each gate, the ungated root buffer and each of the ts_clk and host_clk
 muxes, one clkbuf_16 beside it drives a row of clkbuf_16 cluster drivers, one
 for each compact cluster of at most 200 sinks and 1,000 um. The tree builder
-builds each cluster's tree from its driver. A small cluster farther than
-1,000 um from its root (the photon buffer's clock pins at the west end) has
-its driver halfway out. Clusters whose sinks arrive early get delay buffers
-ahead of their drivers until every cluster of a clock is within 0.15 ns of
-the latest. Trees built by the tree builder across a whole region, and
+builds each cluster's tree from its driver, with at most 0.15 ns of skew
+inside it. A small cluster farther than 1,000 um from its root (the photon
+buffer's clock pins at the west end) has its driver a third of the way out.
+Clusters whose sinks arrive early get delay buffers ahead of their drivers,
+on placement estimates, until every cluster of a clock is within 0.15 ns of
+a point 0.15 ns before the latest one. The placement estimate reads long
+clock wires slower than extraction, so the latest clusters come out earlier
+once routed and the balanced ones meet them. Trees built by the tree builder across a whole region, and
 trunks of clkbuf_16 out to taps in the middle of each cluster, both reached
 about 3.7 ns.
 

@@ -1,5 +1,6 @@
 # Picture of a stage: cell density, SRAMs and blockages, without the grid,
-# and the congestion markers of global routing where given
+# and the congestion markers of global routing where given; with WIRES=1 the
+# routed wires instead of the density
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -17,9 +18,18 @@ if {[catch {
   gui::set_display_controls "Blockages/*" visible true
 
   # Cells are below a pixel at this size, so their density is shown instead
-  gui::set_heatmap Placement GridX 50
-  gui::set_heatmap Placement GridY 50
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  if {[info exists ::env(WIRES)] && $::env(WIRES)} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Layers/met5" visible false
+    gui::set_display_controls "Layers/via4" visible false
+  } else {
+    gui::set_heatmap Placement GridX 50
+    gui::set_heatmap Placement GridY 50
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
 
   set block [ord::get_db_block]
   if {[info exists ::env(MARKERS)]} {

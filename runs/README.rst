@@ -102,3 +102,40 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - none
      - 0 (DRC deck and router)
      - 12,825 synthesized, 0.231 mm2
+   * - `r10 <r10_clock_clusters.rst>`_
+     - on 21bf281 to 192f755
+     - clock trees (trials), two of them routed
+     - n/a
+     - n/a
+     - n/a
+     - not judged
+     - not judged
+     - latest cluster 3.39 to 4.6 ns at the tree stage
+   * - `r11 <r11_idle_power.rst>`_
+     - r09's layout, then a first version of 49da63c
+     - idle power on routed layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 29.8% then 14.8% of full load at ss
+   * - `r12 <r12_signoff_clusters.rst>`_
+     - on 49da63c
+     - full sign-off run, SIGNOFF FAIL (electrical)
+     - +0.247 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - none short of tracks
+     - 0 (DRC deck and router)
+     - 12,799 synthesized, 0.239 mm2
+   * - `r13 <r13_signoff_final.rst>`_
+     - 42b26cc
+     - make signoff: SIGNOFF OPEN, own checks pass
+     - +0.622 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - none short of tracks, 222 edges over the reserve
+     - 0 (DRC deck and router)
+     - 12,769 synthesized, 19,791 routed, 0.240 mm2
+

@@ -22,25 +22,7 @@ module reset_x_tb;
   wire         result_valid;
   logic        result_ready = 1'b1;
 
-  cdm_engine dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .ts_clk       (ts_clk),
-    .ts_rst_n     (ts_rst_n),
-    .host_clk     (host_clk),
-    .host_rst_n   (host_rst_n),
-    .scan_clk     (scan_clk),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .stamp_data   (stamp_data),
-    .stamp_valid  (stamp_valid),
-    .stamp_ready  (stamp_ready),
-    .result_data  (result_data),
-    .result_valid (result_valid),
-    .result_ready (result_ready)
-  );
+  cdm_engine dut (.*);
 
   // Clocks
   real ts_phase_ns = 3.1;
