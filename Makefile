@@ -176,7 +176,7 @@ equiv: $(BUILD_DIR)/5_place.odb
 SIGNOFF_CONFIG = signoff/cdm_engine.toml
 SIGNOFF_DIR = build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early equiv test-model
+.PHONY: ci ci-function ci-flow ci-early equiv test-model test-reassign2
 
 test-model:
 	python3 -m unittest discover -s model
@@ -191,7 +191,7 @@ ci-flow: place $(REPORT_DIR)/place_timing_func.rpt $(REPORT_DIR)/place_timing_sh
 ci-early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_DIR)/ci-early
 
-ci: test-model ci-function ci-flow equiv ci-early
+ci: test-model ci-function test-reassign2 ci-flow equiv ci-early
 
 # Sign-off
 # The flow to GDS, the sign-off command in both modes, and the project's own

@@ -67,7 +67,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model unit tests, sign-off lock, design, bench and mutants, the flow through placement with its checks, equivalence, and the early sign-off run |
+| `make ci` | the landing checks (the test command): model unit tests, sign-off lock, design, bench, coverage and mutants, the bench at REASSIGN_CYCLES = 2, the flow through placement with its checks, equivalence, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/flow/` |
 | `make cts`, `make global-route`, `make route`, `make gds` | clock trees, global and detailed routing, each with its clock and timing report, and the merged GDS |
 | `make equiv` | proves the placed netlist equal to the RTL |
