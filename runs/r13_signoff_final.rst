@@ -100,6 +100,12 @@ short of tracks. The repair on extracted wires found 37 slew misses after
 detailed routing and cleared them in one round; the router reports no
 violations. 19,791 logic cells are placed beside the eight SRAMs.
 
+A second ``make signoff`` on a clean clone at eb8751f, from synthesis on,
+gave the same figures to the last digit: the record check, which compares
+them with the ones that r13 recorded, passed 20 of 20 (SIGNOFF OPEN with 29
+checks passed), and every own check passed with the same clock and power
+figures.
+
 Not checked: SRAM timing and power rest on their typical views alone and
 are estimates. The mutation score stays open (the testbench description,
 section Mutants, gives each survivor). The gate-level benches run without timing; the insertion and

@@ -17,7 +17,8 @@ SIGNOFF OPEN: 28 checks of the sign-off command passed and only the mutation
 score is open, so **the block is not signed off**. Every check of the
 project's own (clock insertion and skew by region, scan shift, four-state
 reset, idle power, floorplan rules, hand-off views) passed on the same
-layout. The RTL is frozen (see below).
+layout. A second `make signoff` on a clean clone rebuilt the same layout
+and figures. The RTL is frozen (see below).
 
 ## Targets and results
 
