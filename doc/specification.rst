@@ -579,6 +579,17 @@ again and the FIFO is empty, writes the packet again from its header.
 Physical design
 ---------------
 
+Size
+~~~~
+
+The first estimate for the block was 36,000 placed cells. The trial
+synthesis, with REASSIGN_CYCLES = 1 and every function in place, gave about
+13,000 cells (3,745 registers), so the planned size is corrected to 13,000
+synthesized cells. The sign-off limit holds twice that, 26,000, and the size
+check allows 1.5 times the setting. The frozen RTL synthesizes to 12,769
+cells, and the routed block has 19,791 after scan, clock trees, repair,
+taps and antenna diodes. Nothing is added to reach a size.
+
 Floorplan
 ~~~~~~~~~
 
