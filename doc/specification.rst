@@ -659,13 +659,15 @@ for each compact cluster of at most 200 sinks and 1,000 um. The tree builder
 builds each cluster's tree from its driver, with at most 0.15 ns of skew
 inside it. A small cluster farther than 1,000 um from its root (the photon
 buffer's clock pins at the west end) has its driver a third of the way out.
-Clusters whose sinks arrive early get delay buffers ahead of their drivers,
-on placement estimates, until every cluster of a clock is within 0.15 ns of
-a point 0.15 ns before the latest one. The placement estimate reads long
-clock wires slower than extraction, so the latest clusters come out earlier
-once routed and the balanced ones meet them. Trees built by the tree builder across a whole region, and
-trunks of clkbuf_16 out to taps in the middle of each cluster, both reached
-about 3.7 ns.
+Clusters whose sinks arrive early get whole clkbuf_8 delay buffers ahead of
+their drivers, as many as fit below the latest cluster's arrival without its
+own balance buffers, so that no cluster is pushed past it. The balance runs
+first on placement estimates, so that timing repair sees a nearly balanced
+tree, and again on the final global routes, which track extraction from
+cluster to cluster within about 0.02 ns where placement estimates scatter by
+0.06 ns. Trees built by the tree builder across a whole region, and trunks
+of clkbuf_16 out to taps in the middle of each cluster, both reached about
+3.7 ns.
 
 .. list-table::
    :header-rows: 1

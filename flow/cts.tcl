@@ -230,11 +230,12 @@ set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -clk_nets $cluster_nets {*}$tool_args
 
 # Balance
-# On placement estimates, which read long clock wires slower than extraction
-# does while the balancing buffers sit on short ones, so the clusters are
-# balanced to CTS_BALANCE_OFFSET short of the latest one.
+# A first balance on placement estimates, so that timing repair sees the
+# clusters near their final arrivals. These estimates put single clusters
+# up to 0.13 ns off (run r14), so the global-route stage balances again on
+# its routes.
 source flow/clock_balance.tcl
-balance_clusters $::env(CTS_BALANCE_OFFSET) -placement
+balance_clusters -placement
 
 write_db $::env(BUILD_DIR)/6_cts_tree.odb
 

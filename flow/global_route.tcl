@@ -40,6 +40,21 @@ check_placement -verbose
 
 global_route -congestion_report_file $::env(REPORT_DIR)/7_congestion.rpt -verbose
 
+# Cluster balance on the final global routes
+# These track extraction from cluster to cluster with a scatter of about
+# 0.02 ns, where placement estimates scatter by 0.06 ns (run r14). The
+# balance comes after the routing afresh, which once gave a cluster
+# driver's wire 70% more length than the first routing had. Its changes
+# then get their own repair, routed incrementally.
+source flow/clock_balance.tcl
+balance_clusters -global_routing
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
 # Antennas
 # The SRAM abstracts carry a gate area on their inputs, so nets into them
 # are repaired as well.
