@@ -23,7 +23,7 @@ export SRAMS SRAM_FLOW_LEFS SRAM_FLOW_LIBS DONT_USE_CELLS FLOW_SDC RTL_FILES BUI
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO OUTER_STRIP SRAM_TOP_PITCH SRAM_TOP_OFFSET
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CONTROL_PIN_SPAN SIGNAL_LAYERS CLOCK_LAYERS
 export GRID_PITCH_MET4 GRID_PITCH_MET5 GRID_WIDTH PLACE_DENSITY SLEW_MARGIN ENDCAP_CELL
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_ROUNDS CTS_BALANCE_OFFSET
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
 export CTS_TOOL_ARGS ROUTED_REPAIR_HOOK HOLD_MARGIN SETUP_MARGIN CLOCK_CLUSTER_SINKS CLOCK_CLUSTER_SPAN CLOCK_FAR_CLUSTER CLOCK_FAR_SHARE CLOCK_FAR_SINKS
 export CORE_INSERTION_LIMIT CORE_SKEW_LIMIT PORT_CLOCK_INSERTION_LIMIT PORT_CLOCK_SKEW_LIMIT
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL
@@ -54,7 +54,7 @@ SCAN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
 PDN_INPUTS = $(BUILD_DIR)/3_scan.odb flow/pdn.tcl flow/config.mk
 PLACE_INPUTS = $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 CTS_INPUTS = $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_balance.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
-GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 ROUTE_INPUTS = $(BUILD_DIR)/7_global_route.odb flow/route.tcl $(ROUTED_REPAIR_HOOK) flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 
 $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
@@ -199,13 +199,14 @@ ci: test-model ci-function test-reassign2 ci-flow equiv ci-early
 # command's figures into runs/signoff.csv. Every check runs, and the target fails
 # at the end if any of them failed.
 OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
-  idle-power test-idle-power check-floorplan test-check-floorplan handoff
+  idle-power test-idle-power check-floorplan test-check-floorplan handoff test-handoff
 
 .PHONY: signoff own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
   idle-power test-idle-power handoff
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(LOG_DIR)/signoff.log
+	python3 scripts/path_excerpt.py $(SIGNOFF_DIR)/full | tee $(REPORT_DIR)/signoff_excerpt.txt
 	$(MAKE) own-checks
 
 own-checks:
@@ -290,24 +291,76 @@ test-idle-power: $(POWER_DIR)/reports/power_load.rpt $(POWER_DIR)/reports/power_
 test-reassign2:
 	BENCH_SIM=$(BENCH_SIM) scripts/bench_reassign2.sh build/reassign2
 
-# Hand-off views of the routed block, each corner's model in a run of its own
+# Hand-off set of the routed block for the chip: abstract, GDS, netlist,
+# parasitics, timing models and constraints by mode and corner, pin order and
+# clock table. Every timing run loads one corner only.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_SDCS = constraints/cdm_engine_func.sdc constraints/cdm_engine_shift.sdc
-HANDOFF_ENV = STAGE=8_route MODE_SDC=constraints/cdm_engine_func.sdc MODE_SDCS="$(HANDOFF_SDCS)"
+HANDOFF_WORK = $(HANDOFF_DIR)-work
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+HANDOFF_STAGE = $(BUILD_DIR)/8_route
+HANDOFF_ROUTED = $(HANDOFF_STAGE).odb $(HANDOFF_STAGE).v $(HANDOFF_STAGE)_ss.spef $(HANDOFF_STAGE)_ff.spef
+HANDOFF_MODE_SDCS = constraints/cdm_engine_func.sdc constraints/cdm_engine_shift.sdc
+HANDOFF_VIEWS = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+HANDOFF_ENV = STAGE=8_route HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+  FUNC_SDC=constraints/cdm_engine_func.sdc SHIFT_SDC=constraints/cdm_engine_shift.sdc \
+  SRAM_VIEW_LEFS="$(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)" SRAM_VIEW_LIBS="$(SRAM_LIBS)"
+HANDOFF_SET = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib \
+  $(HANDOFF_DIR)/$(DESIGN)_clocks.csv $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN)_$(view).sdc)
+HANDOFF_REPORTS = $(HANDOFF_WORK)/arcs_ss.csv $(HANDOFF_WORK)/arcs_ff.csv \
+  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/ports_$(view)_handoff.csv)
+HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF_DIR) --work $(HANDOFF_WORK) --design $(DESIGN)
 
-handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib
-	$(LOG_CHECK) $(LOG_DIR)/handoff_ss.log $(LOG_DIR)/handoff_ff.log
-	VIEW=readback $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_readback.log
-	python3 scripts/check_handoff.py $(HANDOFF_DIR) --design $(DESIGN) 2>&1 | tee $(LOG_DIR)/handoff_check.log
+.PHONY: test-handoff
 
-# The abstract run also writes the pin order and copies the netlist, the
-# parasitics, the mode constraints and the GDS, whose pins then get their
+handoff: $(HANDOFF_SET) $(HANDOFF_REPORTS)
+	VIEW=readback $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/readback.log
+	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_LOGS)/check.log
+
+# The check against damaged copies of the set, and a constraint run that
+# must report an object it does not find
+test-handoff: $(HANDOFF_SET) $(HANDOFF_REPORTS)
+	python3 scripts/test_check_handoff.py $(HANDOFF_DIR) --work $(HANDOFF_WORK) --design $(DESIGN) \
+	  --timing-run 'VIEW=sdc MODE=func CORNER=ss $(HANDOFF_ENV) $(PNR) flow/handoff.tcl' --log-check $(LOG_CHECK) \
+	  2>&1 | tee $(HANDOFF_LOGS)/test.log
+
+# The abstract run also writes the pin order and the clock gates' levels, and
+# copies the netlist, the parasitics and the GDS, whose pins then get their
 # drawing shapes
-$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/8_route.gds flow/handoff.tcl $(HANDOFF_SDCS)
-	@mkdir -p $(@D) $(LOG_DIR)
-	VIEW=abstract $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_abstract.log
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(HANDOFF_DIR)/$(DESIGN).gds \
+    $(HANDOFF_WORK)/clock_gates.csv &: $(HANDOFF_ROUTED) $(HANDOFF_STAGE).gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	VIEW=abstract $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/abstract.log
 	python3 scripts/gds_pin_drawing.py $(HANDOFF_DIR)/$(DESIGN).gds --top $(DESIGN)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/8_route.odb flow/handoff.tcl constraints/cdm_engine_func.sdc $(SRAM_FLOW_LIBS)
-	@mkdir -p $(@D) $(LOG_DIR)
-	VIEW=timing CORNER=$* $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
+# Constraints by mode and corner, resolved on the routed block, with its
+# port slack under the sign-off constraints
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_WORK)/ports_%_block.csv: $(HANDOFF_ROUTED) flow/handoff.tcl $(HANDOFF_MODE_SDCS) \
+    $(SRAM_FLOW_LIBS)
+	@mkdir -p $(HANDOFF_LOGS)
+	VIEW=constraints MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_ENV) \
+	  $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/constraints_$*.log
+
+# The same ports under the hand-off constraints, in a run of the set alone
+$(HANDOFF_WORK)/ports_%_handoff.csv: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).lef flow/handoff.tcl
+	VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_ENV) \
+	  $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/sdc_$*.log
+	$(LOG_CHECK) $(HANDOFF_LOGS)/sdc_$*.log
+
+# The block's own port timing, which the models must give
+$(HANDOFF_WORK)/arcs_%.csv: $(HANDOFF_ROUTED) flow/handoff.tcl constraints/cdm_engine_func.sdc $(SRAM_FLOW_LIBS)
+	@mkdir -p $(HANDOFF_LOGS)
+	VIEW=arcs CORNER=$* $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/arcs_$*.log
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc $(HANDOFF_ROUTED) flow/handoff.tcl $(SRAM_FLOW_LIBS)
+	VIEW=timing CORNER=$* $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/timing_$*.log
+	$(LOG_CHECK) $(HANDOFF_LOGS)/timing_$*.log
+
+# Clock insertion by region, measured again on the routed block
+$(HANDOFF_WORK)/8_route_clocks.rpt: $(HANDOFF_ROUTED) $(HANDOFF_STAGE)_tt.spef flow/report_clocks.tcl \
+    constraints/cdm_engine_func.sdc flow/config.mk
+	@mkdir -p $(HANDOFF_LOGS)
+	STAGE=8_route MODE=func MODE_SDC=constraints/cdm_engine_func.sdc PARASITICS=extraction REPORT_DIR=$(HANDOFF_WORK) \
+	  $(PNR) flow/report_clocks.tcl 2>&1 | tee $(HANDOFF_LOGS)/clocks.log
+
+$(HANDOFF_DIR)/$(DESIGN)_clocks.csv: $(HANDOFF_WORK)/8_route_clocks.rpt $(HANDOFF_WORK)/clock_gates.csv scripts/handoff_clocks.py
+	python3 scripts/handoff_clocks.py $(HANDOFF_WORK)/8_route_clocks.rpt --gates $(HANDOFF_WORK)/clock_gates.csv -o $@

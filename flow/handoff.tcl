@@ -1,12 +1,258 @@
-# Hand-off views of the routed block, one view set per run (VIEW)
+# Hand-off set of the routed block, one view per run (VIEW)
 
 set design $::env(DESIGN)
 set stage $::env(BUILD_DIR)/$::env(STAGE)
-set handoff_dir $::env(BUILD_DIR)/handoff
-file mkdir $handoff_dir
+set handoff_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
+file mkdir $handoff_dir $work_dir
+
+set corner_libs [dict create ss $::env(SLOW_LIB) ff $::env(FAST_LIB)]
+set corner_names [dict create ss ss_100C_1v60 ff ff_n40C_1v95]
+set mode_sdcs [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+set clock_ports {core_clk ts_clk host_clk scan_clk}
 
 proc microns {value} {
   expr {$value / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}
+}
+
+# The routed block with one corner loaded
+proc read_routed {corner sdc} {
+  global stage corner_libs
+  read_db $stage.odb
+  read_liberty [dict get $corner_libs $corner]
+  foreach lib $::env(SRAM_FLOW_LIBS) {
+    read_liberty $lib
+  }
+  # The sign-off procedures measure the trees only once told that they are built
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef ${stage}_$corner.spef
+}
+
+# Worst slack at a port, empty where no path is timed
+proc slack_of {port side} {
+  set slack [get_property $port slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return ""
+  }
+  return $slack
+}
+
+# Setup and hold slack at every data port
+proc write_port_slacks {path title} {
+  global clock_ports
+  set out [open $path w]
+  puts $out "# $title"
+  puts $out "port,setup_slack_ns,hold_slack_ns"
+  set names {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports} {
+      lappend names $name
+    }
+  }
+  foreach name [lsort -dictionary $names] {
+    set row [list $name]
+    foreach side {max min} {
+      set slack [slack_of [get_ports $name] $side]
+      lappend row [expr {$slack eq "" ? "none" : [format %.4f $slack]}]
+    }
+    puts $out [join $row ,]
+  }
+  close $out
+}
+
+# A copy of the constraints without set_driving_cell. The model would count
+# the driver into every arc, and the top has drivers of its own.
+proc without_drivers {source target} {
+  set in [open $source]
+  set out [open $target w]
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr dropped
+      while {[string index $line end] eq "\\" && [gets $in line] >= 0} {}
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$dropped == 0} {
+    error "$source has no set_driving_cell line"
+  }
+}
+
+# Rising-edge arrival at a pin: {clock rise_early rise_late fall_early fall_late}
+proc arrival_of {pin} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_early rise_late fall_early fall_late]} {
+      lappend found [list $clock $rise_early $rise_late $fall_early $fall_late]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[get_full_name $pin] has [llength $found] rising-edge arrivals, not one"
+  }
+  lindex $found 0
+}
+
+# Clock level of each clock gate below its clock mux
+proc driver_of {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc write_gate_levels {path} {
+  set block [ord::get_db_block]
+  set roots [dict create u_core_clock_mux.u_mux core_clk u_ts_clock_mux.u_mux ts_clk \
+    u_host_clock_mux.u_mux host_clk]
+  set out [open $path w]
+  puts $out "# Cells from each clock mux to the clock gates below it"
+  puts $out "gate,clock,level"
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+  }
+  foreach name [lsort $gates] {
+    set inst [$block findInst $name]
+    set term [$inst findITerm CLK]
+    set level 0
+    set clock ""
+    while {$level < 8} {
+      incr level
+      set driver [driver_of $term]
+      if {$driver eq ""} break
+      if {[dict exists $roots [$driver getName]]} {
+        set clock [dict get $roots [$driver getName]]
+        break
+      }
+      if {![regexp {__(clk)?(buf|inv|dly)} [[$driver getMaster] getName]]} break
+      set term ""
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set term $input
+          break
+        }
+      }
+      if {$term eq ""} break
+    }
+    if {$clock eq ""} {
+      error "clock gate [$inst getName] has no clock mux above it"
+    }
+    puts $out "[$inst getName],$clock,$level"
+  }
+  close $out
+}
+
+# Mode constraints with the sign-off procedures' values written out. Budgets
+# counted from a clock's mean arrival become numbers at this corner, and
+# object queries that only OpenSTA has become lists of objects.
+proc resolve_sdc {source target mode corner} {
+  global corner_names
+  set text [read [set in [open $source]]]
+  close $in
+  set statements {}
+  set current ""
+  foreach line [split [string trimright $text \n] \n] {
+    append current $line
+    if {[string index $line end] eq "\\"} {
+      append current \n
+      continue
+    }
+    lappend statements $current
+    set current ""
+  }
+
+  set arrivals [dict create]
+  set lines {}
+  foreach statement $statements {
+    if {[regexp {^\s*source\s+(\S+)} $statement -> sourced]} {
+      if {[file tail $sourced] ne "sdc.tcl"} {
+        error "$source sources $sourced, which the hand-off set cannot carry"
+      }
+      continue
+    }
+
+    if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $statement -> variable clock]} {
+      lassign [set ::$variable] clock_option clock_name reference_option reference
+      if {$clock_option ne "-clock" || $reference_option ne "-reference_pin" || $clock_name ne $clock} {
+        error "at_mean_arrival $clock gave '[set ::$variable]'"
+      }
+      lassign [arrival_of $reference] arrival_clock rise_early rise_late
+      if {$arrival_clock ne $clock} {
+        error "[get_full_name $reference] is clocked by $arrival_clock, not $clock"
+      }
+      dict set arrivals $variable [list $clock $rise_early $rise_late]
+      lappend lines [format "# %s reaches its mean register (%s) at %.4f to %.4f ns here" \
+        $clock [get_full_name $reference] $rise_early $rise_late]
+      continue
+    }
+
+    if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.*)$} \
+          $statement -> indent command variable side value rest]} {
+      if {![dict exists $arrivals $variable]} {
+        error "\$$variable is no at_mean_arrival result: $statement"
+      }
+      lassign [dict get $arrivals $variable] clock early late
+      # An input launches with the late arrival for setup and the early one
+      # for hold. An output is captured the other way round.
+      if {$command eq "set_input_delay"} {
+        set resolved [expr {$value + ($side eq "max" ? $late : $early)}]
+      } else {
+        set resolved [expr {$value - ($side eq "max" ? $early : $late)}]
+      }
+      lappend lines [format "%s%s -clock %s -%s %.4f %s" $indent $command $clock $side $resolved $rest]
+      continue
+    }
+
+    if {[regexp {get_fanout} $statement]} {
+      if {![regexp {^\s*set\s+(\w+)\s+\[} $statement -> variable]} {
+        error "cannot resolve: $statement"
+      }
+      set names [lsort -dictionary [lmap pin [set ::$variable] {get_full_name $pin}]]
+      if {![llength $names]} {
+        error "\$$variable is empty"
+      }
+      lappend lines "set $variable \[get_pins \{"
+      foreach name $names {
+        lappend lines "  $name"
+      }
+      lappend lines "\}\]"
+      continue
+    }
+
+    if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|\{\*\}} $statement]} {
+      error "cannot resolve: $statement"
+    }
+    lappend lines $statement
+  }
+
+  # The trees are built, so the clocks are propagated
+  set last_clock [lindex [lsearch -all -regexp $lines {^\s*create_clock\M}] end]
+  if {$last_clock eq ""} {
+    error "$source creates no clock"
+  }
+  set lines [linsert $lines [expr {$last_clock + 1}] "set_propagated_clock \[all_clocks\]"]
+
+  set out [open $target w]
+  puts $out "# $::env(DESIGN) hand-off constraints, mode $mode, [dict get $corner_names $corner]"
+  puts $out "# Resolved on $::env(STAGE).odb from the sign-off constraints of the mode"
+  if {[regexp {^#.*constraints} [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  foreach line $lines {
+    puts $out $line
+  }
+  close $out
 }
 
 switch $::env(VIEW) {
@@ -74,7 +320,7 @@ switch $::env(VIEW) {
     # Every signal layer is blocked over the whole block, which is routed
     # densely from edge to edge. The layers above them lose their full-block
     # obstruction and keep only their pins.
-    set full_lef $::env(BUILD_DIR)/${design}_abstract_full.lef
+    set full_lef $work_dir/${design}_abstract_full.lef
     write_abstract_lef -bloat_occupied_layers $full_lef
     set in [open $full_lef]
     set out [open $handoff_dir/$design.lef w]
@@ -123,8 +369,8 @@ switch $::env(VIEW) {
         [$bterm getName] [string tolower [$bterm getIoType]] $edge [[$box getTechLayer] getName]]
     }
     set out [open $handoff_dir/${design}_pins.csv w]
-    puts $out "# Generated by flow/handoff.tcl from $::env(STAGE).odb"
-    puts $out "# position is x on the north and south edges and y on the east and west edges, in um"
+    puts $out "# $design pin order, from $::env(STAGE).odb"
+    puts $out "# position in um is x on the north and south edges and y on the east and west edges"
     puts $out "pin,direction,edge,layer,position"
     foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
       lassign $row order position name direction edge layer
@@ -133,62 +379,102 @@ switch $::env(VIEW) {
     close $out
     puts "[llength $rows] signal pins; supply pins on [join $upper_layers {, }]"
 
-    # Netlist, parasitics, constraints and layout as they stand
+    write_gate_levels $work_dir/clock_gates.csv
+
+    # Netlist, parasitics and layout as they stand
     file copy -force $stage.v $handoff_dir/$design.v
     foreach corner {ss ff} {
       file copy -force ${stage}_$corner.spef $handoff_dir/${design}_$corner.spef
     }
-    foreach sdc $::env(MODE_SDCS) {
-      file copy -force $sdc $handoff_dir/[file tail $sdc]
-    }
     file copy -force $stage.gds $handoff_dir/$design.gds
+  }
+
+  constraints {
+    # The block's own timing under the sign-off constraints, and the same
+    # constraints resolved for the hand-off set
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
+    read_routed $corner [dict get $mode_sdcs $mode]
+    write_port_slacks $work_dir/ports_${mode}_${corner}_block.csv \
+      "slack at the ports, sign-off constraints, mode $mode, [dict get $corner_names $corner]"
+    resolve_sdc [dict get $mode_sdcs $mode] $handoff_dir/${design}_${mode}_$corner.sdc $mode $corner
+    puts "$mode $corner: setup [format %.4f [sta::worst_slack -max]] ns, hold [format %.4f [sta::worst_slack -min]] ns"
+  }
+
+  arcs {
+    # Port timing of the block as the model should give it: no drivers, so
+    # that the ports switch ideally, and no uncertainty, which the top adds.
+    set corner $::env(CORNER)
+    set sdc $work_dir/[file rootname [file tail $::env(FUNC_SDC)]]_arcs_$corner.sdc
+    without_drivers $::env(FUNC_SDC) $sdc
+    read_routed $corner $sdc
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+
+    set out [open $work_dir/arcs_$corner.csv w]
+    puts $out "# port timing of the routed block, mode func, [dict get $corner_names $corner], ideal port slews, OCV derates, no uncertainty"
+    puts $out "port,arc,clock,transition,ns"
+    foreach name [lsort -dictionary [lmap port [get_ports {stamp_data[*] stamp_valid result_ready}] {get_full_name $port}]] {
+      set port [get_ports $name]
+      lassign [arrival_of $port] clock rise_early rise_late fall_early fall_late
+      set period [get_property [get_clocks $clock] period]
+      set setup [slack_of $port max]
+      set hold [slack_of $port min]
+      set setup [expr {$setup eq "" ? "none" : [format %.4f [expr {$period - $setup - max($rise_late, $fall_late)}]]}]
+      set hold [expr {$hold eq "" ? "none" : [format %.4f [expr {min($rise_early, $fall_early) - $hold}]]}]
+      puts $out "$name,setup,$clock,worst,$setup"
+      puts $out "$name,hold,$clock,worst,$hold"
+    }
+    foreach name [lsort -dictionary [lmap port [get_ports {stamp_ready result_data[*] result_valid}] {get_full_name $port}]] {
+      lassign [arrival_of [get_ports $name]] clock rise_early rise_late fall_early fall_late
+      foreach {arc transition value} [list late rise $rise_late late fall $fall_late \
+          early rise $rise_early early fall $fall_early] {
+        puts $out [format "%s,clock_to_output_%s,%s,%s,%.4f" $name $arc $clock $transition $value]
+      }
+    }
+    close $out
   }
 
   timing {
     # Only this corner's libraries and parasitics are loaded. With several
-    # corners in one session, the fast model can take the slow corner's
+    # corners in one run, the fast model can take the slow corner's
     # clock-to-output.
     set corner $::env(CORNER)
-    set cell_lib [dict get [dict create ss $::env(SLOW_LIB) ff $::env(FAST_LIB)] $corner]
-
-    read_db $stage.odb
-    read_liberty $cell_lib
-    foreach lib $::env(SRAM_FLOW_LIBS) {
-      read_liberty $lib
-    }
-
-    # The driving cell would be counted into every arc of the model, and the
-    # top has drivers of its own, so the constraints are read without it.
-    set model_sdc $::env(BUILD_DIR)/[file rootname [file tail $::env(MODE_SDC)]]_model_$corner.sdc
-    set in [open $::env(MODE_SDC)]
-    set out [open $model_sdc w]
-    set dropped 0
-    while {[gets $in line] >= 0} {
-      if {[regexp {^\s*set_driving_cell\M} $line]} {
-        incr dropped
-        while {[string index $line end] eq "\\" && [gets $in line] >= 0} {}
-        continue
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if {$dropped == 0} {
-      error "$::env(MODE_SDC) has no set_driving_cell line"
-    }
-
-    set ::clock_tree_built 1
-    read_sdc $model_sdc
-    set_propagated_clock [all_clocks]
-    read_spef ${stage}_$corner.spef
-
+    set sdc $work_dir/${design}_func_model_$corner.sdc
+    without_drivers $handoff_dir/${design}_func_$corner.sdc $sdc
+    read_routed $corner $sdc
     write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
     puts "$corner model: setup slack [format %.3f [sta::worst_slack -max]] ns,\
       hold slack [format %.3f [sta::worst_slack -min]] ns"
   }
 
+  sdc {
+    # A fresh run from the hand-off set and the kit alone, as the top
+    # will have it
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(SRAM_VIEW_LEFS) {
+      read_lef $lef
+    }
+    read_liberty [dict get $corner_libs $corner]
+    foreach lib $::env(SRAM_VIEW_LIBS) {
+      read_liberty $lib
+    }
+    read_verilog $handoff_dir/$design.v
+    link_design $design
+    set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$handoff_dir/${design}_${mode}_$corner.sdc"}]
+    read_sdc $sdc
+    read_spef $handoff_dir/${design}_$corner.spef
+    set report [expr {[info exists ::env(HANDOFF_REPORT)] ? $::env(HANDOFF_REPORT) : "$work_dir/ports_${mode}_${corner}_handoff.csv"}]
+    write_port_slacks $report \
+      "slack at the ports, hand-off constraints, mode $mode, [dict get $corner_names $corner]"
+    puts "$mode $corner: setup [format %.4f [sta::worst_slack -max]] ns, hold [format %.4f [sta::worst_slack -min]] ns"
+  }
+
   readback {
-    # A fresh session, as the top will have it
+    # The abstract and the models as the top reads them
     read_lef $::env(TECH_LEF)
     read_lef $handoff_dir/$design.lef
     set master [[ord::get_db] findMaster $design]
@@ -210,6 +496,6 @@ switch $::env(VIEW) {
   }
 
   default {
-    error "VIEW must be abstract, timing or readback"
+    error "VIEW must be abstract, constraints, arcs, timing, sdc or readback"
   }
 }
