@@ -41,7 +41,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -65,6 +65,8 @@
   "bench": {
     "top": "cdm_engine_tb",
     "files": [
+      "tb/models/sram_1rw1r_model.v",
+      "tb/models/cdm_schedule_checks.v",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "tb/cdm_engine_tb.sv"

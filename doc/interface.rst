@@ -636,3 +636,8 @@ When test_mode is 1, scan_clk replaces core_clk, ts_clk and host_clk through
 the clock muxes, and the reset ports reach the flip-flops directly. scan_en
 also opens the four clock gates through their test enable. The eight scan
 chains run from scan_in[i] to scan_out[i].
+
+With test_mode at 1 and scan_en at 0, the block works as in func with
+scan_clk as its only clock. After the three resets have been held low
+together, the stamp and result handshakes of Handshakes run on scan_clk, and
+each zone gives the same packet as in func. The other clocks may stop.

@@ -304,6 +304,18 @@ Modes
 In func the scan ports, and in shift the stamp and result ports, are false
 paths, each with its reason in the constraints.
 
+Test mode
+~~~~~~~~~
+
+With test_mode at 1, scan_clk drives every flip-flop and SRAM of the block in
+place of core_clk, ts_clk and host_clk, and the three reset ports act on the
+flip-flops directly. With scan_en at 0 as well, the block then works as in
+func on scan_clk alone. After all three resets have been held low together,
+it takes stamp words and sends packets exactly as in func, with both
+handshakes on scan_clk, and the packet of a zone is the same. This is the
+capture state of a scan test. The testbench runs one zone in it at the
+50 ns scan_clk period.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -341,6 +353,49 @@ the gate's latch takes it during the low phase before that edge. It falls
 only after the region's last access. Clearing an enable stops the region's
 clock cleanly at any time, because the gate's latch is closed while the
 clock is high.
+
+The table below gives the edges that each region uses, counted in core_clk
+edges as in the front end (edge 0 is the photon buffer's read of a photon).
+A region's clock runs at every edge that it uses. Around a stretch of use it
+may also run for a few edges, at most the number in the Before column ahead
+of the stretch and the After column past it, and at no other edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 66 12 12
+
+   * - Region
+     - Edges used
+     - Before
+     - After
+   * - gate 1
+     - every photon-buffer access, and every edge while a zone is open in
+       the parser
+     - 3
+     - 6
+   * - gate 2
+     - edges 1 to 4 of every photon read and edges 5 to 7 of a pass-2 read,
+       every code-table and histogram-bank access, every edge while a
+       code-table write waits in the parser, and the pass of an empty zone
+     - 3
+     - 12
+   * - gate 3
+     - edges 5 to 7 of every pass-2 read
+     - 2
+     - 2
+   * - gate 4
+     - every edge from the first read of a sweep to the third edge after
+       its last read, and every edge from then until the readout has
+       confirmed the zone's packet
+     - 3
+     - 6
+
+The pass of an empty zone reads no photon, but the zone's start clears the
+hit counters of gate 2, and the sequencer keeps gate 2 open for the ten
+edges of the pass tail. When the zone is already closed, that tail follows
+the last write of the previous sweep at once, which is why gate 2 may run up
+to 12 edges past its last SRAM access. The clearing sweep after a core reset
+has no packet, so gate 4 stops within 6 edges of its last read.
 
 Inside the ungated regions three storage gates of the same cell stop the
 clock of registers that load only on an event, so that an idle link costs
@@ -563,6 +618,71 @@ that happens long before.
 REASSIGN_CYCLES (1 or 2, default 1) sets the cycles per photon in pass 2. At
 2 the same pipeline with its four multipliers reads a photon every second
 cycle, so photon read to write stays at 7 cycles.
+
+SRAM access
+~~~~~~~~~~~
+
+Each SRAM port is selected (csb low) only at the edges listed below. Edges
+are counted as in the front end, from the photon buffer's read of a photon
+(edge 0), or from the zone schedule's S for a sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
+
+   * - SRAM
+     - Port
+     - Phase
+     - Access
+   * - photon buffer half
+     - 0
+     - zone open
+     - one write per stored photon, at addresses 0, 1, 2 and on in stream
+       order, all four bytes
+   * -
+     - 0
+     - pass 1
+     - reads of addresses 0 to n - 1 on consecutive edges
+   * -
+     - 0
+     - pass 2
+     - reads of addresses 0 to n - 1, the first of them three edges after
+       the last pass-1 read and the others one every REASSIGN_CYCLES edges
+   * - code table, both
+     - 0
+     - passes 1 and 2
+     - a read at edge 1 of every photon read
+   * -
+     - 0
+     - code-table write
+     - one write of one byte (the code's mask bit) in the SRAM of shot bit
+       8, never at edge 1 of a photon read
+   * - histogram bank
+     - 1
+     - passes 1 and 2
+     - a read of bin b_c at edge 3 of every photon whose bin is valid
+   * -
+     - 0
+     - pass 1
+     - a write of the same bin at edge 5, mask 0011 (raw half)
+   * -
+     - 0
+     - pass 2
+     - a write of the same bin at edge 7, mask 1100 (weighted half)
+   * -
+     - 1
+     - sweep
+     - reads of bins 0 to 511 at S to S + 511
+   * -
+     - 0
+     - sweep
+     - writes of zero to bins 0 to 511 at S + 2 to S + 513, mask 1111
+
+Port 1 of the photon buffer and of the code table is never selected, and
+port 0 of a histogram bank never reads. A half is read only by the passes of
+the zone that it holds, and only one half is in its passes at a time. The
+clearing sweep after a core reset reads and writes like the sweep of a zone.
+The parser may fill one half while the passes read the other.
 
 Result FIFO and confirmation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,8 @@ module cdm_engine_tb;
   localparam real ZONE_JITTER_CYCLES = 2.5;
   localparam int FULL_ZONE = 512;
   localparam real DRIVE_NS = 1.0;
+  localparam real SCAN_PERIOD_NS = 50.0;
+  localparam int SCAN_PHASE_CYCLES = 4000;
 
   localparam logic [3:0] ENTRY_STAMP = 4'h0;
   localparam logic [3:0] ENTRY_IDLE = 4'h1;
@@ -87,6 +89,7 @@ module cdm_engine_tb;
   bit stall_windows;
   bit verbose;
   bit settings_ready = 1'b0;
+  bit functional_clocks = 1'b1;
 
   // Reporting
   int errors;
@@ -299,6 +302,9 @@ module cdm_engine_tb;
       end_run();
     end
 
+    cdm_checks::core_period = core_period;
+    cdm_checks::reassign_cycles = reassign_cycles;
+
     stamp_draw = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     ready_draw = 32'h0BAD_F00D ^ (seed * 32'h85EB_CA6B);
     plan_draw = 32'h5EED_0001 ^ (seed * 32'hC2B2_AE35);
@@ -368,6 +374,7 @@ module cdm_engine_tb;
       zone_open_time[index] = -1.0;
       zone_close_time[index] = -1.0;
     end
+    cdm_checks::core_resets = 1;
   endtask
 
   // Case files
@@ -523,6 +530,13 @@ module cdm_engine_tb;
       zone_open_time[entry_opens[stream_index]] = $realtime;
     if (entry_closes[stream_index] >= 0)
       zone_close_time[entry_closes[stream_index]] = $realtime;
+    cdm_checks::last_stamp_time = $realtime;
+    if (word[31:30] == 2'b10)
+      cdm_checks::table_words_taken++;
+    if (word[31:30] == 2'b11)
+      cdm_checks::zone_open_at_port = word[29];
+    if (entry_closes[stream_index] >= 0 && result_mem[entry_closes[stream_index] * PACKET_WORDS][9:0] == 10'd0)
+      cdm_checks::empty_zone_ends++;
     stream_index++;
     if (replay_active) begin
       replay_taken++;
@@ -640,6 +654,14 @@ module cdm_engine_tb;
       drive_ready();
     end
   end
+
+  // Schedule checks in the SRAM models, on while the core runs in func
+  always @(settings_ready, finished, core_rst_n, test_mode)
+    cdm_checks::live = settings_ready && !finished && core_rst_n === 1'b1 && test_mode === 1'b0;
+
+  always @(posedge core_clk)
+    if (cdm_checks::live)
+      cdm_checks::core_edge(cdm_checks::edge_now());
 
   task automatic take_result(input logic [31:0] word);
     results_taken++;
@@ -868,6 +890,7 @@ module cdm_engine_tb;
     note($sformatf("reset%s for %0.1f ns, %s", ports, width, why));
     if (core) begin
       core_rst_n = 1'b0;
+      cdm_checks::core_resets++;
       last_core_reset_time = $realtime;
       core_epoch_pending = 1'b1;
       partial_pending = 1'b0;
@@ -888,6 +911,7 @@ module cdm_engine_tb;
       core_rst_n = 1'b1;
       core_release_time = $realtime;
       ready_rise_pending = 1'b1;
+      cdm_checks::table_words_at_release = cdm_checks::table_words_taken;
     end
     if (core && host) begin
       pair_reset_time = $realtime - width;
@@ -1162,9 +1186,123 @@ module cdm_engine_tb;
       fail("traffic during the idle stretch");
   endtask
 
+  // Scan-clock phase: the last zone of the case again, with test_mode = 1 and
+  // scan_en = 0, so that scan_clk is the only clock. Its packet must match
+  // the case with zone number 0 and no photons outside.
+  task automatic run_scan_clock_zone();
+    int zone;
+    int first;
+    int last;
+    logic [31:0] words [$];
+    logic [31:0] received [PACKET_WORDS];
+    logic [31:0] expected;
+    int sent;
+    int fill;
+    int cycles;
+
+    zone = zone_total - 1;
+    first = -1;
+    for (int index = 0; index < stream_length; index++)
+      if (entry_opens[index] == zone)
+        first = index;
+    last = zone_end_entry[zone];
+    for (int index = last; index < stream_length; index++)
+      if (stream_mem[index][35:32] == ENTRY_STAMP && stream_mem[index][31:30] == 2'b10)
+        first = -1;
+    if (first < 0) begin
+      fail($sformatf("case %s has no last zone without code-table writes after it for the scan-clock phase", case_name));
+      return;
+    end
+    for (int index = 0; index < first; index++)
+      if (stream_mem[index][35:32] == ENTRY_STAMP && stream_mem[index][31:30] == 2'b01)
+        words.push_back(stream_mem[index][31:0]);
+    for (int index = first; index <= last; index++)
+      if (stream_mem[index][35:32] == ENTRY_STAMP)
+        words.push_back(stream_mem[index][31:0]);
+    note($sformatf("scan clock: case zone %0d again, %0d stamp words, scan_clk %0.1f ns", zone, words.size(),
+                   SCAN_PERIOD_NS));
+
+    stamp_enabled = 1'b0;
+    ready_enabled = 1'b0;
+    stamp_valid = 1'b0;
+    result_ready = 1'b0;
+    core_rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    cdm_checks::core_resets++;
+    #(RESET_MIN_NS);
+
+    // Mode change with the resets held and the functional clocks stopped
+    functional_clocks = 1'b0;
+    #(2.0 * host_period);
+    test_mode = 1'b1;
+    fork
+      forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    join_none
+    #(RESET_MIN_NS + SCAN_PERIOD_NS / 4.0);
+    core_rst_n = 1'b1;
+    ts_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+
+    sent = 0;
+    fill = 0;
+    for (cycles = 0; cycles < SCAN_PHASE_CYCLES && fill < PACKET_WORDS; cycles++) begin
+      @(posedge scan_clk);
+      if (stamp_valid && stamp_ready === 1'b1)
+        sent++;
+      if (result_ready && result_valid === 1'b1) begin
+        received[fill] = result_data;
+        fill++;
+      end
+      #(DRIVE_NS);
+      stamp_valid = sent < words.size();
+      if (stamp_valid)
+        stamp_data = words[sent];
+      result_ready = 1'b1;
+    end
+    stamp_valid = 1'b0;
+    result_ready = 1'b0;
+
+    if (fill < PACKET_WORDS) begin
+      fail($sformatf("scan clock: %0d of %0d stamp words taken and %0d of %0d result words received in %0d scan_clk cycles",
+                     sent, words.size(), fill, PACKET_WORDS, SCAN_PHASE_CYCLES));
+      return;
+    end
+    for (int index = 0; index < PACKET_WORDS; index++) begin
+      expected = result_mem[zone * PACKET_WORDS + index][31:0];
+      if (index == 0)
+        expected &= ~HEADER_FREE;
+      if (received[index] !== expected)
+        fail($sformatf("scan clock: result word %0d is %08h, expected %08h", index, received[index], expected));
+    end
+    note($sformatf("scan clock: packet of case zone %0d received after %0d scan_clk cycles", zone, cycles));
+  endtask
+
+  // The schedule checks in the SRAM models must have found every macro
+  task automatic check_macros();
+    string missing;
+    missing = "";
+    for (int half = 0; half < 2; half++)
+      if (!cdm_checks::found[cdm_checks::FOUND_HALF + half])
+        missing = {missing, $sformatf(" photon buffer half %0d,", half)};
+    if (!cdm_checks::found[cdm_checks::FOUND_TABLE])
+      missing = {missing, " code table low,"};
+    if (!cdm_checks::found[cdm_checks::FOUND_TABLE + 1])
+      missing = {missing, " code table high,"};
+    for (int code = 0; code < 4; code++)
+      if (!cdm_checks::found[cdm_checks::FOUND_BANK + code])
+        missing = {missing, $sformatf(" histogram bank %0d,", code)};
+    if (missing != "")
+      fail({"the schedule checks found no SRAM macro for", missing.substr(0, missing.len() - 2)});
+    if (cdm_checks::unplaced > 0)
+      fail($sformatf("the schedule checks found %0d SRAM macros of no known place in the block", cdm_checks::unplaced));
+  endtask
+
   task automatic end_run();
     if (finished)
       return;
+    check_macros();
+    errors += cdm_checks::errors;
     $display("cdm_engine_tb: %0d stamp words, %0d result words, %0d packets, %0d resets, %0d errors", stamps_taken,
              results_taken, packets_done, resets_applied, errors);
     finished = 1'b1;
@@ -1190,17 +1328,18 @@ module cdm_engine_tb;
     host_rst_n = 1'b0;
     stamp_valid = 1'b0;
     result_ready = 1'b0;
+    cdm_checks::clear();
     clear_state();
     read_settings();
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever #(core_period / 2.0) core_clk = functional_clocks ? ~core_clk : core_clk;
       begin
         #(ts_phase);
-        forever #(ts_period / 2.0) ts_clk = ~ts_clk;
+        forever #(ts_period / 2.0) ts_clk = functional_clocks ? ~ts_clk : ts_clk;
       end
       begin
         #(host_phase);
-        forever #(host_period / 2.0) host_clk = ~host_clk;
+        forever #(host_period / 2.0) host_clk = functional_clocks ? ~host_clk : host_clk;
       end
     join_none
     load_case();
@@ -1214,6 +1353,7 @@ module cdm_engine_tb;
     host_rst_n = 1'b1;
     core_release_time = $realtime;
     last_release_time = $realtime;
+    cdm_checks::table_words_at_release = cdm_checks::table_words_taken;
     stamp_enabled = 1'b1;
     ready_enabled = 1'b1;
     stall_active = !stall_windows && (stamp_gap_pct > 0 || ready_low_pct > 0);
@@ -1233,6 +1373,8 @@ module cdm_engine_tb;
         wait_case_done();
         if (interval_count > 0)
           note($sformatf("%0d zone intervals measured, the largest %0d core_clk cycles", interval_count, interval_max));
+        if (test_name == "cold_start")
+          run_scan_clock_zone();
       end
     endcase
     if (loose && packets_matched < 2)
