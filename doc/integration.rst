@@ -570,19 +570,20 @@ results are estimates because of that.
 Clock balance and derivatives
 -----------------------------
 
-The core_clk tree is built by cluster, and clusters whose sinks arrive early
-get delay buffers until they are within 0.15 ns of a point 0.15 ns before the
-latest one. That offset (CTS_BALANCE_OFFSET = 0.15 in the flow settings) is a
-calibration on this layout. The placement estimate reads long clock wires
-slower than extraction, so the latest clusters come out earlier once routed,
-and the balanced ones then meet them (run r10). It is no property of the
-tree. When it was set, it left 24 ps of insertion and 9 ps of skew to spare
-at ss. On r13 the margins are 0.35 ns and 0.25 ns.
+The core_clk tree is built by cluster. Clusters whose sinks arrive early get
+whole clkbuf_8 delay buffers ahead of their drivers, as many as fit below the
+latest cluster's own arrival. The balance runs on placement estimates at the
+clock tree stage and again on the final global routes, which track
+extraction from cluster to cluster within about 0.02 ns (run r14). It needs
+no calibration against a particular layout. What it does rest on is the
+global routes of the clock nets staying close to their detailed routes,
+since the detailed router can still move a cluster's wires.
 
 A derivative (a changed floorplan, another macro placement, a clock gate
 moved or added, or an ECO that touches the clock trees) must re-check the
 core_clk insertion against 3.5 ns and the skew against 0.6 ns on the
-extracted layout with ``make check-clocks``. Where the latest cluster moves,
-the offset has to be calibrated again. The hand-off set is then built again,
+extracted layout with ``make check-clocks``, which ``make signoff`` runs. An
+ECO on the routed database that adds or moves clock cells gets no new
+balance, so its clock check decides. The hand-off set is then built again,
 since the models' clock tree arcs, the clock table and the scan port numbers
 of the constraints all follow the tree.
