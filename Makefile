@@ -191,7 +191,7 @@ ci-flow: place $(REPORT_DIR)/place_timing_func.rpt $(REPORT_DIR)/place_timing_sh
 ci-early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_DIR)/ci-early
 
-ci: test-model ci-function test-reassign2 ci-flow equiv ci-early
+ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early
 
 # Sign-off
 # The flow to GDS, the sign-off command in both modes, and the project's own
@@ -199,7 +199,8 @@ ci: test-model ci-function test-reassign2 ci-flow equiv ci-early
 # command's figures into runs/signoff.csv. Every check runs, and the target fails
 # at the end if any of them failed.
 OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
-  idle-power test-idle-power check-floorplan test-check-floorplan handoff test-handoff
+  idle-power test-idle-power check-floorplan test-check-floorplan handoff test-handoff \
+  gate-windows test-gate-windows
 
 .PHONY: signoff own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
   idle-power test-idle-power handoff
@@ -290,6 +291,19 @@ test-idle-power: $(POWER_DIR)/reports/power_load.rpt $(POWER_DIR)/reports/power_
 # bench against a copy of the RTL with that default
 test-reassign2:
 	BENCH_SIM=$(BENCH_SIM) scripts/bench_reassign2.sh build/reassign2
+
+# Clock windows of gates 3 and 4, checked at their clock-gate cells by a
+# bound checker that the sign-off bench does not take: every run of the bench
+# on the RTL, and mutants of the gate enables that the check must catch
+GATE_WINDOWS_DIR ?= build/gate-windows
+
+.PHONY: gate-windows test-gate-windows
+
+gate-windows:
+	BENCH_SIM=$(BENCH_SIM) scripts/gate_windows.sh $(GATE_WINDOWS_DIR)
+
+test-gate-windows:
+	BENCH_SIM=$(BENCH_SIM) scripts/gate_windows.sh --test $(GATE_WINDOWS_DIR)/mutants
 
 # Hand-off set of the routed block for the chip: abstract, GDS, netlist,
 # parasitics, timing models and constraints by mode and corner, pin order and
