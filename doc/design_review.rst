@@ -5,7 +5,9 @@ The plan of the block was reviewed before design work started, for ordinary
 operation, for limits, errors and mode changes, and against the budgets.
 Twelve findings came out of it (1 to 12), and each was fixed in the plan.
 Row 19 came from the first idle power measurement on the routed layout and
-changed the clock structure, so it went through the same review.
+changed the clock structure, so it went through the same review. Rows 20 to
+24 came from a reading of the landed layout, its records and the mutation
+survivors; row 22 changed the flow, and none changed the RTL.
 The fixes are in the cdm_engine specification, except where a row says
 otherwise. A second reading of the plan
 found six further cases (13 to 18). The specification already answers each
@@ -264,6 +266,70 @@ is named. The status column says what has run on the design as it stands.
        and ff: 12.9% and 12.3% (r13); all testbench runs, equivalence and
        the clock check (r13).
      - passes (r13)
+   * - 20
+     - The records said of static IR drop only that it passes, so the drop
+       that the block spends of the 3% per rail, and the power that it rests
+       on, could not be read.
+     - low
+     - No design change. Every ``make signoff`` now writes the worst static
+       drop of each rail and the power of the analysis with the worst paths
+       (``scripts/path_excerpt.py``). The analysis takes each SRAM's typical
+       Liberty power plus the 5 mW a macro that the specification sets,
+       which is an estimate. Physical design, Power grid.
+     - Sign-off run r15: VPWR 0.816 mV (0.05%) and VGND 0.747 mV (0.04%)
+       at 92.0 mW, of which the eight SRAMs take 67.9 mW.
+     - passes (r15)
+   * - 21
+     - The final record gave the setup and hold slack but no path, so the
+       reader could not see where the margin sits or what limits it.
+     - low
+     - No design change. The run record gives the worst setup and hold path
+       of each mode at ss and ff, with the launching and capturing clock,
+       the data delay and the largest stage. The worst setup path at ss is
+       the weight multiply-add of cycle 6 (reassignment) into a histogram
+       bank, about 10.2 ns of data, led by the full-adder stages of the
+       multipliers (up to 1.14 ns each).
+     - Sign-off run r15, the worst paths in its record.
+     - passes (r15)
+   * - 22
+     - The cluster balance aimed 0.15 ns short of the latest cluster, an
+       offset fitted against extraction on the r10 layout. Placement
+       estimates scatter from extraction by cluster (up to 0.13 ns late for
+       the far gate-1 clusters), so a derivative or an ECO could miss the
+       3.5 ns insertion without warning.
+     - medium
+     - The balance runs again on the final global routes, which track
+       extraction within about 0.02 ns from cluster to cluster, and never
+       pushes a cluster past the latest one's own arrival. No offset is
+       left. Clocks, modes and resets, Clock structure.
+     - Run r14 (measurement and trials), run r15 and ``make check-clocks``:
+       core_clk 2.860 to 3.125 ns at ss, skew 0.265 ns.
+     - passes (r15)
+   * - 23
+     - The two SRAM models of the testbench repeated one body, so a fix in
+       one could miss the other.
+     - low
+     - One body serves both (testbench description, SRAM models).
+     - Sign-off bench, gate simulation and mutants in run r15.
+     - passes (r15)
+   * - 24
+     - Several mutation survivors change behaviour that the specification
+       fixes, though not at the ports: gate 3 open from the first pass 2
+       until the next core reset, both photon-buffer halves read at edges
+       that the schedule does not call for, and a stray histogram write at
+       the first gate-2 edges after a core reset. The bench did not check
+       these rules, so 23 of 30 mutants were caught against 26.
+     - medium
+     - No design change. The specification states each SRAM port's
+       accesses by phase, the edges that each regional gate may run around
+       its use, and the capture state in test mode (Clock gating, SRAM
+       access, Test mode). Checkers in the SRAM models hold the bench to
+       them, and the cold_start run ends with a zone on scan_clk. Gates 3
+       and 4 have no SRAM, and sign-off refuses a bind to the gate cell, so
+       their windows are checked by ``make gate-windows`` outside it.
+     - Sign-off mutants: 25 of 30 and 19 of 20 (r15), catching 12, 17 and
+       21. ``make test-gate-windows`` catches 19 (r15).
+     - open: 25 of 30 against 26 (testbench description, Mutants)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

@@ -8,8 +8,8 @@ ends in horizontal met5 straps that are the block's supply pins. These notes
 tell the chip team what the block expects from the top and what it gives,
 and they go with the hand-off set that ``make handoff`` writes.
 
-Every figure below comes from the layout of run r13 (the final sign-off run
-in the table of runs) or from the sign-off run r13 itself. Insertion delays
+Every figure below comes from the layout of run r15 (the final sign-off run
+in the table of runs) or from the sign-off run r15 itself. Insertion delays
 are read without OCV derates, and slacks with them.
 
 The hand-off set
@@ -175,7 +175,7 @@ clock of registers that load only on an event. ts_clk has one storage gate
 for the stamp FIFO words. Every gate is one cell below its clock mux.
 
 The insertion below runs from the clock pin to every register and SRAM clock
-pin, on the extracted layout, without OCV derates (r13).
+pin, on the extracted layout, without OCV derates (r15).
 
 .. list-table::
    :header-rows: 1
@@ -188,53 +188,53 @@ pin, on the extracted layout, without OCV derates (r13).
    * - core_clk
      - photon buffer (gate 1)
      - 41 registers, 4 SRAM
-     - 2.796 to 2.971
-     - 1.012 to 1.087
+     - 2.883 to 3.032
+     - 1.044 to 1.106
    * - core_clk
      - scoring and histogram (gate 2)
      - 1,404 registers, 12 SRAM
-     - 2.884 to 3.147
-     - 1.050 to 1.151
+     - 2.890 to 3.125
+     - 1.052 to 1.144
    * - core_clk
      - reassignment (gate 3)
      - 361 registers
-     - 2.959 to 3.001
-     - 1.066 to 1.090
+     - 2.948 to 3.043
+     - 1.062 to 1.105
    * - core_clk
      - readout (gate 4)
      - 725 registers
-     - 2.863 to 3.032
-     - 1.037 to 1.100
+     - 2.923 to 3.051
+     - 1.063 to 1.106
    * - core_clk
      - ungated
      - 263 registers
-     - 2.877 to 3.019
-     - 1.070 to 1.114
+     - 2.860 to 2.994
+     - 1.065 to 1.106
    * - core_clk
      - storage-gated, configuration records
      - 275 registers
-     - 2.807 to 3.021
-     - 1.020 to 1.097
+     - 2.969 to 3.016
+     - 1.079 to 1.095
    * - core_clk
      - storage-gated, parser fields
      - 93 registers
-     - 2.902 to 2.914
-     - 1.044 to 1.048
+     - 2.866 to 2.878
+     - 1.034 to 1.038
    * - ts_clk
      - ungated
      - 30 registers
-     - 2.136 to 2.169
-     - 0.784 to 0.801
+     - 2.308 to 2.344
+     - 0.847 to 0.865
    * - ts_clk
      - storage-gated, stamp FIFO words
      - 496 registers
-     - 2.293 to 2.376
-     - 0.835 to 0.867
+     - 2.290 to 2.397
+     - 0.834 to 0.871
    * - host_clk
      - ungated
      - 60 registers
-     - 2.129 to 2.187
-     - 0.773 to 0.799
+     - 2.121 to 2.176
+     - 0.768 to 0.797
 
 .. list-table::
    :header-rows: 1
@@ -244,19 +244,19 @@ pin, on the extracted layout, without OCV derates (r13).
      - Skew at ff (ns)
      - Limits (insertion, skew)
    * - core_clk, all regions
-     - 0.351
-     - 0.138
+     - 0.265
+     - 0.110
      - 3.5 ns, 0.6 ns
    * - ts_clk
-     - 0.239
-     - 0.082
+     - 0.107
+     - 0.037
      - 3.0 ns, 0.5 ns
    * - host_clk
-     - 0.058
-     - 0.026
+     - 0.055
+     - 0.030
      - 3.0 ns, 0.5 ns
 
-The slowest clock edge at a clock pin is 0.178 ns at ss. The models carry the
+The slowest clock edge at a clock pin is 0.183 ns at ss. The models carry the
 insertion of each clock as its minimum and maximum clock tree path, which a
 top-level tree builder takes as the latency of the pin. Three registers in
 the register counts are the scan chains' lockup latches.
@@ -271,10 +271,10 @@ how each clock reaches the eight pins.
 host_clk
    The host fabric reads all eight result ports, so host_clk must reach the
    eight pins and the fabric's registers together. Beyond the budgets the
-   block leaves 0.46 ns of hold slack at result_ready and 1.21 ns at the
+   block leaves 0.545 ns of hold slack at result_ready and 1.216 ns at the
    result outputs at ff. With the fabric exactly on the budgets, host_clk
-   may therefore reach the fabric's registers up to 0.46 ns before an
-   instance's pin and up to 1.21 ns after it, and the eight pins must all
+   may therefore reach the fabric's registers up to 0.545 ns before an
+   instance's pin and up to 1.216 ns after it, and the eight pins must all
    fall in that window.
 
 ts_clk
@@ -287,7 +287,7 @@ core_clk
    No path runs on core_clk between two instances or between an instance and
    the top in func, apart from the scan ports below. Skew of core_clk between
    instances therefore costs no slack. The top still builds its core_clk
-   tree with the instances' insertion of 1.0 to 3.15 ns, because the
+   tree with the instances' insertion of 1.03 to 3.13 ns, because the
    instances are the tree's largest sinks.
 
 scan_clk
@@ -326,7 +326,7 @@ sky130_fd_sc_hd__buf_4 and every output loaded with 20 fF. Input times are
 the arrival at the pin after the clock edge at the block's clock pin. Output
 delays are the external setup time before the next edge, with an external
 hold time of 0 ns. The slack is the block's worst at each group of ports on
-the r13 layout, setup at ss and hold at ff.
+the r15 layout, setup at ss and hold at ff.
 
 .. list-table::
    :header-rows: 1
@@ -339,43 +339,48 @@ the r13 layout, setup at ss and hold at ff.
    * - stamp_data, stamp_valid
      - func, ts_clk
      - input 0.6 ns min, 5.4 ns max
-     - 1.4209
-     - 0.4025
+     - 2.1743
+     - 0.3915
    * - stamp_ready
      - func, ts_clk
      - output delay 5.4 ns
-     - 2.0111
-     - 1.1981
+     - 1.6730
+     - 1.3084
    * - result_data, result_valid
      - func, host_clk
      - output delay 8.0 ns
-     - 6.5594
-     - 1.2115
+     - 6.3879
+     - 1.2163
    * - result_ready
      - func, host_clk
      - input 0 ns min, 8.0 ns max
-     - 4.8333
-     - 0.4595
+     - 3.7783
+     - 0.5450
    * - scan_in
      - func, ts_clk (chains 0 and 1), core_clk (chains 2 to 7)
      - input 0 to 0.5 ns after the mean clock arrival
-     - 3.7489
-     - 1.2859
+     - 3.6090
+     - 1.3029
    * - scan_out
      - func, core_clk and ts_clk
      - output delay 2.0 ns after the mean clock arrival
-     - 1.0599
-     - 0.4343
+     - 0.9378
+     - 0.4707
    * - scan_in, scan_en
      - shift, scan_clk
      - input 0 ns min, 10.0 ns max
-     - 26.1884
-     - 0.4560
+     - 29.2059
+     - 0.4471
    * - scan_out
      - shift, scan_clk
      - output delay 10.0 ns
-     - 32.2920
-     - 1.4667
+     - 32.2641
+     - 1.5670
+
+At stamp_data and stamp_valid, hold is tighter at ss (0.3290 ns) than at ff,
+because the ts_clk insertion at the stamp FIFO grows at ss while the 0.6 ns
+minimum input time stays fixed. The top should check the stamp bus's hold at
+both corners.
 
 test_mode is static and changes only while every clock is stopped. In func
 the block holds test_mode and scan_en at 0 by case analysis.
@@ -417,17 +422,17 @@ the block come from the same timing graph. The clock-to-output arcs, with the
      - ss
      - ff
    * - setup, stamp_data and result_ready
-     - +0.1 ps at most
-     - +0.1 ps at most
+     - within 0.1 ps
+     - within 0.1 ps
    * - hold, stamp_data and result_ready
-     - -0.1 ps at most
-     - -0.1 ps at most
+     - within 0.05 ps
+     - within 0.05 ps
    * - clock-to-output, late
-     - -36 ps at result_data[26] (4.126 ns)
-     - -14 ps at result_data[26] (1.454 ns)
+     - -36 ps at result_data[26] (4.790 ns)
+     - -14 ps at result_data[26] (1.651 ns)
    * - clock-to-output, early
-     - -34 ps at result_data[26] (3.733 ns)
-     - -13 ps at result_data[26] (1.315 ns)
+     - -35 ps at result_data[26] (4.334 ns)
+     - -14 ps at result_data[26] (1.493 ns)
 
 The clock-to-output arcs come out about 1% short because the models' load
 axis leaves out the wire of each port net inside the block, between the
@@ -452,7 +457,7 @@ scan_out in func they differ. The block's constraints give scan_out a
 reference pin, so the clock
 reconvergence credit between that pin and the launching register applies,
 and the crossing bound of 6.0 ns, which ignores clock latency, ignores the
-mean arrival too. With numbers, hold is up to 0.12 ns pessimistic and the
+mean arrival too. With numbers, hold is up to 0.23 ns pessimistic and the
 crossing bound is looser by up to the mean arrival.
 
 .. list-table::
@@ -464,15 +469,15 @@ crossing bound is looser by up to the mean arrival.
      - Setup slack at ff (ns)
      - Hold slack at ff (ns)
    * - block's constraints
-     - 1.0599
-     - 1.4530
-     - 3.0238
-     - 0.4343
+     - 0.9378
+     - 1.3960
+     - 3.0000
+     - 0.4707
    * - hand-off constraints
-     - 3.2541
-     - 1.3745
-     - 3.8208
-     - 0.4048
+     - 3.2131
+     - 1.3186
+     - 3.8275
+     - 0.4190
 
 The func constraints use set_clock_groups with -allow_paths, so that the
 crossing bounds stay timed between the asynchronous clocks. A timer without
@@ -483,7 +488,7 @@ Scan
 
 The 3,745 flip-flops of an instance are scan flip-flops in eight chains,
 from scan_in[i] to scan_out[i]. Seven chains hold 468 flip-flops and chain 7
-holds 469 (r13). A chain that passes from one clock tree to another has a
+holds 469 (r15). A chain that passes from one clock tree to another has a
 lockup latch (sky130_fd_sc_hd__dlxtn_1). Chain 1 has one, where it passes
 from the ts_clk tree to the core_clk tree, and chain 4 has two, where it
 passes through the host_clk tree. Chains 0 and 1 start on ts_clk flip-flops.
@@ -493,14 +498,14 @@ passes through the host_clk tree. Chains 0 and 1 start on ts_clk flip-flops.
 * scan_en is 1 while the chains shift. It also opens the four regional gates
   through their test enable. Inside the block it drives its own buffer
   tree.
-* scan_clk runs at 50 ns. Its mean arrival at the registers is 2.97 ns at ss
-  and 1.10 ns at ff (sign-off, r13).
+* scan_clk runs at 50 ns. Its mean arrival at the registers is 2.96 ns at ss
+  and 1.09 ns at ff (sign-off, r15).
 
 The top can run the 64 chains of the eight instances side by side or join
 them. A direct wire from one instance's scan_out to the next one's scan_in
 holds at ff as long as scan_clk reaches the second instance's pin no more
-than about 1.9 ns after the first one's, which is the shift hold slack at
-scan_out (1.47 ns) and at scan_in (0.46 ns) together. Beyond that, or where
+than about 2.0 ns after the first one's, which is the shift hold slack at
+scan_out (1.57 ns) and at scan_in (0.45 ns) together. Beyond that, or where
 the two instances sit on different scan_clk branches, a lockup latch between
 them is the safe choice.
 
@@ -515,35 +520,35 @@ Power and IR drop
      - ff
      - Run
    * - standard cells, full load
-     - 18.399
-     - 25.417
-     - r13
+     - 18.126
+     - 25.106
+     - r15
    * - standard cells, idle link
-     - 2.375
-     - 3.135
-     - r13
+     - 2.374
+     - 3.136
+     - r15
    * - SRAMs, full load, typical views
      - 33.425
      - 33.425
-     - r13
+     - r15
    * - SRAMs, idle link, typical views
      - 0.125
      - 0.125
-     - r13
+     - r15
 
 Full load is the steady part of the testbench's workload run, and idle the
-link up with no zone in process. Idle standard-cell power is 12.9% of full
-load at ss and 12.3% at ff, against the limit of 15%.
+link up with no zone in process. Idle standard-cell power is 13.1% of full
+load at ss and 12.5% at ff, against the limit of 15%.
 
-The sign-off power analysis (r13, tt_025C_1v80, the whole workload run) gives
-92.36 mW for one instance, and the IR analysis loads the grid with it. Of
-that, 67.95 mW are the SRAMs. Their typical views give 27.95 mW, and the
+The sign-off power analysis (r15, tt_025C_1v80, the whole workload run) gives
+91.97 mW for one instance, and the IR analysis loads the grid with it. Of
+that, 67.96 mW are the SRAMs. Their typical views give 27.96 mW, and the
 sign-off limits add an allowance of 5 mW for each of the eight SRAMs at
-84 MHz, 40 mW in all. The standard cells take the other 24.41 mW.
+84 MHz, 40 mW in all. The standard cells take the other 24.01 mW.
 Eight instances then draw about 0.74 W, or 0.41 A at 1.8 V.
 
 The block's worst static drop is 0.816 mV (0.045%) on VDD, at the histogram
-bank SRAM of code 3, and 0.746 mV (0.041%) on VSS, at that of code 0 (r13).
+bank SRAM of code 3, and 0.747 mV (0.0415%) on VSS, at that of code 1 (r15).
 The limit of 3% holds for the whole hierarchy, and the drops of the levels
 add, so the top has 2.95% of the supply (53.2 mV at 1.8 V) for its own grid
 and the package up to the block's straps. The block's figure holds every
@@ -559,8 +564,9 @@ The SRAM macros have a typical view only (TT, 1.8 V, 25 C), and these
 results are estimates because of that.
 
 * The SRAMs' timing at ss and ff, taken as the typical view with a 10% derate.
-  The block's worst setup path (0.62 ns at ss, sign-off r13) ends at an SRAM
-  data pin. No port arc of the models passes through an SRAM, since both
+  The block's worst setup path (0.64 ns at ss, sign-off r15) ends at a
+  histogram bank's history register, and the worst one into an SRAM data pin
+  keeps 0.66 ns. No port arc of the models passes through an SRAM, since both
   ports cross into the core through flip-flop FIFOs.
 * The SRAMs' power, which is the same at both corners, the 5 mW allowance on
   top of it, and with them the block's total power and IR drop.

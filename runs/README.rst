@@ -139,3 +139,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - 0 (DRC deck and router)
      - 12,769 synthesized, 19,791 routed, 0.240 mm2
 
+   * - `r14 <r14_clock_balance.rst>`_
+     - 7c83675
+     - cluster balance on global routes, routed (trials)
+     - +0.492 (flow, ss)
+     - 0
+     - +0.116 ff (flow)
+     - none short of tracks, 84 edges over the reserve
+     - 0 (router)
+     - core_clk 2.860 to 3.125 ns at ss
+   * - `r15 <r15_signoff_release.rst>`_
+     - 2e4bb5c, then 6dd283d
+     - make signoff: SIGNOFF OPEN (mutants), own checks pass; release run
+     - +0.641 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - none short of tracks, 105 edges over the reserve
+     - 0 (DRC deck and router)
+     - 12,769 synthesized, 20,139 routed, 0.240 mm2
