@@ -6,9 +6,11 @@ an empty build folder. It rebuilt the flow from synthesis to GDS with the
 cluster balance on global routes (r14), ran every check of the sign-off
 command with --record, wrote the worst paths and the static drop, and then
 ran every own check of that commit. ``make gate-windows test-gate-windows``
-and the release run (``signoff run signoff/cdm_engine.toml --release``)
 followed on the same build at 6dd283d, whose changes since 2e4bb5c are the
-gate-window check and documents. The flow took 2 minutes and the sign-off
+gate-window check and documents. The release run (``signoff run
+signoff/cdm_engine.toml --release``) ran on the same build at 1005020. A
+first release run at 6dd283d also failed the record check, because that
+commit did not yet carry the figures that this run recorded. The flow took 2 minutes and the sign-off
 run 38, most of it in the DRC deck.
 
 .. code-block:: text
@@ -25,8 +27,16 @@ run 38, most of it in the DRC deck.
      test-reset-x idle-power test-idle-power check-floorplan test-check-floorplan handoff
      test-handoff
    gate-windows: 12 passed, 0 failed
-   test-gate-windows: mutant gate3_window caught in 12 of 12 runs,
-     mutant readout_enable caught in 12 of 12 runs
+   test-gate-windows: mutant reassign_close: caught by the window check in 12 of 12 runs
+                      mutant readout_enable: caught by the window check in 12 of 12 runs
+
+The release run applies the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 766 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL cdm_engine (not signed off): 29 passed; failed: mutants
 
 The mutation score is the one open item. The schedule checks in the SRAM
 models catch survivors 12, 17 and 21 of r13. Survivor 19 keeps gate 3 open

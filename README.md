@@ -19,8 +19,9 @@ clone at commit 2e4bb5c. Every figure below comes from that run unless
 another run is named. The sign-off command ended SIGNOFF OPEN: 28 of its
 checks passed and the mutation score is open (25 of 30 mutants caught,
 where 26 are needed), so **the block is not signed off**. The release run
-(`signoff run signoff/cdm_engine.toml --release`) therefore fails on that
-item alone. Every check of the project's own passed on the same layout.
+(`signoff run signoff/cdm_engine.toml --release`) on the same build passed
+29 checks, the record of r15's figures among them, and failed on that item
+alone. Every check of the project's own passed on the same layout.
 
 | Target | Specification | Result (r15) | Status |
 |---|---|---|---|
