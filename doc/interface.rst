@@ -262,12 +262,23 @@ Registers
      - 8:0
      - 511
      - last bin of the peak search
+   * - 0x03
+     - PEAK_MIN
+     - 15:0
+     - 0
+     - smallest weighted count reported as a peak (release 1.1)
 
 A register write takes effect at its place in the stream and never stalls
-it. Writes to addresses 0x03 to 0x3F and the unused data bits are ignored.
-When a zone closes, it takes a copy of all three registers, and that copy
-governs the whole processing of the zone, whatever is written afterwards. The
-registers cannot be read back. A core reset restores the reset values.
+it. Writes to addresses 0x04 to 0x3F and the unused data bits are ignored.
+When a zone closes, it takes a copy of all four registers, and that copy
+governs the whole processing of the zone, whatever is written afterwards. A
+write between a zone's end marker and its packet therefore changes only the
+zones that close after it. The registers cannot be read back. A core reset
+restores the reset values, PEAK_MIN to 0.
+
+Release 1.0 has no PEAK_MIN and ignores a write to 0x03. Release 1.1 with
+PEAK_MIN at 0 sends every packet bit for bit as release 1.0 does, with the
+same zone cycles and port timing.
 
 Code table
 ----------
@@ -341,8 +352,11 @@ bit 31 set, and all bits not listed are 0.
 The peak of a code is the first bin with the largest weighted count between
 PEAK_FIRST and PEAK_LAST of the zone's register copy. When every weighted
 count in that window is 0, this is PEAK_FIRST, with whatever raw count it
-holds. When PEAK_FIRST is greater than PEAK_LAST, the window is empty and the
-code reports bin 0 with zero counts.
+holds, as long as PEAK_MIN is 0. When PEAK_FIRST is greater than PEAK_LAST, the window is empty and the
+code reports bin 0 with zero counts. A code whose peak weighted count is
+below PEAK_MIN of the zone's copy is reported in the same way, as for an
+empty window: bin 0, raw count 0 and weighted count 0. A peak equal to
+PEAK_MIN is reported as usual.
 
 As an example, take zone 5 with three photons dropped before its start
 marker, 512 photons stored and none dropped past 512, in which code 2 peaks
@@ -497,15 +511,20 @@ Stream cases
      - Ignored and counted nowhere.
    * - empty zone (Z E)
      - One packet with 0 photons stored. Every code reports bin PEAK_FIRST
-       with zero counts, or bin 0 when the window is empty. The zone uses a
-       zone number.
+       with zero counts, or bin 0 when the window is empty or PEAK_MIN is
+       above 0. The zone uses a zone number.
    * - empty peak window
      - PEAK_FIRST greater than PEAK_LAST in the zone's copy. Every code
        reports bin 0 with zero counts, and the header is as usual.
    * - code disabled
      - The code skips every photon, and its histogram stays empty. It
        reports bin PEAK_FIRST with zero counts, and its n_c is 0 in the sum
-       S of the other codes.
+       S of the other codes. With PEAK_MIN above 0 it reports bin 0.
+   * - peak below PEAK_MIN
+     - The code reports bin 0 with zero counts. With PEAK_MIN = 4,700, a
+       peak of weighted count 4,699 in bin 251 gives the peak word
+       0x4000_0000 for code 2 and the weight word 0x5000_0000, and a peak of
+       4,700 is reported as found.
    * - one code enabled
      - A photon's weight is 127 or 128, not always 128. With a hit count of
        512 and a raw count of 40, n_0 is 19,968 and the weight is 127.

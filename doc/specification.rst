@@ -70,11 +70,20 @@ Registers
      - 8:0
      - 511
      - last bin of the peak search
+   * - 0x03
+     - PEAK_MIN
+     - 15:0
+     - 0
+     - smallest weighted count that is reported as a peak (release 1.1)
 
 A write to any other address is ignored, and so are the unused data bits.
 Registers are written in stream order and never stall the stream. When a zone
-closes, it takes a copy of all three registers, and that copy is used for the
+closes, it takes a copy of all four registers, and that copy is used for the
 whole processing of the zone. A core reset restores the reset values.
+
+PEAK_MIN was added in release 1.1 by an ECO on the routed layout of release
+1.0 (see Releases). In release 1.0 a write to 0x03 is ignored, and a block of
+release 1.1 with PEAK_MIN at 0 sends exactly the packets of release 1.0.
 
 Zones
 ~~~~~
@@ -175,6 +184,14 @@ weighted count among the bins from PEAK_FIRST to PEAK_LAST of the zone's
 register copy, with the raw and weighted counts of that bin. When
 PEAK_FIRST is greater than PEAK_LAST, the search window is empty and the code
 reports bin 0 with zero counts.
+
+A code whose peak has a weighted count below PEAK_MIN of the zone's copy is
+reported as for an empty window: bin 0, raw count 0 and weighted count 0.
+The comparison is unsigned over 16 bits, so a peak equal to PEAK_MIN is
+reported as found, and PEAK_MIN = 0 never suppresses one. A disabled code
+has a peak of weighted count 0, so any PEAK_MIN above 0 reports it with bin 0
+instead of PEAK_FIRST. The threshold changes only the packet. The sweep,
+its clearing of the bins and the zone's cycles are the same at every value.
 
 Result packet
 ~~~~~~~~~~~~~
@@ -396,6 +413,12 @@ edges of the pass tail. When the zone is already closed, that tail follows
 the last write of the previous sweep at once, which is why gate 2 may run up
 to 12 edges past its last SRAM access. The clearing sweep after a core reset
 has no packet, so gate 4 stops within 6 edges of its last read.
+
+The readout confirms a packet at the third core_clk edge after the host
+takes its last word, because the result FIFO's read pointer passes two
+core_clk flip-flops and the readout acts at the edge after. The host_clk edge
+of the last word counts at the core_clk edge just before it. Gate 4 may run
+at those three edges, and its After column counts from the third.
 
 Inside the ungated regions three storage gates of the same cell stop the
 clock of registers that load only on an event, so that an idle link costs
@@ -836,3 +859,32 @@ or 469. A chain that passes from one clock tree
 to another gets a lockup latch (sky130_fd_sc_hd__dlxtn_1), and no chain ends
 on the first stage of a synchronizer. The scan ports exist in the RTL, with
 scan_out tied low until the chains are stitched.
+
+Releases
+--------
+
+Release 1.0 is the block as described here without PEAK_MIN. Release 1.1
+adds PEAK_MIN by a functional ECO on the routed layout of 1.0, so that the
+outline, pins, macros, power grid, clock trees and every cell of 1.0 keep
+their places. The RTL and testbench change is a patch under ``eco/``, which
+the build applies to a copy of ``rtl/`` and ``tb/``, and the sources of 1.0
+stay as they are.
+
+The ECO synthesizes the patched copy with the same script and settings, and
+compares it with the synthesis of 1.0 sink by sink. A sink is a register
+input, a macro input, a clock-gate enable or an output port. Both netlists
+are simulated with the same random values on the register outputs, macro
+outputs and ports, and a sink whose value differs, or which is new, is
+changed. Its cone is copied from the new netlist into the layout, down to
+nets that the layout already has with the same values. Packing the new
+threshold as the leading field of the zone record keeps the bit names of
+the other fields, so that only the new registers and the 25 result-word bits
+that carry peak fields change.
+
+The new registers are scan flip-flops like the others. Each takes the leaf
+clock net and scan enable of the nearest flip-flop of its region's tree and
+enters that flip-flop's chain just ahead of it. Each chain grows by at most
+9% of its length, so the chains stay within the 10% balance. New cells go
+into free sites next to the cells that they connect, with every cell of 1.0
+locked, logic of the old cones that drives nothing is removed, and only the
+nets whose connections changed are routed again.
