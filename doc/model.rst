@@ -19,20 +19,31 @@ waits until no closed zone is queued or in a pass, and a zone takes its
 register copy when it closes. So the model needs no buffer halves, queues or
 stalls.
 
+The model covers releases 1.0 and 1.1, chosen with ``release`` and 1.1 by
+default. Release 1.1 adds PEAK_MIN (0x03, 16 bits, reset 0). A code whose
+peak weighted count is below PEAK_MIN of the zone's copy gets bin 0 with zero
+counts, as for an empty search window, and that includes a disabled code
+whenever PEAK_MIN is above 0. Release 1.0 ignores a write to 0x03, so its
+register copy holds only the other three registers. At PEAK_MIN = 0 both
+releases give the same packets.
+
 .. list-table::
    :header-rows: 1
 
    * - Name
      - Use
-   * - ``run(stream, table=None)``
+   * - ``run(stream, table=None, release="1.1")``
      - runs a list of stamp words, each an int or a ``(word, restart)`` pair,
-       and returns the ``Engine``
+       with ``CORE_RESET`` items between them, and returns the ``Engine``
    * - ``Engine.accept(word, restart=False)``
      - parses one word; ``restart`` marks the first word accepted after a
        ts reset
+   * - ``Engine.core_reset()``
+     - a core reset after the packet of every closed zone
    * - ``Engine.zones``
      - the closed zones in order, each with its number, photons, counters,
-       register copy, histograms, hit counts and peaks
+       register copy, histograms, hit counts, peaks and the codes that
+       PEAK_MIN suppressed
    * - ``Engine.words``
      - the result words of all packets, nine a zone
    * - ``Zone.interval(reassign_cycles)``
@@ -65,9 +76,7 @@ The model follows the cdm_engine interface, sections Stream cases and
 Resets, where the specification leaves an outcome open. A start marker inside a zone loses the photons and
 the outside count of the abandoned zone, so the new zone reports 0 photons
 dropped outside. The restart flag of a ts reset abandons the open zone and
-keeps the outside counter. Core resets are not modelled, because the cases
-that use them are checked packet by packet (see Cases). Two more points are
-worth knowing.
+keeps the outside counter. Two more points are worth knowing.
 
 * The weighted count of a bin can never reach 0xFFFF in a real zone. A bin
   that holds all 512 photons of a code gets a weight of 127 from each
@@ -78,14 +87,22 @@ worth knowing.
   error when an enabled code reads a byte that the stream never wrote, so a
   case cannot depend on it by accident.
 
+A core reset is modelled only at a quiet point, after the packet of every
+closed zone has left the block. It restores the registers, clears the
+outside counter, drops an open zone and starts the zone numbers at 0 again,
+and it keeps the code table. A reset that meets a zone in its passes or a
+packet on its way can lose zones, so the ``reset`` case, whose resets come
+at any time, is checked packet by packet instead (see Cases).
+
 Case files
 ----------
 
-``model/gen_cases.py`` writes every case into ``tests/cases/`` from fixed
-seeds, and the files are committed with it. Every file begins with a
-``//`` comment line that names the generator, and the hex files are read with
-``$readmemh``. An entry is 9 hex digits (36 bits), and bits 35:32 give its
-kind.
+``model/gen_cases.py`` writes every case from fixed seeds, and the files are
+committed with it. The cases of release 1.0 are in ``tests/cases/``, and
+those of release 1.1 in ``tests/cases/release_1.1/``. Every file begins with a
+``//`` comment line that names the generator, and for release 1.1 the
+release as well. The hex files are read with ``$readmemh``. An entry is 9 hex
+digits (36 bits), and bits 35:32 give its kind.
 
 .. list-table:: NAME.stream.hex
    :header-rows: 1
@@ -96,6 +113,9 @@ kind.
      - a stamp word to send
    * - 1
      - an idle gap of this many ts_clk cycles with stamp_valid low
+   * - 2
+     - a core reset once the packets of all zones before it have arrived
+       (bits 31:0 are 0)
    * - F
      - end of the case (last entry, bits 31:0 are 0)
 
@@ -111,14 +131,16 @@ kind.
 
 ``NAME.info.txt`` lists every closed zone with its number, stored photons,
 overflow and outside counts, its scheduled interval at both settings of
-REASSIGN_CYCLES, and a short description.
+REASSIGN_CYCLES, and a short description. For release 1.1 it also gives the
+PEAK_MIN of the zone's copy and the codes reported as bin 0 because of it.
 
 Cases
 -----
 
 Every case first writes the whole code table (2048 code-table writes),
-except ``table``. No case holds more than 12 x 512 photon words, and the
-scheduled intervals of a case add up to at most 23,500 core_clk cycles.
+except ``table`` and ``peak_min``. No case holds more than 12 x 512 photon
+words, and the scheduled intervals of a case add up to at most 23,500
+core_clk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +162,8 @@ scheduled intervals of a case add up to at most 23,500 core_clk cycles.
      - zone sizes 0 to 600, one register write per zone (before, inside or
        after it, unused addresses and data bits included), a code-table
        write after every zone, photons outside zones and idle gaps of 1 to
-       2000 cycles
+       2000 cycles. Release 1.1 has the same stream, in which one write of
+       60,238 to 0x03 suppresses every code of the last three zones.
    * - edges
      - 21
      - zones of 0, 1, 512, 513 and 600 photons, the outside counter at 127,
@@ -177,6 +200,15 @@ scheduled intervals of a case add up to at most 23,500 core_clk cycles.
      - byte writes to the code table on shots 0, 1, 254 to 257, 510 and 511,
        on both sides of the shot 255 to 256 boundary, between zones and
        inside an open zone. Only these shots are written and used.
+   * - peak_min
+     - 29
+     - PEAK_MIN one below, equal to and one above the peak of each code,
+       0x8001 and 0xFFFF, writes to addresses that differ from 0x03 in one
+       bit, a stronger return outside the search window, raw counts without
+       weight, an empty zone, disabled codes at PEAK_FIRST = 20, the largest
+       weighted count (0xFE00), writes inside a zone and right after end
+       markers, and a core reset entry between zones. Only shots 0 to 16 are
+       written and used, and the case exists for release 1.1 only.
 
 The ``reset`` case is not compared word for word. The testbench may apply
 resets once the first packet has been received, because the code table is
@@ -191,6 +223,8 @@ Running
 The cases are regenerated with ``python3 model/gen_cases.py``, and the unit
 tests run with ``python3 -m unittest discover -s model``. Besides the model
 itself (worked example, packet format, saturation, search windows, abandoned
-zones, counters and the ordering of code-table and register writes), the
-tests check that the committed case files equal what the generator writes
-and that every result file follows from its stream file.
+zones, counters, the ordering of code-table and register writes, and
+PEAK_MIN with its register copy, core reset and both releases), the tests
+check that the committed case files equal what the generator writes, that
+every result file follows from its stream file, and that the 1.0 cases that
+write no PEAK_MIN above 0 give the same results in release 1.1.

@@ -16,9 +16,20 @@ COUNT_MAX = 0xFFFF
 CODE_ENABLE = 0x00
 PEAK_FIRST = 0x01
 PEAK_LAST = 0x02
+PEAK_MIN = 0x03
 
-REGISTER_RESET = {CODE_ENABLE: 0xF, PEAK_FIRST: 0, PEAK_LAST: 511}
-REGISTER_MASK = {CODE_ENABLE: 0xF, PEAK_FIRST: 0x1FF, PEAK_LAST: 0x1FF}
+REGISTER_RESET = {CODE_ENABLE: 0xF, PEAK_FIRST: 0, PEAK_LAST: 511, PEAK_MIN: 0}
+REGISTER_MASK = {CODE_ENABLE: 0xF, PEAK_FIRST: 0x1FF, PEAK_LAST: 0x1FF, PEAK_MIN: 0xFFFF}
+
+# Registers of each release. Release 1.0 ignores a write to PEAK_MIN.
+RELEASES = {
+    "1.0": (CODE_ENABLE, PEAK_FIRST, PEAK_LAST),
+    "1.1": (CODE_ENABLE, PEAK_FIRST, PEAK_LAST, PEAK_MIN),
+}
+RELEASE = "1.1"
+
+# Stream item of run() for a core reset at a quiet point
+CORE_RESET = "core reset"
 
 PHOTON = 0
 REGISTER_WRITE = 1
@@ -117,6 +128,7 @@ class Zone:
     weighted: list = field(default_factory=list)
     hits: list = field(default_factory=list)
     peaks: list = field(default_factory=list)
+    suppressed: list = field(default_factory=list)
 
     @property
     def stored(self):
@@ -149,6 +161,13 @@ def code_bins(shot, fine, table, enable):
     return bins
 
 
+def reported_peak(peak, minimum):
+    """The peak as the packet reports it, bin 0 with zero counts below PEAK_MIN."""
+    if peak.weighted < minimum:
+        return Peak()
+    return peak
+
+
 def process_zone(zone, table):
     enable = zone.registers[CODE_ENABLE]
     zone.raw = [[0] * BINS for _ in range(CODES)]
@@ -175,7 +194,9 @@ def process_zone(zone, table):
     # peak search
     first = zone.registers[PEAK_FIRST]
     last = zone.registers[PEAK_LAST]
+    minimum = zone.registers.get(PEAK_MIN, 0)
     zone.peaks = []
+    zone.suppressed = []
     for code in range(CODES):
         if first > last:
             zone.peaks.append(Peak())
@@ -184,7 +205,11 @@ def process_zone(zone, table):
         for position in range(first + 1, last + 1):
             if zone.weighted[code][position] > zone.weighted[code][best]:
                 best = position
-        zone.peaks.append(Peak(best, zone.raw[code][best], zone.weighted[code][best]))
+        peak = Peak(best, zone.raw[code][best], zone.weighted[code][best])
+        reported = reported_peak(peak, minimum)
+        if reported is not peak:
+            zone.suppressed.append(code)
+        zone.peaks.append(reported)
 
 
 # Stream parser
@@ -197,12 +222,15 @@ class Engine:
     closed zone is queued or in a pass.
     """
 
-    def __init__(self, table=None):
+    def __init__(self, table=None, release=RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+        self.release = release
         if table is None:
             self.table = [[None] * CODES for _ in range(SHOTS)]
         else:
             self.table = [list(row) for row in table]
-        self.registers = dict(REGISTER_RESET)
+        self.registers = self._reset_registers()
         self.next_number = 0
         self.outside = 0
         self.photons = None
@@ -228,7 +256,7 @@ class Engine:
             self._photon(word >> 13 & 0x1FF, word & 0x1FFF)
         elif kind == REGISTER_WRITE:
             address = word >> 24 & 0x3F
-            if address in REGISTER_MASK:
+            if address in self.registers:
                 self.registers[address] = word & REGISTER_MASK[address]
         elif kind == TABLE_WRITE:
             self.table[word >> 12 & 0x1FF][word >> 10 & 3] = word & 0xFF
@@ -237,6 +265,20 @@ class Engine:
             self._open()
         elif self.inside:
             self._close()
+
+    def core_reset(self):
+        """Core reset at a quiet point, after the packet of every closed zone.
+
+        A reset that meets a zone in its passes or a packet on its way can
+        lose zones, which the model does not follow. The code table is kept.
+        """
+        self.registers = self._reset_registers()
+        self.next_number = 0
+        self.outside = 0
+        self.photons = None
+
+    def _reset_registers(self):
+        return {address: REGISTER_RESET[address] for address in RELEASES[self.release]}
 
     def _photon(self, shot, fine):
         if not self.inside:
@@ -265,11 +307,13 @@ class Engine:
         self.photons = None
 
 
-def run(stream, table=None):
-    """Run a list of stamp words, each an int or a (word, restart) pair."""
-    engine = Engine(table)
+def run(stream, table=None, release=RELEASE):
+    """Run a list of stamp words, each an int or a (word, restart) pair, and CORE_RESET items."""
+    engine = Engine(table, release)
     for item in stream:
-        if isinstance(item, tuple):
+        if item == CORE_RESET:
+            engine.core_reset()
+        elif isinstance(item, tuple):
             engine.accept(*item)
         else:
             engine.accept(item)

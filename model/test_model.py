@@ -5,7 +5,8 @@ import unittest
 
 import cdm_model as model
 import gen_cases
-from cdm_model import CODE_ENABLE, PEAK_FIRST, PEAK_LAST, photon, register_write, table_write, zone_end, zone_start
+from cdm_model import (CODE_ENABLE, CORE_RESET, PEAK_FIRST, PEAK_LAST, PEAK_MIN, photon, register_write, table_write,
+                       zone_end, zone_start)
 
 FLAT_TABLE = [[0] * model.CODES for _ in range(model.SHOTS)]
 
@@ -30,6 +31,14 @@ def read_entries(text):
         assert len(line) == 9, line
         entries.append((int(line[0], 16), int(line[1:], 16)))
     return entries
+
+
+def case_release(path):
+    return "1.0" if path.parent == gen_cases.CASES_DIR else path.parent.name.removeprefix("release_")
+
+
+def suppressed(code):
+    return [code << 29, code << 29 | 1 << 28]
 
 
 class Arithmetic(unittest.TestCase):
@@ -179,12 +188,15 @@ class Parser(unittest.TestCase):
         self.assertEqual(engine.zones[256].number, 0)
 
     def test_ignored_words(self):
-        stream = [register_write(0x03, 0x0), register_write(0x3F, 0xFFFF), register_write(PEAK_LAST, 0xFE10)]
+        stream = [register_write(0x03, 0x1234), register_write(0x3F, 0xFFFF), register_write(PEAK_LAST, 0xFE10)]
+        stream += [register_write(0x04, 0xFFFF), register_write(0x13, 0xFFFF)]
         stream += [zone_end() | 0x1FFF_FFFF, zone_start() | 0x0FFF_FFFF, photon(5, 100 << 4) | 0xFF << 22]
         stream += [zone_end()]
-        engine = model.run(stream, FLAT_TABLE)
+        engine = model.run(stream, FLAT_TABLE, release="1.0")
         self.assertEqual(engine.zones[0].registers, {CODE_ENABLE: 0xF, PEAK_FIRST: 0, PEAK_LAST: 0x10})
         self.assertEqual(engine.zones[0].photons, [(5, 100 << 4)])
+        engine = model.run(stream, FLAT_TABLE, release="1.1")
+        self.assertEqual(engine.zones[0].registers, {CODE_ENABLE: 0xF, PEAK_FIRST: 0, PEAK_LAST: 0x10, PEAK_MIN: 0x1234})
 
     def test_unwritten_table_byte(self):
         stream = [table_write(3, code, 0) for code in range(3)] + framed([at(3, 10)])
@@ -217,6 +229,96 @@ class Ordering(unittest.TestCase):
         self.assertEqual(second.hits, [0, 0, 1, 0])
 
 
+class PeakMinimum(unittest.TestCase):
+
+    STREAM = framed([at(1, 80)] * 6 + [at(2, 90)] * 3 + [at(3, coarse) for coarse in range(200, 260)])
+
+    def peaks(self, minimum, release="1.1", stream=None):
+        stream = [register_write(PEAK_MIN, minimum)] + (stream or self.STREAM)
+        return model.run(stream, FLAT_TABLE, release).zones[0].peaks
+
+    def test_reset_value(self):
+        self.assertEqual(model.Engine().registers[PEAK_MIN], 0)
+        self.assertNotIn(PEAK_MIN, model.Engine(release="1.0").registers)
+        with self.assertRaises(ValueError):
+            model.Engine(release="1.2")
+
+    def test_below_equal_above(self):
+        found = self.peaks(0)[0]
+        self.assertEqual(found.bin, 80)
+        self.assertEqual(self.peaks(found.weighted - 1)[0], found)
+        self.assertEqual(self.peaks(found.weighted)[0], found)
+        self.assertEqual(self.peaks(found.weighted + 1)[0], model.Peak())
+
+    def test_packet_of_suppressed_code(self):
+        found = self.peaks(0)[0]
+        stream = [register_write(PEAK_MIN, found.weighted + 1)] + self.STREAM
+        words = model.run(stream, FLAT_TABLE).words
+        self.assertEqual(words[1:9], suppressed(0) + suppressed(1) + suppressed(2) + suppressed(3))
+        self.assertEqual(words[0], model.run(self.STREAM, FLAT_TABLE).words[0])
+
+    def test_release_1_0_ignores_it(self):
+        self.assertEqual(self.peaks(0xFFFF, "1.0"), self.peaks(0))
+        self.assertEqual(self.peaks(0, "1.1"), self.peaks(0, "1.0"))
+
+    def test_interface_example(self):
+        below = model.reported_peak(model.Peak(251, 40, 4699), 4700)
+        equal = model.reported_peak(model.Peak(251, 40, 4700), 4700)
+        zone = model.Zone(5, [(0, 0)] * 512, 0, 3, dict(model.REGISTER_RESET), peaks=[below] * 4)
+        self.assertEqual(zone.packet()[5:7], [0x4000_0000, 0x5000_0000])
+        zone.peaks = [equal] * 4
+        self.assertEqual(zone.packet()[5:7], [0x40FB_0028, 0x5000_125C])
+
+    def test_copy_at_close(self):
+        found = self.peaks(0)[0].weighted
+        inside = [zone_start(), at(1, 80), register_write(PEAK_MIN, found + 1)] + self.STREAM[2:]
+        stream = inside + [register_write(PEAK_MIN, 0)] + self.STREAM
+        first, second = model.run(stream, FLAT_TABLE).zones
+        self.assertEqual(first.registers[PEAK_MIN], found + 1)
+        self.assertEqual(first.peaks[0], model.Peak())
+        self.assertEqual(second.registers[PEAK_MIN], 0)
+        self.assertEqual(second.peaks[0].bin, 80)
+
+    def test_core_reset(self):
+        stream = [register_write(PEAK_MIN, 0xFFFF), register_write(PEAK_FIRST, 9)] + self.STREAM
+        stream += [at(1, 10)] * 3 + [CORE_RESET, at(1, 10)] + self.STREAM
+        before, after = model.run(stream, FLAT_TABLE).zones
+        self.assertEqual(before.suppressed, [0, 1, 2, 3])
+        self.assertEqual((after.number, after.outside, after.suppressed), (0, 1, []))
+        self.assertEqual(after.registers, model.REGISTER_RESET)
+        self.assertEqual(after.peaks[0].bin, 80)
+
+    def test_core_reset_drops_open_zone(self):
+        stream = framed([]) + [zone_start(), at(1, 10), CORE_RESET, at(1, 10), zone_end()] + framed([at(1, 30)])
+        engine = model.run(stream, FLAT_TABLE)
+        self.assertEqual([zone.number for zone in engine.zones], [0, 0])
+        self.assertEqual((engine.zones[1].outside, engine.zones[1].peaks[0].bin), (1, 30))
+
+    def test_disabled_code(self):
+        stream = [register_write(CODE_ENABLE, 0x1), register_write(PEAK_FIRST, 30)] + self.STREAM
+        at_zero = self.peaks(0, stream=stream)
+        self.assertEqual([peak.bin for peak in at_zero], [80, 30, 30, 30])
+        at_one = self.peaks(1, stream=stream)
+        self.assertEqual(at_one, [at_zero[0]] + [model.Peak()] * 3)
+
+    def test_raw_count_without_weight(self):
+        stream = [register_write(PEAK_FIRST, 100)] + framed([at(0, coarse) for coarse in range(512)])
+        self.assertEqual(self.peaks(0, stream=stream), [model.Peak(100, 1, 0)] * 4)
+        self.assertEqual(self.peaks(1, stream=stream), [model.Peak()] * 4)
+
+    def test_largest_weighted_count(self):
+        stream = [register_write(CODE_ENABLE, 0x1)] + framed([at(9, 300)] * 512)
+        self.assertEqual(self.peaks(0xFE00, stream=stream)[0], model.Peak(300, 512, 0xFE00))
+        self.assertEqual(self.peaks(0xFE01, stream=stream)[0], model.Peak())
+        self.assertEqual(self.peaks(0xFFFF, stream=stream)[0], model.Peak())
+        self.assertEqual(self.peaks(0x7E01, stream=stream)[0].bin, 300)
+
+    def test_empty_zone(self):
+        stream = [register_write(PEAK_FIRST, 7)] + framed([])
+        self.assertEqual([peak.bin for peak in self.peaks(0, stream=stream)], [7] * 4)
+        self.assertEqual(self.peaks(1, stream=stream), [model.Peak()] * 4)
+
+
 class Cases(unittest.TestCase):
 
     @classmethod
@@ -230,24 +332,54 @@ class Cases(unittest.TestCase):
                 self.assertTrue(path.exists(), f"{path} is missing, run {gen_cases.SCRIPT}")
                 self.assertEqual(path.read_text(), text, f"{path} is stale, run {gen_cases.SCRIPT}")
 
+    def test_every_case_written(self):
+        for release, (folder, names) in gen_cases.RELEASE_CASES.items():
+            for name in names:
+                for suffix in ("stream.hex", "result.hex", "info.txt"):
+                    self.assertIn(f"{folder}/{name}.{suffix}".lstrip("/"), self.files)
+
     def test_results_follow_streams(self):
-        for name in gen_cases.CASES:
-            with self.subTest(case=name):
-                stream = read_entries((gen_cases.CASES_DIR / f"{name}.stream.hex").read_text())
-                result = read_entries((gen_cases.CASES_DIR / f"{name}.result.hex").read_text())
+        for path in sorted(gen_cases.CASES_DIR.glob("**/*.stream.hex")):
+            with self.subTest(case=str(path)):
+                stream = read_entries(path.read_text())
+                result = read_entries(path.with_name(path.name.replace("stream", "result")).read_text())
                 self.assertEqual(stream[-1], (0xF, 0))
                 self.assertEqual(result[-1], (0xF, 0))
-                self.assertTrue(all(kind in (0x0, 0x1) for kind, _ in stream[:-1]))
+                self.assertTrue(all(kind in (0x0, 0x1, 0x2) for kind, _ in stream[:-1]))
                 self.assertTrue(all(kind == 0x0 for kind, _ in result[:-1]))
-                words = [value for kind, value in stream if kind == 0x0]
-                self.assertEqual(model.run(words).words, [value for _, value in result[:-1]])
+                items = [value if kind == 0x0 else CORE_RESET for kind, value in stream if kind in (0x0, 0x2)]
+                words = model.run(items, release=case_release(path)).words
+                self.assertEqual(words, [value for _, value in result[:-1]])
 
     def test_case_sizes(self):
-        for name in gen_cases.CASES:
-            stream = read_entries(self.files[f"{name}.stream.hex"])
+        for name, text in self.files.items():
+            if not name.endswith(".stream.hex"):
+                continue
+            stream = read_entries(text)
             photons = sum(1 for kind, value in stream if kind == 0 and value >> 30 == 0)
             with self.subTest(case=name):
                 self.assertLessEqual(photons, 12 * 512)
+
+    def test_release_1_1_random_stream(self):
+        old = read_entries(self.files["random.stream.hex"])
+        new = read_entries(self.files["release_1.1/random.stream.hex"])
+        self.assertEqual(old, new)
+        self.assertNotEqual(self.files["random.result.hex"], self.files["release_1.1/random.result.hex"])
+
+    def test_peak_min_zero_keeps_release_1_0(self):
+        for name in gen_cases.RELEASE_CASES["1.0"][1]:
+            writes = [value & 0xFFFF for kind, value in read_entries(self.files[f"{name}.stream.hex"])
+                      if kind == 0 and value >> 24 & 0xFF == 0x43]
+            if any(writes):
+                continue
+            with self.subTest(case=name):
+                self.assertEqual(self.files[f"{name}.result.hex"].splitlines()[1:],
+                                 self.run_release(name, "1.1").splitlines()[1:])
+
+    def run_release(self, name, release):
+        stream = read_entries(self.files[f"{name}.stream.hex"])
+        words = model.run([value for kind, value in stream if kind == 0], release=release).words
+        return gen_cases.result_text(words, release)
 
 
 if __name__ == "__main__":
