@@ -1,6 +1,6 @@
 #!/bin/bash
 # Testbench build and runs in poppy's Verilator-compatible mode
-# Usage: tools/bench_sim.sh build DIR RTL.sv...
+# Usage: tools/bench_sim.sh build DIR RTL.sv...   (BENCH_LIST: bench file list, tb/files.f by default)
 #        tools/bench_sim.sh run DIR [+PLUSARG...]
 set -euo pipefail
 
@@ -33,7 +33,7 @@ case $verb in
     cd "$root"
     poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       -DFUNCTIONAL -DUNIT_DELAY= --top-module cdm_engine_tb -j "${BENCH_SIM_THREADS:-4}" \
-      "${sources[@]}" -f tb/files.f -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+      "${sources[@]}" -f "${BENCH_LIST:-tb/files.f}" -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
       --Mdir "$dir/obj" -o bench
     ;;
   run)
