@@ -13,7 +13,12 @@ run_seconds=${BENCH_RUN_SECONDS:-300}
 # RTL copy with the new default of the top's parameter
 rm -rf "$out/rtl" "$out/logs"
 mkdir -p "$out/rtl" "$out/logs"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# The design description names the RTL, the bench and its runs: design.json,
+# or that of a patched copy (DESIGN_JSON)
+design=${DESIGN_JSON:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design" > "$out/bench.f"
+export BENCH_LIST="$out/bench.f"
 cp "${rtl[@]}" "$out/rtl/"
 top="$out/rtl/cdm_engine.sv"
 sed -i 's/^\(  parameter int REASSIGN_CYCLES = \)1$/\12/' "$top"
@@ -34,7 +39,7 @@ if ! "$bench_sim" build "$out" "${copies[@]}" > "$out/build.log" 2>&1; then
 fi
 
 # Every run of design.json, with the expectations for REASSIGN_CYCLES = 2
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 if [ ${#runs[@]} -eq 0 ]; then
   echo "bench_reassign2: design.json lists no bench runs" >&2
   exit 1

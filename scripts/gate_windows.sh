@@ -16,8 +16,14 @@ jobs=${BENCH_JOBS:-4}
 run_seconds=${BENCH_RUN_SECONDS:-300}
 checker=tb/gate_windows.sv
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# The design description names the RTL, the bench and its runs: design.json,
+# or that of a patched copy (DESIGN_JSON)
+design=${DESIGN_JSON:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+mkdir -p "$out"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design" > "$out/bench.f"
+export BENCH_LIST="$out/bench.f"
 if [ ${#rtl[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
   echo "gate_windows: design.json lists no RTL or no bench runs" >&2
   exit 1
