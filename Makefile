@@ -5,12 +5,30 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+include flow/eco.mk
 include tools/tools.mk
 
-BUILD_DIR ?= build/flow
+# ECO=1 selects release 1.1: the patched copy of the sources, and the ECO's
+# layout in place of the flow's stages
+ECO ?= 0
+FLOW_DIR = build/flow
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ifeq ($(ECO),1)
+BUILD_DIR = $(ECO_DIR)
+RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+DESIGN_JSON = $(ECO_SRC)/design.json
+SIGNOFF_CONFIG = signoff/cdm_engine_eco.toml
+SIGNOFF_RUN = eco
+else
+BUILD_DIR ?= $(FLOW_DIR)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+DESIGN_JSON = design.json
+SIGNOFF_CONFIG = signoff/cdm_engine.toml
+SIGNOFF_RUN = full
+endif
 
-LIB_DIR = $(BUILD_DIR)/lib
+LIB_DIR = $(FLOW_DIR)/lib
 LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 STAMP_DIR = $(BUILD_DIR)/inputs
@@ -26,6 +44,7 @@ export GRID_PITCH_MET4 GRID_PITCH_MET5 GRID_WIDTH PLACE_DENSITY SLEW_MARGIN ENDC
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
 export CTS_TOOL_ARGS ROUTED_REPAIR_HOOK HOLD_MARGIN SETUP_MARGIN CLOCK_CLUSTER_SINKS CLOCK_CLUSTER_SPAN CLOCK_FAR_CLUSTER CLOCK_FAR_SHARE CLOCK_FAR_SINKS
 export CORE_INSERTION_LIMIT CORE_SKEW_LIMIT PORT_CLOCK_INSERTION_LIMIT PORT_CLOCK_SKEW_LIMIT
+export ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL
 
 .PHONY: synth floorplan scan pdn place cts global-route route gds check-floorplan test-check-floorplan FORCE
@@ -48,7 +67,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_FLOW_LIBS) flow/config.mk tools/tools.mk
+ifneq ($(ECO),1)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/1_synth.v flow/floorplan.tcl flow/config.mk $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS)
 SCAN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
 PDN_INPUTS = $(BUILD_DIR)/3_scan.odb flow/pdn.tcl flow/config.mk
@@ -57,8 +76,12 @@ CTS_INPUTS = $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_balance.tcl flow/c
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 ROUTE_INPUTS = $(BUILD_DIR)/7_global_route.odb flow/route.tcl $(ROUTED_REPAIR_HOOK) flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 
+endif
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_FLOW_LIBS) flow/config.mk tools/tools.mk
+
 $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 	$(call record_inputs,$(SYNTH_INPUTS))
+ifneq ($(ECO),1)
 $(STAMP_DIR)/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call record_inputs,$(FLOORPLAN_INPUTS))
 $(STAMP_DIR)/scan: $(SCAN_INPUTS) FORCE
@@ -73,6 +96,8 @@ $(STAMP_DIR)/global_route: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(GLOBAL_ROUTE_INPUTS))
 $(STAMP_DIR)/route: $(ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(ROUTE_INPUTS))
+
+endif
 
 # SRAM views without the 0.04 ns slew limit on address and mask pins, which
 # no cell meets at the slow corner; the constraints set a limit there instead
@@ -89,6 +114,8 @@ $(LIB_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 $(SYNTH_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+ifneq ($(ECO),1)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -115,6 +142,7 @@ $(BUILD_DIR)/8_route.odb: $(STAMP_DIR)/route
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOG_DIR)/8_route.log
 
 $(BUILD_DIR)/8_route.def: $(BUILD_DIR)/8_route.odb
+endif
 
 # Clock latency by region and func timing at both corners, on the wires
 # that each stage has
@@ -159,13 +187,21 @@ $(BUILD_DIR)/7_global_route.png: $(BUILD_DIR)/7_global_route.odb flow/picture.tc
 	  2>&1 | tee $(LOG_DIR)/7_global_route_picture.log
 
 # Floorplan and scan targets of the placed layout
-CHECK_ARGUMENTS = --floorplan $(BUILD_DIR)/2_floorplan.def --placed $(BUILD_DIR)/5_place.def \
+# The ECO keeps 1.0's floorplan, and its placement is the routed layout's
+ifeq ($(ECO),1)
+FLOORPLAN_DEF = $(FLOW_DIR)/2_floorplan.def
+PLACED_DEF = $(BUILD_DIR)/8_route.def
+else
+FLOORPLAN_DEF = $(BUILD_DIR)/2_floorplan.def
+PLACED_DEF = $(BUILD_DIR)/5_place.def
+endif
+CHECK_ARGUMENTS = --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
   --config flow/config.mk $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef))
 
-check-floorplan: $(BUILD_DIR)/5_place.def
+check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_ARGUMENTS)
 
-test-check-floorplan: $(BUILD_DIR)/5_place.def
+test-check-floorplan: $(PLACED_DEF)
 	python3 scripts/test_check_floorplan.py $(CHECK_ARGUMENTS)
 
 # Equivalence of the placed netlist with the RTL, in functional mode
@@ -173,10 +209,9 @@ equiv: $(BUILD_DIR)/5_place.odb
 	$(EQUIV) $(BUILD_DIR)/5_place.v $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv $(SLOW_LIB) $(SRAM_FLOW_LIBS)
 
 # Landing checks
-SIGNOFF_CONFIG = signoff/cdm_engine.toml
 SIGNOFF_DIR = build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early equiv test-model test-reassign2
+.PHONY: ci ci-function ci-flow ci-early ci-eco equiv test-model test-reassign2
 
 test-model:
 	python3 -m unittest discover -s model
@@ -191,7 +226,12 @@ ci-flow: place $(REPORT_DIR)/place_timing_func.rpt $(REPORT_DIR)/place_timing_sh
 ci-early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_DIR)/ci-early
 
-ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early
+# Release 1.1: the patched copy's lock, bench, coverage and mutants
+ci-eco: eco-src
+	signoff run signoff/cdm_engine_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/ci-eco
+
+ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early ci-eco
 
 # Sign-off
 # The flow to GDS, the sign-off command in both modes, and the project's own
@@ -206,8 +246,8 @@ OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x t
   idle-power test-idle-power handoff
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(LOG_DIR)/signoff.log
-	python3 scripts/path_excerpt.py $(SIGNOFF_DIR)/full | tee $(REPORT_DIR)/signoff_excerpt.txt
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_RUN) 2>&1 | tee $(LOG_DIR)/signoff.log
+	python3 scripts/path_excerpt.py $(SIGNOFF_DIR)/$(SIGNOFF_RUN) | tee $(REPORT_DIR)/signoff_excerpt.txt
 	$(MAKE) own-checks
 
 own-checks:
@@ -236,7 +276,7 @@ test-check-clocks: $(BUILD_DIR)/8_route.odb
 
 # Scan shift through every chain and the four-state power-up reset, on the
 # routed netlist, each also run on broken copies that must fail
-GATESIM_DIR = build/gatesim
+GATESIM_DIR = $(if $(filter 1,$(ECO)),$(ECO_DIR)/gatesim,build/gatesim)
 ROUTED_NETLIST = $(BUILD_DIR)/8_route.v
 CHAIN_REPORT = $(REPORT_DIR)/scan_chains.rpt
 
@@ -261,7 +301,7 @@ test-reset-x: $(ROUTED_NETLIST)
 
 # Idle standard-cell power against full load, from the workload run on the
 # routed netlist at both sign-off corners
-POWER_DIR = build/power
+POWER_DIR = $(if $(filter 1,$(ECO)),$(ECO_DIR)/power,build/power)
 POWER_NETLIST = $(BUILD_DIR)/8_route.v
 POWER_ODB = $(BUILD_DIR)/8_route.odb
 POWER_SPEF_SS = $(BUILD_DIR)/8_route_ss.spef
@@ -290,20 +330,20 @@ test-idle-power: $(POWER_DIR)/reports/power_load.rpt $(POWER_DIR)/reports/power_
 # REASSIGN_CYCLES = 2, which the sign-off bench cannot set: every run of the
 # bench against a copy of the RTL with that default
 test-reassign2:
-	BENCH_SIM=$(BENCH_SIM) scripts/bench_reassign2.sh build/reassign2
+	BENCH_SIM=$(BENCH_SIM) DESIGN_JSON=$(DESIGN_JSON) scripts/bench_reassign2.sh $(if $(filter 1,$(ECO)),$(ECO_DIR)/reassign2,build/reassign2)
 
 # Clock windows of gates 3 and 4, checked at their clock-gate cells by a
 # bound checker that the sign-off bench does not take: every run of the bench
 # on the RTL, and mutants of the gate enables that the check must catch
-GATE_WINDOWS_DIR ?= build/gate-windows
+GATE_WINDOWS_DIR ?= $(if $(filter 1,$(ECO)),$(ECO_DIR)/gate-windows,build/gate-windows)
 
 .PHONY: gate-windows test-gate-windows
 
 gate-windows:
-	BENCH_SIM=$(BENCH_SIM) scripts/gate_windows.sh $(GATE_WINDOWS_DIR)
+	BENCH_SIM=$(BENCH_SIM) DESIGN_JSON=$(DESIGN_JSON) scripts/gate_windows.sh $(GATE_WINDOWS_DIR)
 
 test-gate-windows:
-	BENCH_SIM=$(BENCH_SIM) scripts/gate_windows.sh --test $(GATE_WINDOWS_DIR)/mutants
+	BENCH_SIM=$(BENCH_SIM) DESIGN_JSON=$(DESIGN_JSON) scripts/gate_windows.sh --test $(GATE_WINDOWS_DIR)/mutants
 
 # Hand-off set of the routed block for the chip: abstract, GDS, netlist,
 # parasitics, timing models and constraints by mode and corner, pin order and
@@ -378,3 +418,59 @@ $(HANDOFF_WORK)/8_route_clocks.rpt: $(HANDOFF_ROUTED) $(HANDOFF_STAGE)_tt.spef f
 
 $(HANDOFF_DIR)/$(DESIGN)_clocks.csv: $(HANDOFF_WORK)/8_route_clocks.rpt $(HANDOFF_WORK)/clock_gates.csv scripts/handoff_clocks.py
 	python3 scripts/handoff_clocks.py $(HANDOFF_WORK)/8_route_clocks.rpt --gates $(HANDOFF_WORK)/clock_gates.csv -o $@
+
+# Release 1.1: the PEAK_MIN register as an ECO on the routed database of 1.0
+# The patches under eco/ apply to a copy of the RTL, the testbench and the
+# design description, and rtl/ and tb/ stay those of release 1.0. The ECO's
+# stages run with ECO=1, which takes every check above to build/eco.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_START = $(FLOW_DIR)/8_route.odb
+
+.PHONY: eco-src eco eco-signoff release-1.0-signoff
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.f) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+# The routed layout of 1.0 first, then the patched copy, then the ECO
+eco:
+	$(MAKE) ECO=0 gds
+	$(MAKE) eco-src
+	$(MAKE) ECO=1 gds
+
+ifeq ($(ECO),1)
+ECO_EDIT_INPUTS = $(SYNTH_DIR)/1_synth.v $(FLOW_DIR)/synth/1_synth.v $(FLOW_DIR)/8_route.v scripts/eco_cones.py
+ECO_PLACE_INPUTS = $(ECO_DIR)/eco_edits.tcl flow/eco.mk $(ECO_START) flow/eco_place.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+ECO_ROUTE_INPUTS = $(ECO_DIR)/1_eco_place.odb flow/eco_route.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_START_REPORTS=$(FLOW_DIR)/reports \
+  ECO_EDITS=$(ECO_DIR)/eco_edits.tcl ECO_REPORT_DIR=$(REPORT_DIR)
+
+$(STAMP_DIR)/eco_edits: $(ECO_EDIT_INPUTS) FORCE
+	$(call record_inputs,$(ECO_EDIT_INPUTS))
+$(STAMP_DIR)/eco_place: $(ECO_PLACE_INPUTS) FORCE
+	$(call record_inputs,$(ECO_PLACE_INPUTS))
+$(STAMP_DIR)/eco_route: $(ECO_ROUTE_INPUTS) FORCE
+	$(call record_inputs,$(ECO_ROUTE_INPUTS))
+
+# The cones that the patch changes, by comparison of the two syntheses
+$(ECO_DIR)/eco_edits.tcl: $(STAMP_DIR)/eco_edits
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/eco_cones.py $(FLOW_DIR)/synth/1_synth.v $(SYNTH_DIR)/1_synth.v \
+	  --layout-netlist $(FLOW_DIR)/8_route.v $(foreach lib,$(SLOW_LIB) $(SRAM_FLOW_LIBS),--liberty $(lib)) \
+	  --tcl $@ --report $(REPORT_DIR)/eco_cones.rpt
+
+$(ECO_DIR)/1_eco_place.odb: $(STAMP_DIR)/eco_place
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(ECO_ENV) $(PNR) flow/eco_place.tcl 2>&1 | tee $(LOG_DIR)/1_eco_place.log
+
+$(ECO_DIR)/8_route.odb: $(STAMP_DIR)/eco_route
+	$(ECO_ENV) $(PNR) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/8_eco_route.log
+
+$(ECO_DIR)/8_route.def $(ECO_DIR)/8_route.v $(ECO_DIR)/8_route_ss.spef $(ECO_DIR)/8_route_ff.spef \
+  $(ECO_DIR)/8_route_tt.spef: $(ECO_DIR)/8_route.odb
+endif

@@ -172,7 +172,7 @@ diff -ruN a/rtl/cdm_readout.sv b/rtl/cdm_readout.sv
    output logic         sweep_done,
    output logic         readout_idle,
    output logic         packet_writing,
-@@ -59,12 +61,14 @@
+@@ -59,12 +61,17 @@
    logic [30:0] header;
    logic [8:0]  window_first;
    logic [8:0]  window_last;
@@ -183,11 +183,14 @@ diff -ruN a/rtl/cdm_readout.sv b/rtl/cdm_readout.sv
    logic [8:0]  best_bin [4];
    logic [15:0] best_raw [4];
    logic [15:0] best_weight [4];
++  logic [3:0]  high_above;
++  logic [3:0]  high_equal;
++  logic [3:0]  low_reached;
 +  logic [3:0]  found;
  
    logic        held;
    phase_t      phase;
-@@ -131,10 +135,12 @@
+@@ -131,10 +138,12 @@
        header <= '0;
        window_first <= 9'd0;
        window_last <= 9'd0;
@@ -200,18 +203,37 @@ diff -ruN a/rtl/cdm_readout.sv b/rtl/cdm_readout.sv
      end
    end
  
-@@ -166,12 +172,13 @@
+@@ -166,12 +175,32 @@
      end
    end
  
 -  // Packet words
++  // Peaks at or above the zone's threshold. The comparison is registered in
++  // two byte halves, each with a cycle of its own, because the count
++  // registers of a code stretch along the histogram banks. The counts settle
++  // at least two edges before a burst starts, and the flags one edge later.
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      high_above <= 4'h0;
++      high_equal <= 4'hf;
++      low_reached <= 4'hf;
++    end else begin
++      for (int c = 0; c < 4; c++) begin
++        high_above[c] <= best_weight[c][15:8] > window_min[15:8];
++        high_equal[c] <= best_weight[c][15:8] == window_min[15:8];
++        low_reached[c] <= best_weight[c][7:0] >= window_min[7:0];
++      end
++    end
++  end
++
++  assign found = high_above | (high_equal & low_reached);
++
 +  // Packet words, with the peaks below the threshold cleared
    always_comb begin
      packet[0] = {1'b1, header};
      for (int c = 0; c < 4; c++) begin
 -      packet[2*c+1] = {1'b0, 2'(c), 1'b0, 3'd0, best_bin[c], best_raw[c]};
 -      packet[2*c+2] = {1'b0, 2'(c), 1'b1, 12'd0, best_weight[c]};
-+      found[c] = best_weight[c] >= window_min;
 +      packet[2*c+1] = {1'b0, 2'(c), 1'b0, 3'd0, found[c] ? best_bin[c] : 9'd0, found[c] ? best_raw[c] : 16'd0};
 +      packet[2*c+2] = {1'b0, 2'(c), 1'b1, 12'd0, found[c] ? best_weight[c] : 16'd0};
      end
