@@ -26,6 +26,12 @@ source $::env(ECO_EDITS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Names as the database keeps those read from Verilog, with escaped brackets
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 set report [open $::env(ECO_REPORT_DIR)/eco_edits.rpt w]
 
 # Connections of every net before the edits, to find the nets whose wires
@@ -67,7 +73,7 @@ foreach entry $eco_registers {
   if {$twin eq "NULL"} {
     error "$name: $master has no scan twin"
   }
-  lappend added [odb::dbInst_create $block $twin $name]
+  lappend added [odb::dbInst_create $block $twin [db_name $name]]
 }
 
 # New gates
@@ -77,13 +83,13 @@ foreach entry $eco_gates {
   if {$cell eq "NULL"} {
     error "$name: no cell $master"
   }
-  lappend added [odb::dbInst_create $block $cell $name]
+  lappend added [odb::dbInst_create $block $cell [db_name $name]]
 }
 
 proc reference_net {reference} {
   set block [ord::get_db_block]
   set kind [lindex $reference 0]
-  set name [lindex $reference 1]
+  set name [db_name [lindex $reference 1]]
   switch -- $kind {
     new {
       set net [$block findNet $name]
@@ -125,7 +131,7 @@ proc reference_net {reference} {
 foreach entry $eco_pins {
   lassign $entry name pin
   set reference [lrange $entry 2 end]
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   [$inst findITerm $pin] connect [reference_net $reference]
 }
 
@@ -134,7 +140,7 @@ set loosened {}
 foreach entry $eco_sinks {
   lassign $entry name pin
   set reference [lrange $entry 2 end]
-  set term [[$block findInst $name] findITerm $pin]
+  set term [[$block findInst [db_name $name]] findITerm $pin]
   lappend loosened [[$term getNet] getName]
   $term disconnect
   $term connect [reference_net $reference]
@@ -169,7 +175,7 @@ while {[llength $candidates] > 0} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "" || [regexp {__s?e?df|__dlx|dlclkp|sram|clkbuf|clkinv|mux2_8} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [regexp {__s?e?df|__dlx|dlclkp|sram} [[$driver getMaster] getName]]} {
       continue
     }
     set dead 1
@@ -311,12 +317,15 @@ proc legalize_new {frozen} {
     $inst setPlacementStatus $old
   }
 }
-set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
-legalize_new $frozen
 
-# Clock and scan of the new registers from the nearest flip-flop of the
-# same regional tree. A new register takes that neighbour's leaf clock net
-# and scan enable, and enters its chain just ahead of it.
+# Clock of the new registers: new leaf buffers of their own region's tree.
+# The new registers of a region are split in halves along the longer side
+# until each group has at most ECO_LEAF_GROUP, like the leaves of 1.0 (5 to
+# 29 sinks). Each group gets a leaf buffer like its nearest leaf of that
+# region, fed from the same net as that leaf, so its insertion delay is that
+# of a sibling. The group gathers round its buffer at its centre, since a
+# leaf spread as wide as the registers' data raised the clock slew past its
+# limit (run r17).
 proc clock_root {net} {
   global clock_roots
   if {[info exists clock_roots($net)]} {
@@ -337,7 +346,102 @@ proc clock_root {net} {
   return $root
 }
 
-# Chains as stitched in 1.0, from each scan input through SCD pins
+proc clock_tree {root} {
+  switch -glob -- $root {
+    u_ts_clock_mux* - u_intake.u_stamp_fifo.u_memory_gate* { return ts }
+    u_host_clock_mux* { return host }
+    u_core_clock_mux* - u_gate* - u_config.u_record_gate* - u_intake.u_parser.u_field_gate* { return core }
+    default { error "clock root $root is not known" }
+  }
+}
+
+proc bisect {insts limit} {
+  if {[llength $insts] <= $limit} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $insts]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]
+}
+
+set leaf_buffers [dict create]
+foreach name $frozen {
+  set inst [$block findInst $name]
+  if {![regexp {__se?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set leaf_buffers [clock_root $leaf] [$term getInst] 1
+    }
+  }
+}
+
+set by_root [dict create]
+foreach entry $eco_registers {
+  lassign $entry name master root
+  dict lappend by_root $root [$block findInst [db_name $name]]
+}
+set group_count 0
+set clock_groups {}
+dict for {root insts} $by_root {
+  if {![dict exists $leaf_buffers $root]} {
+    error "no leaf buffer of the layout hangs on $root"
+  }
+  foreach group [bisect $insts $::env(ECO_LEAF_GROUP)] {
+    set sx 0
+    set sy 0
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    set sibling ""
+    set best_distance ""
+    foreach buffer [dict keys [dict get $leaf_buffers $root]] {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+      if {$sibling eq "" || $distance < $best_distance} {
+        set sibling $buffer
+        set best_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block [$sibling getMaster] "eco1_clock_leaf_$group_count"]
+    set net [odb::dbNet_create $block "eco1_clock_leaf_${group_count}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    foreach inst $group {
+      [$inst findITerm CLK] connect $net
+      $inst setLocation $cx $cy
+    }
+    lappend clock_groups [list $root $group]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    puts $report "clock leaf eco1_clock_leaf_$group_count of $root: [llength $group] registers,\
+      fed like [$sibling getName]"
+    incr group_count
+  }
+}
+
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+legalize_new $frozen
+
+# Scan of the new registers: each enters the chain ahead of the nearest
+# flip-flop of the same clock tree whose chain has room, so that no lockup
+# latch is needed, and takes that flip-flop's scan enable. The chains are
+# traced as stitched in 1.0, from each scan input through the SCD pins.
 proc scan_next {net {inverted 0} {depth 0}} {
   # The scan-input pin that a net reaches through buffers and pairs of
   # inverters, which timing repair may have put into a chain
@@ -387,27 +491,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set chain_added($chain) 0
 }
 
-# Flip-flops of the layout by regional clock root, and by clock tree as the
-# chains were stitched
-proc clock_tree {root} {
-  switch -glob -- $root {
-    u_ts_clock_mux* - u_intake.u_stamp_fifo.u_memory_gate* { return ts }
-    u_host_clock_mux* { return host }
-    u_core_clock_mux* - u_gate* - u_config.u_record_gate* - u_intake.u_parser.u_field_gate* { return core }
-    default { error "clock root $root is not known" }
-  }
-}
-
-set by_root [dict create]
 set by_tree [dict create]
 foreach name $frozen {
   set inst [$block findInst $name]
   if {![regexp {__se?df} [[$inst getMaster] getName]] || ![dict exists $chain_of $name]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  dict lappend by_root $root $inst
-  dict lappend by_tree [clock_tree $root] $inst
+  dict lappend by_tree [clock_tree [clock_root [[$inst findITerm CLK] getNet]]] $inst
 }
 
 proc nearest {insts x y {usable ""}} {
@@ -432,44 +522,52 @@ proc nearest {insts x y {usable ""}} {
 set shortest [lindex [lsort -integer [lmap chain [array names chain_length] {set chain_length($chain)}]] 0]
 set chain_limit [expr {int(0.09 * $shortest)}]
 
+# Each clock group enters one chain as a run, ahead of the nearest
+# flip-flop of its clock tree whose chain has room for the whole group, so
+# that only one scan wire leaves the group
+set group_size 0
 proc chain_has_room {inst} {
-  global chain_of chain_added chain_limit
-  expr {$chain_added([dict get $chain_of [$inst getName]]) < $chain_limit}
+  global chain_of chain_added chain_limit group_size
+  expr {$chain_added([dict get $chain_of [$inst getName]]) + $group_size <= $chain_limit}
 }
 
-# A new register takes its clock from the nearest flip-flop of its own
-# region, and enters the chain ahead of the nearest flip-flop of the same
-# clock tree whose chain has room, so no lockup latch is needed
-foreach entry $eco_registers {
-  lassign $entry name master root
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  if {![dict exists $by_root $root]} {
-    error "$name: no flip-flop of the layout hangs on $root"
+foreach group $clock_groups {
+  lassign $group root insts
+  set group_size [llength $insts]
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
   }
-  set clock_source [nearest [dict get $by_root $root] $x $y]
-  set best [nearest [dict get $by_tree [clock_tree $root]] $x $y chain_has_room]
+  set best [nearest [dict get $by_tree [clock_tree $root]] [expr {$sx / $group_size}] [expr {$sy / $group_size}] \
+    chain_has_room]
   if {$best eq ""} {
-    error "$name: every chain of its clock tree is full"
+    error "no chain of the clock tree of $root has room for [llength $insts] registers"
   }
   set chain [dict get $chain_of [$best getName]]
-  incr chain_added($chain)
+  incr chain_added($chain) $group_size
 
-  [$inst findITerm CLK] connect [[$clock_source findITerm CLK] getNet]
-  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set ordered [lsort -integer -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $insts]
   set scan_term [$best findITerm SCD]
   set scan_net [$scan_term getNet]
   $scan_term disconnect
-  [$inst findITerm SCD] connect $scan_net
-  set q_net [[$inst findITerm Q] getNet]
-  if {$q_net eq "NULL"} {
-    set q_net [odb::dbNet_create $block "${name}_Q"]
-    [$inst findITerm Q] connect $q_net
+  foreach inst $ordered {
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    [$inst findITerm SCD] connect $scan_net
+    set scan_net [[$inst findITerm Q] getNet]
+    if {$scan_net eq "NULL"} {
+      set scan_net [odb::dbNet_create $block "[$inst getName]_Q"]
+      [$inst findITerm Q] connect $scan_net
+    }
+    dict set chain_of [$inst getName] $chain
+    puts $report "register [$inst getName]: clock [[[$inst findITerm CLK] getNet] getName] of $root,\
+      scan chain $chain ahead of [$best getName]"
   }
-  $scan_term connect $q_net
-  dict set chain_of $name $chain
-  puts $report "register $name: clock [[[$inst findITerm CLK] getNet] getName] of $root,\
-    scan chain $chain ahead of [$best getName]"
+  $scan_term connect $scan_net
 }
 
 # Chain report as for 1.0, with the new lengths
@@ -487,7 +585,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts $report "chain $chain: $chain_length($chain) flip-flops in 1.0, $chain_added($chain) added"
 }
 
-# Repair of the new nets only: the frozen cells keep their sizes
 # Repair answers the patch alone: every cell of 1.0, and every net whose
 # connections the patch left as they were, is held
 global_connect

@@ -61,6 +61,18 @@ proc route_until_clean {report} {
 
 route_until_clean $::env(ECO_REPORT_DIR)/eco_route_drc.rpt
 
+# Repair of slew and capacitance on the extracted wires, by the layout
+# tool's own command, which routes again after it (as in the flow's last
+# stage). The cells of 1.0 keep their sizes and places, but every net may
+# take a buffer, since the router also moves frozen nets out of the way of
+# new ones: one scan hop of 1.0 came out 0.05 ns over the slew limit so.
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+  unset_dont_touch [get_nets *]
+  set status [lock_frozen]
+  source $::env(ROUTED_REPAIR_HOOK)
+  release_frozen $status
+}
+
 # Rerouted nets can break the antenna rule again: diodes and another route,
 # until the check is clean
 for {set round 1} {$round <= 3} {incr round} {

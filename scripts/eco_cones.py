@@ -118,8 +118,6 @@ class Netlist:
         if not match:
             sys.exit(f"eco_cones: cell not understood: {master} {text[:80]}")
         name = unescape(match.group(1))
-        if master not in pins:
-            sys.exit(f"eco_cones: {master} is in no Liberty file")
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|\{[^{}]*\}|[^(){}]*?)\s*\)", match.group(2)):
             net = net.strip()
@@ -129,6 +127,11 @@ class Netlist:
                     connections[f"{pin}[{len(bits) - 1 - index}]"] = self._net(bit)
             elif net:
                 connections[pin] = self._net(net)
+        if master not in pins:
+            # Fill, tap and decap cells connect nothing but their supplies
+            if connections:
+                sys.exit(f"eco_cones: {master} is in no Liberty file")
+            return
         self.cells[name] = (master, connections)
 
     def _resolve_aliases(self):
@@ -297,16 +300,17 @@ def main():
         if sink[0] == "port":
             sys.exit(f"eco_cones: the cone of output port {sink[1]} changed; the ECO keeps the port logic")
 
-    # Nets of the frozen netlist that the layout still has, by their values,
-    # where a changed cone can stop
-    layout_nets = set()
-    for match in re.finditer(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\\\S+|\w+)\s*;", open(args.layout_netlist).read(), flags=re.M):
-        layout_nets.add(unescape(match.group(1)))
+    # Nets of the layout by their values, where a changed cone can stop. The
+    # layout's own netlist is simulated, since its repairs may have moved a
+    # net name of the synthesis to another function (an inverter pair taken
+    # out, say).
+    layout = Netlist(args.layout_netlist, PINS)
+    layout_values = Simulation(layout)
     reusable = {}
-    for net, driver in old.driver.items():
-        if driver[0] == "port" or old.constant(net) is not None or net not in layout_nets:
+    for net, driver in sorted(layout.driver.items()):
+        if driver[0] == "port" or layout.constant(net) is not None:
             continue
-        value = old_values.of(net)
+        value = layout_values.of(net)
         if value not in (0, Simulation.MASK):
             reusable.setdefault(value, net)
 
