@@ -239,13 +239,21 @@ ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow
 # command's figures into runs/signoff.csv. Every check runs, and the target fails
 # at the end if any of them failed.
 OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
-  idle-power test-idle-power check-floorplan test-check-floorplan handoff test-handoff \
+  idle-power test-idle-power check-floorplan test-check-floorplan handoff-set test-handoff \
   gate-windows test-gate-windows
 
-.PHONY: signoff own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
-  idle-power test-idle-power handoff
+.PHONY: signoff signoff-level own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x \
+  test-reset-x idle-power test-idle-power handoff handoff-set
 
-signoff: gds
+# make signoff runs release 1.0 and then the ECO of release 1.1
+ifeq ($(ECO),1)
+signoff: signoff-level
+else
+signoff: signoff-level
+	$(MAKE) eco-signoff
+endif
+
+signoff-level: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_RUN) 2>&1 | tee $(LOG_DIR)/signoff.log
 	python3 scripts/path_excerpt.py $(SIGNOFF_DIR)/$(SIGNOFF_RUN) | tee $(REPORT_DIR)/signoff_excerpt.txt
 	$(MAKE) own-checks
@@ -366,7 +374,17 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF_DIR) --work $(HANDOFF
 
 .PHONY: test-handoff
 
-handoff: $(HANDOFF_SET) $(HANDOFF_REPORTS)
+# make handoff gives the set of the current release, 1.1, from the ECO's
+# layout; ECO=0 handoff-set gives that of 1.0
+ifeq ($(ECO),1)
+handoff: handoff-set
+else
+handoff:
+	$(MAKE) eco
+	$(MAKE) ECO=1 handoff-set
+endif
+
+handoff-set: $(HANDOFF_SET) $(HANDOFF_REPORTS)
 	VIEW=readback $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/readback.log
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_LOGS)/check.log
 
@@ -426,11 +444,11 @@ $(HANDOFF_DIR)/$(DESIGN)_clocks.csv: $(HANDOFF_WORK)/8_route_clocks.rpt $(HANDOF
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_START = $(FLOW_DIR)/8_route.odb
 
-.PHONY: eco-src eco eco-signoff release-1.0-signoff
+.PHONY: eco-src eco eco-signoff
 
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.f) scripts/eco_design.py
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(shell find rtl tb -type f) scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -a rtl tb design.json $(ECO_SRC)/
@@ -442,6 +460,10 @@ eco:
 	$(MAKE) ECO=0 gds
 	$(MAKE) eco-src
 	$(MAKE) ECO=1 gds
+
+# The ECO's sign-off and own checks
+eco-signoff: eco
+	$(MAKE) ECO=1 signoff
 
 ifeq ($(ECO),1)
 ECO_EDIT_INPUTS = $(SYNTH_DIR)/1_synth.v $(FLOW_DIR)/synth/1_synth.v $(FLOW_DIR)/8_route.v scripts/eco_cones.py
