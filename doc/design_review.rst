@@ -7,7 +7,9 @@ Twelve findings came out of it (1 to 12), and each was fixed in the plan.
 Row 19 came from the first idle power measurement on the routed layout and
 changed the clock structure, so it went through the same review. Rows 20 to
 24 came from a reading of the landed layout, its records and the mutation
-survivors; row 22 changed the flow, and none changed the RTL.
+survivors; row 22 changed the flow, and none changed the RTL. Rows 25 and
+26 came from the review of the PEAK_MIN change of release 1.1 and its
+layout, and both changed the ECO's RTL patch.
 The fixes are in the cdm_engine specification, except where a row says
 otherwise. A second reading of the plan
 found six further cases (13 to 18). The specification already answers each
@@ -330,6 +332,39 @@ is named. The status column says what has run on the design as it stands.
      - Sign-off mutants: 25 of 30 and 19 of 20 (r15), catching 12, 17 and
        21. ``make test-gate-windows`` catches 19 (r15).
      - open: 25 of 30 against 26 (testbench description, Mutants)
+   * - 25
+     - Release 1.1: PEAK_MIN is written after a zone's end marker while
+       that zone waits behind two queued zones. A readout that took the
+       threshold from the live register at sweep start would apply the later
+       write to the earlier zone, so a peak of 4,700 with PEAK_MIN raised to
+       4,701 after the end marker would be reported as bin 0. The same holds
+       for a core reset between the write and the zone. A strict compare
+       (greater than) would also drop a peak of weighted count 0 at PEAK_MIN
+       = 0, and so change packets of release 1.0.
+     - medium
+     - The zone record takes PEAK_MIN at the end marker with the other three
+       registers, and the active and sweep copies carry it to the readout.
+       A peak is reported when its weighted count is at or above PEAK_MIN
+       (Registers, Readout; interface description, Registers).
+     - Testbench case peak_min of release 1.1 (writes after end markers,
+       behind two queued zones, a core reset, thresholds one below, equal to
+       and one above each peak); the runs of 1.0 unchanged at PEAK_MIN = 0.
+       Faults planted by hand in a copy of the patched RTL (live register,
+       strict compare, no reset, weight word only) each failed at least two
+       runs; they are not kept in the repository.
+     - passes (r18)
+   * - 26
+     - Release 1.1 layout: the 16-bit compare of a code's best weighted
+       count with PEAK_MIN ran through 16 gates along the 570 um column of
+       that code's count registers, and missed setup by 2.0 ns after
+       routing (run r17).
+     - medium
+     - The compare is registered in two byte halves, each with a cycle of
+       its own, and the flags are combined in front of the packet words.
+       The counts settle at least two edges before a burst's first peak
+       word (Releases).
+     - Sign-off timing of the ECO layout in both modes at both corners.
+     - passes (r18)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the
