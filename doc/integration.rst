@@ -8,9 +8,72 @@ ends in horizontal met5 straps that are the block's supply pins. These notes
 tell the chip team what the block expects from the top and what it gives,
 and they go with the hand-off set that ``make handoff`` writes.
 
-Every figure below comes from the layout of run r15 (the final sign-off run
-in the table of runs) or from the sign-off run r15 itself. Insertion delays
-are read without OCV derates, and slacks with them.
+The current release is 1.1, the layout of release 1.0 (run r15) with the
+PEAK_MIN register added by an ECO (run r18). The next section gives what
+1.1 changes for the chip. Every other figure below comes from the layout of
+r15 or from the sign-off run r15 itself, and holds for 1.1 except where that
+section says otherwise. Insertion delays are read without OCV derates, and
+slacks with them.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register PEAK_MIN at address 0x03 (cdm_engine
+specification, Registers and Readout). It is written in-band on the stamp
+port like the other registers, so the ports, their order and places, the
+outline, the grid and the macros are those of 1.0, and the host software
+that never writes 0x03 sees the packets of 1.0 bit for bit. ``make handoff``
+writes the 1.1 set under ``build/eco/handoff/`` from the ECO's layout, and
+``make ECO=0 handoff-set`` still writes that of 1.0 under
+``build/flow/handoff/``. Its check passes on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (r15)
+     - Release 1.1 (r18)
+   * - cells, synthesized
+     - 12,769 (3,745 registers)
+     - 13,077 (3,860 registers)
+   * - cells of the layout that changed
+     - none
+     - 822 added (115 registers, 391 gates, 13 clock leaf buffers, 303
+       repair and hold buffers), 280 removed, none moved or resized
+   * - nets routed again
+     - none
+     - 3,440, the changed ones and frozen ones that the router moved aside
+   * - core_clk insertion and skew at ss
+     - 2.860 to 3.125 ns, 0.265 ns
+     - 2.859 to 3.127 ns, 0.268 ns
+   * - core_clk insertion and skew at ff
+     - 1.034 to 1.144 ns, 0.110 ns
+     - 1.030 to 1.144 ns, 0.114 ns
+   * - host_clk insertion and skew at ss
+     - up to 2.176 ns, 0.055 ns
+     - 2.130 to 2.202 ns, 0.072 ns
+   * - ts_clk insertion and skew at ss
+     - up to 2.397 ns, 0.107 ns
+     - 2.291 to 2.397 ns, 0.106 ns
+   * - scan chains
+     - seven of 468 and one of 469
+     - 468, 468, 468, 485, 508, 505, 489 and 469
+   * - idle standard-cell power, ss and ff
+     - 13.1% and 12.5% of full load
+     - 13.1% and 12.5% (2.391 of 18.274 mW at ss)
+
+The 115 new registers hang on 13 new leaf buffers, each a copy of its
+region's nearest leaf buffer and fed from the same net, so the regions'
+insertion delays and skew stay within a few picoseconds of 1.0. The top
+balances against the same figures as before (What the top balances).
+
+The result port's clock-to-output times grew by up to 0.219 ns at ss and
+0.064 ns at ff (``result_data[26]``, 5.009 ns late at ss), because the
+router moved some of the host-side nets aside and the host_clk tree's
+latest leaf came 0.026 ns later. result_valid moved by under 0.03 ns,
+result_ready by 0.054 ns of setup at ss, and the stamp port by at most
+1 ps. The models of the 1.1 set carry these figures, and the port budgets
+of Port budgets still hold with room.
 
 The hand-off set
 ----------------

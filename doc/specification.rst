@@ -881,10 +881,20 @@ threshold as the leading field of the zone record keeps the bit names of
 the other fields, so that only the new registers and the 25 result-word bits
 that carry peak fields change.
 
-The new registers are scan flip-flops like the others. Each takes the leaf
-clock net and scan enable of the nearest flip-flop of its region's tree and
-enters that flip-flop's chain just ahead of it. Each chain grows by at most
-9% of its length, so the chains stay within the 10% balance. New cells go
-into free sites next to the cells that they connect, with every cell of 1.0
-locked, logic of the old cones that drives nothing is removed, and only the
-nets whose connections changed are routed again.
+The new registers are scan flip-flops like the others. Those of one region
+are split into groups of at most 12, and each group gets a new leaf buffer,
+a copy of the region's nearest leaf buffer fed from the same net, so that
+its insertion delay is that of a sibling leaf. Each group enters one scan
+chain as a run, ahead of the nearest flip-flop of its clock tree, and each
+chain grows by at most 9% of its length, so the chains stay within the 10%
+balance. New cells go into free sites next to the cells that they connect,
+with every cell of 1.0 locked. Logic of the old cones that drives nothing is
+removed, and only the nets whose connections changed, with those that the
+router moves aside, are routed again.
+
+The readout compares each code's best weighted count with PEAK_MIN in two
+registered byte halves (high byte above, high byte equal, low byte at or
+above), because the count registers of a code lie along its histogram bank
+and a single 16-bit compare missed setup after routing. The best counts are
+final at least two edges before a burst sends its first peak word, so the
+flags are always up to date.

@@ -157,3 +157,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - none short of tracks, 105 edges over the reserve
      - 0 (DRC deck and router)
      - 12,769 synthesized, 20,139 routed, 0.240 mm2
+   * - `r16 <r16_mutants_release_1_0.rst>`_
+     - 5e83fe0
+     - sign-off lock, design, bench, coverage and mutants of 1.0, twice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 25 of 30 and 19 of 20 at patience 1 and 20
+   * - `r17 <r17_eco_development.rst>`_
+     - 87715e3 to 62067d8
+     - release 1.1 ECO on the routed database of r15, routed (trials)
+     - +0.632 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a (incremental routing)
+     - 0 (router)
+     - 13,077 synthesized; 822 cells added, 280 removed, 0 moved

@@ -106,7 +106,11 @@ that buffer's input net, so it sits at the depth of a sibling leaf.
 Result on the working tree
 --------------------------
 
-At 62067d8 the whole sign-off run of the ECO configuration passed every
-check up to its record, with frozen outline, pins, pin order, placement and
-clock tree: 822 cells added, 280 removed, 0 moved, 0 resized, 3,440 nets
-routed again. Setup +0.632 ns and hold +0.099 ns, clock slew 111 ps.
+A whole sign-off run of the ECO configuration on the layout of 62067d8
+passed every check that it reached, with the mutants open as for 1.0 (the
+same 54 mutants and verdicts), before it was stopped during DRC to free the
+machine for the release run r18. So DRC, LVS and the record were not judged
+on this layout. Frozen outline, pins, pin order, placement and clock tree
+passed, with 822 cells added, 280 removed, 0 moved, 0 resized and 3,440
+nets routed again. Setup was +0.632 ns and hold +0.099 ns, and the clock
+slew 111 ps.
