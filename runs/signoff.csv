@@ -17,3 +17,21 @@ cdm_engine,setup_slack_ns,0.640737
 cdm_engine,synth_cells,12769
 cdm_engine,timed_endpoints,22803
 cdm_engine,wire_length_um,1.82258e+06
+cdm_engine_eco,bench_idle_begin_ns,187952
+cdm_engine_eco,bench_idle_end_ns,208452
+cdm_engine_eco,bench_load_begin_ns,55912.3
+cdm_engine_eco,bench_load_end_ns,184932
+cdm_engine_eco,bench_zone_cycles,1550
+cdm_engine_eco,cell_area_um2,247041
+cdm_engine_eco,core_area_um2,4.84918e+06
+cdm_engine_eco,die_area_um2,5.00784e+06
+cdm_engine_eco,excepted_endpoints,2947
+cdm_engine_eco,exceptions,18
+cdm_engine_eco,hold_slack_ns,0.099203
+cdm_engine_eco,max_delays_ns,31
+cdm_engine_eco,period_ns,11.9
+cdm_engine_eco,power_mw,92.2041
+cdm_engine_eco,setup_slack_ns,0.631549
+cdm_engine_eco,synth_cells,13069
+cdm_engine_eco,timed_endpoints,23608
+cdm_engine_eco,wire_length_um,1.90357e+06
