@@ -35,7 +35,7 @@ writes the 1.1 set under ``build/eco/handoff/`` from the ECO's layout, and
      - Release 1.1 (r18)
    * - cells, synthesized
      - 12,769 (3,745 registers)
-     - 13,077 (3,860 registers)
+     - 13,069 (3,860 registers)
    * - cells of the layout that changed
      - none
      - 822 added (115 registers, 391 gates, 13 clock leaf buffers, 303
@@ -61,6 +61,15 @@ writes the 1.1 set under ``build/eco/handoff/`` from the ECO's layout, and
    * - idle standard-cell power, ss and ff
      - 13.1% and 12.5% of full load
      - 13.1% and 12.5% (2.391 of 18.274 mW at ss)
+   * - power at the workload, SRAMs included (estimate)
+     - 91.97 mW
+     - 92.20 mW
+   * - static IR drop, VPWR and VGND
+     - 0.816 mV (0.05%), 0.747 mV (0.04%)
+     - 0.816 mV (0.05%), 0.747 mV (0.04%)
+   * - worst setup and hold slack (sign-off)
+     - +0.641 ns, +0.111 ns
+     - +0.631 ns, +0.099 ns
 
 The 115 new registers hang on 13 new leaf buffers, each a copy of its
 region's nearest leaf buffer and fed from the same net, so the regions'
