@@ -174,4 +174,13 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - +0.099 (sign-off)
      - n/a (incremental routing)
      - 0 (router)
-     - 13,077 synthesized; 822 cells added, 280 removed, 0 moved
+     - 13,069 synthesized; 822 cells added, 280 removed, 0 moved
+   * - `r18 <r18_signoff_release_1_1.rst>`_
+     - acef3fd, then e134f7c
+     - make eco, make ECO=1 signoff: SIGNOFF OPEN (mutants), own checks pass; release run
+     - +0.631 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a (incremental routing)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 20,699 placed, 0.247 mm2
