@@ -116,6 +116,7 @@ set report [open $::env(REPORT_DIR)/$::env(STAGE)_clocks.rpt w]
 puts $report "Latency from the clock pin to every register and macro clock pin, without OCV derates (ns)"
 puts $report ""
 puts $report [format "%-10s %-9s %5s %-3s %8s %8s %8s %8s  %s" region sinks count at min mean max spread latest]
+set sink_arrival [dict create]
 foreach corner {ss ff} {
   set domain [dict create]
   foreach key [lsort [dict keys $sinks]] {
@@ -128,11 +129,13 @@ foreach corner {ss ff} {
     set latest ""
     foreach name [dict get $sinks $key] {
       set both [arrival [get_pins $name] $clock $corner]
+      dict set sink_arrival $name $corner none
       if {$both eq ""} {
         lappend failures "$name has no $clock arrival at $corner"
         continue
       }
       set time [lindex $both 1]
+      dict set sink_arrival $name $corner [format %.4f $time]
       if {![llength $times] || $time > [tcl::mathfunc::max {*}$times]} {
         set latest $name
       }
@@ -219,6 +222,32 @@ foreach failure $failures {
   puts "  $failure"
 }
 
+proc csv_row {args} {
+  set fields {}
+  foreach field $args {
+    if {[regexp {[",\n]} $field]} {
+      set field "\"[string map {\" \"\"} $field]\""
+    }
+    lappend fields $field
+  }
+  join $fields ,
+}
+
+# Arrival at every sink, for comparing two layouts
+if {[info exists ::env(CLOCK_SINKS_CSV)] && $::env(CLOCK_SINKS_CSV) ne ""} {
+  set table [open $::env(CLOCK_SINKS_CSV) w]
+  puts $table pin,region,kind,corner,arrival_ns
+  foreach corner {ss ff} {
+    foreach key [lsort [dict keys $sinks]] {
+      lassign $key region kind
+      foreach name [dict get $sinks $key] {
+        puts $table [csv_row $name $region $kind $corner [dict get $sink_arrival $name $corner]]
+      }
+    }
+  }
+  close $table
+}
+
 # Timing, with the derates again
 read_sdc $::env(MODE_SDC)
 set timing_report $::env(REPORT_DIR)/$::env(STAGE)_timing_$::env(MODE).rpt
@@ -239,3 +268,44 @@ report_design_area >> $timing_report
 
 puts "$::env(STAGE) $::env(MODE): setup [format %.3f [sta::worst_slack -max -scene ss]] ns at ss,\
   hold [format %.3f [sta::worst_slack -min -scene ss]] ns at ss and [format %.3f [sta::worst_slack -min -scene ff]] ns at ff"
+
+# Port timing, for comparing two layouts
+proc worst_port_slack {direction port side corner} {
+  set worst none
+  set ends [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port \
+    -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "none"} {
+    return none
+  }
+  format %.4f $worst
+}
+
+# A clock port is known by its net, which the tree marks as a clock net.
+# That also drops scan_clk, which no clock of the functional mode uses.
+if {[info exists ::env(PORT_TIMING_CSV)] && $::env(PORT_TIMING_CSV) ne ""} {
+  set table [open $::env(PORT_TIMING_CSV) w]
+  puts $table port,direction,corner,check,slack_ns
+  foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    set port_of_name [dict create]
+    foreach port $ports {
+      dict set port_of_name [get_full_name $port] $port
+    }
+    foreach name [lsort -dictionary [dict keys $port_of_name]] {
+      set net [[$block findBTerm $name] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach {corner side check} {ss max setup ss min hold ff min hold} {
+        set slack [worst_port_slack $direction [dict get $port_of_name $name] $side $corner]
+        puts $table [csv_row $name $direction $corner $check $slack]
+      }
+    }
+  }
+  close $table
+}
