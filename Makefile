@@ -6,20 +6,29 @@ SHELL = /bin/bash
 
 include flow/config.mk
 include flow/eco.mk
+include flow/spares.mk
 include tools/tools.mk
 
 # ECO=1 selects release 1.1: the patched copy of the sources, and the ECO's
-# layout in place of the flow's stages
+# layout in place of the flow's stages. ECO=2 selects release 1.2, the same
+# sources with spare cells added to the layout of 1.1.
 ECO ?= 0
 FLOW_DIR = build/flow
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ifeq ($(ECO),1)
-BUILD_DIR = $(ECO_DIR)
+SPARE_DIR = build/spares
+ifneq ($(filter 1 2,$(ECO)),)
 RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 DESIGN_JSON = $(ECO_SRC)/design.json
+ifeq ($(ECO),1)
+BUILD_DIR = $(ECO_DIR)
 SIGNOFF_CONFIG = signoff/cdm_engine_eco.toml
 SIGNOFF_RUN = eco
+else
+BUILD_DIR = $(SPARE_DIR)
+SIGNOFF_CONFIG = signoff/cdm_engine_spares.toml
+SIGNOFF_RUN = spares
+endif
 else
 BUILD_DIR ?= $(FLOW_DIR)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -32,7 +41,8 @@ LIB_DIR = $(FLOW_DIR)/lib
 LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 STAMP_DIR = $(BUILD_DIR)/inputs
-SYNTH_DIR = $(BUILD_DIR)/synth
+# Release 1.2 has no synthesis of its own: its netlist is that of 1.1
+SYNTH_DIR = $(if $(filter 2,$(ECO)),$(ECO_DIR),$(BUILD_DIR))/synth
 SRAM_FLOW_LIBS = $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
 SRAM_FLOW_LEFS = $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lef)
 
@@ -45,6 +55,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BU
 export CTS_TOOL_ARGS ROUTED_REPAIR_HOOK HOLD_MARGIN SETUP_MARGIN CLOCK_CLUSTER_SINKS CLOCK_CLUSTER_SPAN CLOCK_FAR_CLUSTER CLOCK_FAR_SHARE CLOCK_FAR_SINKS
 export CORE_INSERTION_LIMIT CORE_SKEW_LIMIT PORT_CLOCK_INSERTION_LIMIT PORT_CLOCK_SKEW_LIMIT
 export ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_LEAF_GROUP
+export SPARE_CLUSTER SPARE_FLOP_SITE SPARE_FLOP_TIE SPARE_TREES SPARE_REACH SPARE_LEAF_DISTANCE
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL
 
 .PHONY: synth floorplan scan pdn place cts global-route route gds check-floorplan test-check-floorplan FORCE
@@ -67,7 +78,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/1_synth.v flow/floorplan.tcl flow/config.mk $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS)
 SCAN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
 PDN_INPUTS = $(BUILD_DIR)/3_scan.odb flow/pdn.tcl flow/config.mk
@@ -81,7 +92,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_FLOW_LIBS) flow/c
 
 $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 	$(call record_inputs,$(SYNTH_INPUTS))
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 $(STAMP_DIR)/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call record_inputs,$(FLOORPLAN_INPUTS))
 $(STAMP_DIR)/scan: $(SCAN_INPUTS) FORCE
@@ -115,7 +126,7 @@ $(SYNTH_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOG_DIR)/1_synth.log
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -151,6 +162,7 @@ $(REPORT_DIR)/7_global_route_clocks.rpt: PARASITICS = global_routing
 $(REPORT_DIR)/8_route_clocks.rpt: PARASITICS = extraction
 $(REPORT_DIR)/%_clocks.rpt: $(BUILD_DIR)/%.odb flow/report_clocks.tcl constraints/cdm_engine_func.sdc flow/config.mk
 	STAGE=$* MODE=func MODE_SDC=constraints/cdm_engine_func.sdc PARASITICS=$(PARASITICS) \
+	  CLOCK_SINKS_CSV=$(CLOCK_SINKS_CSV) PORT_TIMING_CSV=$(PORT_TIMING_CSV) \
 	  REPORT_DIR=$(REPORT_DIR) $(PNR) flow/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/$*_clocks.log
 
 # GDS: the routed DEF merged with the cells' and SRAMs' layouts by KLayout,
@@ -187,8 +199,8 @@ $(BUILD_DIR)/7_global_route.png: $(BUILD_DIR)/7_global_route.odb flow/picture.tc
 	  2>&1 | tee $(LOG_DIR)/7_global_route_picture.log
 
 # Floorplan and scan targets of the placed layout
-# The ECO keeps 1.0's floorplan, and its placement is the routed layout's
-ifeq ($(ECO),1)
+# The ECOs keep 1.0's floorplan, and their placement is the routed layout's
+ifneq ($(ECO),0)
 FLOORPLAN_DEF = $(FLOW_DIR)/2_floorplan.def
 PLACED_DEF = $(BUILD_DIR)/8_route.def
 else
@@ -240,17 +252,19 @@ ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow
 # at the end if any of them failed.
 OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
   idle-power test-idle-power check-floorplan test-check-floorplan handoff-set test-handoff \
-  gate-windows test-gate-windows
+  gate-windows test-gate-windows $(if $(filter 2,$(ECO)),check-clock-moves test-clock-moves check-spares test-check-spares)
 
 .PHONY: signoff signoff-level own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x \
   test-reset-x idle-power test-idle-power handoff handoff-set
 
-# make signoff runs release 1.0 and then the ECO of release 1.1
-ifeq ($(ECO),1)
-signoff: signoff-level
-else
+# make signoff runs release 1.0, then the ECO of release 1.1, then the
+# spare cells of release 1.2
+ifeq ($(ECO),0)
 signoff: signoff-level
 	$(MAKE) eco-signoff
+	$(MAKE) spares-signoff
+else
+signoff: signoff-level
 endif
 
 signoff-level: gds
@@ -284,7 +298,7 @@ test-check-clocks: $(BUILD_DIR)/8_route.odb
 
 # Scan shift through every chain and the four-state power-up reset, on the
 # routed netlist, each also run on broken copies that must fail
-GATESIM_DIR = $(if $(filter 1,$(ECO)),$(ECO_DIR)/gatesim,build/gatesim)
+GATESIM_DIR = $(if $(filter 0,$(ECO)),build,$(BUILD_DIR))/gatesim
 ROUTED_NETLIST = $(BUILD_DIR)/8_route.v
 CHAIN_REPORT = $(REPORT_DIR)/scan_chains.rpt
 
@@ -309,7 +323,7 @@ test-reset-x: $(ROUTED_NETLIST)
 
 # Idle standard-cell power against full load, from the workload run on the
 # routed netlist at both sign-off corners
-POWER_DIR = $(if $(filter 1,$(ECO)),$(ECO_DIR)/power,build/power)
+POWER_DIR = $(if $(filter 0,$(ECO)),build,$(BUILD_DIR))/power
 POWER_NETLIST = $(BUILD_DIR)/8_route.v
 POWER_ODB = $(BUILD_DIR)/8_route.odb
 POWER_SPEF_SS = $(BUILD_DIR)/8_route_ss.spef
@@ -338,12 +352,12 @@ test-idle-power: $(POWER_DIR)/reports/power_load.rpt $(POWER_DIR)/reports/power_
 # REASSIGN_CYCLES = 2, which the sign-off bench cannot set: every run of the
 # bench against a copy of the RTL with that default
 test-reassign2:
-	BENCH_SIM=$(BENCH_SIM) DESIGN_JSON=$(DESIGN_JSON) scripts/bench_reassign2.sh $(if $(filter 1,$(ECO)),$(ECO_DIR)/reassign2,build/reassign2)
+	BENCH_SIM=$(BENCH_SIM) DESIGN_JSON=$(DESIGN_JSON) scripts/bench_reassign2.sh $(if $(filter 0,$(ECO)),build,$(BUILD_DIR))/reassign2
 
 # Clock windows of gates 3 and 4, checked at their clock-gate cells by a
 # bound checker that the sign-off bench does not take: every run of the bench
 # on the RTL, and mutants of the gate enables that the check must catch
-GATE_WINDOWS_DIR ?= $(if $(filter 1,$(ECO)),$(ECO_DIR)/gate-windows,build/gate-windows)
+GATE_WINDOWS_DIR ?= $(if $(filter 0,$(ECO)),build,$(BUILD_DIR))/gate-windows
 
 .PHONY: gate-windows test-gate-windows
 
@@ -374,19 +388,33 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF_DIR) --work $(HANDOFF
 
 .PHONY: test-handoff
 
-# make handoff gives the set of the current release, 1.1, from the ECO's
-# layout; ECO=0 handoff-set gives that of 1.0
-ifeq ($(ECO),1)
-handoff: handoff-set
-else
+# make handoff gives the set of the current release, 1.2, from its layout;
+# ECO=0 and ECO=1 handoff-set give those of 1.0 and 1.1
+ifeq ($(ECO),0)
 handoff:
-	$(MAKE) eco
-	$(MAKE) ECO=1 handoff-set
+	$(MAKE) spares
+	$(MAKE) ECO=2 handoff-set
+else
+handoff: handoff-set
+endif
+
+# Release 1.2 hands off the list of its spare cells too, held to the layout
+ifeq ($(ECO),2)
+HANDOFF_SET += $(HANDOFF_DIR)/$(DESIGN)_spares.csv
 endif
 
 handoff-set: $(HANDOFF_SET) $(HANDOFF_REPORTS)
 	VIEW=readback $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/readback.log
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_LOGS)/check.log
+ifeq ($(ECO),2)
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGUMENTS) --list $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
+	  2>&1 | tee $(HANDOFF_LOGS)/spares.log
+endif
+
+$(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(BUILD_DIR)/8_route.def scripts/spare_list.py scripts/layout_def.py flow/spares.mk
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --settings flow/spares.mk \
+	  $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef)) -o $@
 
 # The check against damaged copies of the set, and a constraint run that
 # must report an object it does not find
@@ -496,3 +524,105 @@ $(ECO_DIR)/8_route.odb: $(STAMP_DIR)/eco_route
 $(ECO_DIR)/8_route.def $(ECO_DIR)/8_route.v $(ECO_DIR)/8_route_ss.spef $(ECO_DIR)/8_route_ff.spef \
   $(ECO_DIR)/8_route_tt.spef: $(ECO_DIR)/8_route.odb
 endif
+
+# Release 1.2: spare cells on the routed layout of release 1.1
+# Gate clusters and flip-flop sites go into free sites, every cell of 1.1
+# stays, and only the nets that gain or lose a pin are routed, with the
+# wiring of every other net held. ECO=2 takes every check above to
+# build/spares.
+SPARE_START = $(ECO_DIR)/8_route
+
+.PHONY: spares spares-signoff
+
+spares:
+	$(MAKE) eco
+	$(MAKE) ECO=2 gds
+
+spares-signoff: spares
+	$(MAKE) ECO=2 signoff
+
+ifeq ($(ECO),2)
+SPARE_PLAN_INPUTS = $(SPARE_START).def $(ECO_DIR)/reports/scan_chains.rpt scripts/spare_plan.py scripts/layout_def.py \
+  flow/spares.mk flow/config.mk $(CELL_LEF) $(SRAM_FLOW_LEFS)
+SPARE_PLACE_INPUTS = $(SPARE_DIR)/spare_edits.tcl $(SPARE_START).odb flow/spare_place.tcl flow/spare_session.tcl \
+  flow/spares.mk flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+SPARE_ROUTE_INPUTS = $(SPARE_DIR)/1_spare_place.def flow/spare_route.tcl flow/spare_session.tcl flow/config.mk
+SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/1_spare_place.def scripts/spare_splice.py \
+  flow/spare_final.tcl flow/spare_session.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+SPARE_ENV = SPARE_DIR=$(SPARE_DIR) SPARE_START=$(SPARE_START).odb SPARE_EDITS=$(SPARE_DIR)/spare_edits.tcl \
+  SPARE_REPORT_DIR=$(REPORT_DIR)
+
+$(STAMP_DIR)/spare_plan: $(SPARE_PLAN_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_PLAN_INPUTS))
+$(STAMP_DIR)/spare_place: $(SPARE_PLACE_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_PLACE_INPUTS))
+$(STAMP_DIR)/spare_route: $(SPARE_ROUTE_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_ROUTE_INPUTS))
+$(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_FINAL_INPUTS))
+
+# Places of the clusters and sites, and the flip-flop each site goes ahead of
+$(SPARE_DIR)/spare_edits.tcl: $(STAMP_DIR)/spare_plan
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	python3 scripts/spare_plan.py --def $(SPARE_START).def --settings flow/spares.mk --config flow/config.mk \
+	  $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef)) --tcl $@ --report $(REPORT_DIR)/spare_plan.rpt \
+	  --chains $(ECO_DIR)/reports/scan_chains.rpt --chain-report $(REPORT_DIR)/scan_chains.rpt
+
+$(SPARE_DIR)/1_spare_place.odb: $(STAMP_DIR)/spare_place
+	$(SPARE_ENV) $(PNR) flow/spare_place.tcl 2>&1 | tee $(LOG_DIR)/1_spare_place.log
+
+$(SPARE_DIR)/1_spare_place.def: $(SPARE_DIR)/1_spare_place.odb
+
+# The changed nets routed in a scratch session from the DEF, with every
+# other net's wiring held as special wiring
+$(SPARE_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
+	$(SPARE_ENV) $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_route.log
+
+# The new wiring spliced into the placed DEF, then fill, extraction and the
+# final files, named as those of the flow's last stage
+$(SPARE_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/1_spare_place.def --routed $(SPARE_DIR)/2_spare_route.def \
+	  --nets $(SPARE_DIR)/spare_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
+	$(SPARE_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
+
+$(SPARE_DIR)/8_route.def $(SPARE_DIR)/8_route.v $(SPARE_DIR)/8_route_ss.spef $(SPARE_DIR)/8_route_ff.spef \
+  $(SPARE_DIR)/8_route_tt.spef $(REPORT_DIR)/spares_dont_touch.txt: $(SPARE_DIR)/8_route.odb
+endif
+
+# Release 1.2's own checks: the clock arrival of every sink of 1.1 and the
+# port slacks against those of 1.1, and the layout against the spare plan,
+# each also seen to fail on damaged input
+CLOCK_MOVES_DIR = $(SPARE_DIR)/clock-moves
+SPARE_SINK_LIMIT = 0.020
+SPARE_PORT_LIMIT = 0.005
+
+.PHONY: check-clock-moves test-clock-moves check-spares test-check-spares
+
+$(CLOCK_MOVES_DIR)/%/sinks.csv $(CLOCK_MOVES_DIR)/%/ports.csv &: build/%/8_route.odb build/%/8_route_ss.spef \
+    build/%/8_route_ff.spef build/%/8_route_tt.spef flow/report_clocks.tcl constraints/cdm_engine_func.sdc flow/config.mk
+	@mkdir -p $(CLOCK_MOVES_DIR)/$*
+	BUILD_DIR=build/$* STAGE=8_route MODE=func MODE_SDC=constraints/cdm_engine_func.sdc PARASITICS=extraction \
+	  REPORT_DIR=$(CLOCK_MOVES_DIR)/$* CLOCK_SINKS_CSV=$(CLOCK_MOVES_DIR)/$*/sinks.csv \
+	  PORT_TIMING_CSV=$(CLOCK_MOVES_DIR)/$*/ports.csv $(PNR) flow/report_clocks.tcl > $(CLOCK_MOVES_DIR)/$*/run.log 2>&1
+
+CLOCK_MOVES = $(CLOCK_MOVES_DIR)/eco/sinks.csv $(CLOCK_MOVES_DIR)/eco/ports.csv \
+  $(CLOCK_MOVES_DIR)/spares/sinks.csv $(CLOCK_MOVES_DIR)/spares/ports.csv
+
+check-clock-moves: $(CLOCK_MOVES)
+	python3 scripts/compare_clocks.py --before-sinks $(CLOCK_MOVES_DIR)/eco/sinks.csv \
+	  --after-sinks $(CLOCK_MOVES_DIR)/spares/sinks.csv --before-ports $(CLOCK_MOVES_DIR)/eco/ports.csv \
+	  --after-ports $(CLOCK_MOVES_DIR)/spares/ports.csv --sink-limit $(SPARE_SINK_LIMIT) \
+	  --port-limit $(SPARE_PORT_LIMIT) --report $(CLOCK_MOVES_DIR)/compare.rpt
+
+test-clock-moves: $(CLOCK_MOVES)
+	python3 scripts/test_compare_clocks.py --sinks $(CLOCK_MOVES_DIR)/spares/sinks.csv \
+	  --ports $(CLOCK_MOVES_DIR)/spares/ports.csv --sink-limit $(SPARE_SINK_LIMIT) --port-limit $(SPARE_PORT_LIMIT)
+
+SPARE_CHECK_ARGUMENTS = --def $(SPARE_DIR)/8_route.def --before $(ECO_DIR)/8_route.def --settings flow/spares.mk \
+  --dont-touch $(SPARE_DIR)/reports/spares_dont_touch.txt $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef))
+
+check-spares: $(SPARE_DIR)/8_route.def
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGUMENTS)
+
+test-check-spares: $(SPARE_DIR)/8_route.def
+	python3 scripts/test_check_spares.py $(SPARE_CHECK_ARGUMENTS)

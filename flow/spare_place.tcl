@@ -1,0 +1,222 @@
+# Spare cells, first stage: gate clusters and flip-flop sites go into free
+# sites of the routed database of release 1.1, where scripts/spare_plan.py
+# put them, with every cell of 1.1 held in place.
+
+source flow/spare_session.tcl
+read_db $::env(SPARE_START)
+spare_session
+
+source $::env(SPARE_EDITS)
+
+set block [ord::get_db_block]
+set report [open $::env(SPARE_REPORT_DIR)/spare_place.rpt w]
+
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+# Release 1.1 left every cell of 1.0 dont_touch for its own repair; the
+# scan edits below need that lifted, and the gate clusters set their own
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# Every new cell goes where the plan put it: on free sites, with its pins
+# clear of the held met1
+set places [dict create]
+foreach entry $spare_places {
+  lassign $entry name master x y orient
+  dict set places $name [list $master $x $y $orient]
+}
+
+proc new_cell {name} {
+  global places
+  lassign [dict get $places $name] master x y orient
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "no cell $master"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+  if {$inst eq "NULL"} {
+    error "$name exists already"
+  }
+  $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name {type SIGNAL}} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType $type
+  return $net
+}
+
+proc signal_inputs {inst} {
+  set terms {}
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
+# Gate clusters. Every gate input hangs on the tie's low output, outputs
+# stay open, and every cell of the cluster is dont_touch so that no later
+# repair takes it. The diodes stay unconnected for a later change.
+set spares {}
+set untouchable {}
+foreach cluster $spare_clusters {
+  set tie ""
+  set gates {}
+  foreach {role master} $::env(SPARE_CLUSTER) {
+    set inst [new_cell ${cluster}_$role]
+    lappend spares $inst
+    lappend untouchable $inst
+    if {[string match *conb* $master]} {
+      set tie $inst
+    } elseif {![string match *diode* $master]} {
+      lappend gates $inst
+    }
+  }
+  set low [new_net ${cluster}_tie_low]
+  [$tie findITerm LO] connect $low
+  foreach inst $gates {
+    foreach term [signal_inputs $inst] {
+      $term connect $low
+    }
+  }
+}
+puts $report "gate clusters: [llength $spare_clusters], [llength $spares] cells"
+
+# Flip-flop sites. Each site's flip-flops hang on a leaf net of their tree,
+# or on a new leaf buffer fed from the named leaf's net, and
+# take data, reset and set from a tie cell beside each. Scan enable is tied high:
+# a spare then shifts in every mode, and no scan-enable net of 1.1, which
+# are long buffered nets through crowded logic, has to be routed again. A
+# later change that puts a spare to use moves its SCE to the scan enable of
+# a neighbour.
+set sites {}
+foreach entry $spare_sites {
+  lassign $entry site tree leaf_name sibling ahead lockup
+  set leaf [$block findInst $leaf_name]
+  if {$leaf eq "NULL"} {
+    error "$site: no leaf buffer $leaf_name"
+  }
+  if {$sibling ne ""} {
+    set buffer [new_cell $sibling]
+    set clock [new_net ${sibling}_net CLOCK]
+    [$buffer findITerm A] connect [[$leaf findITerm X] getNet]
+    [$buffer findITerm X] connect $clock
+    lappend spares $buffer
+    puts $report "$site: new leaf $sibling beside $leaf_name, fed from [[[$leaf findITerm X] getNet] getName]"
+  } else {
+    set clock [[$leaf findITerm X] getNet]
+  }
+  set flops {}
+  foreach {role master} $::env(SPARE_FLOP_SITE) {
+    set inst [new_cell ${site}_$role]
+    set tie [new_cell ${site}_${role}_tie]
+    lappend spares $inst $tie
+    lappend flops $inst
+    set low [new_net ${site}_${role}_tie_low]
+    set high [new_net ${site}_${role}_tie_high]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    [$inst findITerm CLK] connect $clock
+    [$inst findITerm D] connect $low
+    [$inst findITerm SCE] connect $high
+    foreach pin {RESET_B SET_B} {
+      set term [$inst findITerm $pin]
+      if {$term ne "NULL"} {
+        $term connect $high
+      }
+    }
+  }
+  lappend sites [list $site $flops $clock $ahead $lockup]
+}
+
+# Scan. Each site's flip-flops enter their chain as a run ahead of the
+# flip-flop that the plan names. A run of a clock
+# that the chain does not carry ends on a lockup latch that opens while the
+# run's clock is low, as the chains of 1.0 do at a change of tree.
+foreach entry $sites {
+  lassign $entry site flops clock ahead lockup
+  set next [$block findInst $ahead]
+  if {$next eq "NULL"} {
+    error "$site: no flip-flop $ahead"
+  }
+  set scan_term [$next findITerm SCD]
+  set scan_net [$scan_term getNet]
+  $scan_term disconnect
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $scan_net
+    set scan_net [new_net [$inst getName]_q]
+    [$inst findITerm Q] connect $scan_net
+  }
+  if {$lockup ne ""} {
+    set latch [new_cell $lockup]
+    [$latch findITerm D] connect $scan_net
+    [$latch findITerm GATE_N] connect $clock
+    set scan_net [new_net ${lockup}_q]
+    [$latch findITerm Q] connect $scan_net
+    lappend spares $latch
+  }
+  $scan_term connect $scan_net
+  puts $report "$site: [llength $flops] flip-flops on [$clock getName], ahead of $ahead[expr {$lockup ne "" ? ", then $lockup" : ""}]"
+}
+
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+global_connect
+check_placement -verbose
+
+# Nets whose connections changed lose their wires; the next stage routes
+# them with every other net held
+set changed [open $::env(SPARE_DIR)/spare_nets.txt w]
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $changed $name
+    incr count
+  }
+}
+close $changed
+set added [open $::env(SPARE_DIR)/spare_cells.txt w]
+foreach inst $spares {
+  puts $added [$inst getName]
+}
+close $added
+puts $report "cells added: [llength $spares]; nets to route: $count"
+close $report
+
+write_db $::env(SPARE_DIR)/1_spare_place.odb
+write_def $::env(SPARE_DIR)/1_spare_place.def

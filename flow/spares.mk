@@ -1,0 +1,24 @@
+# Roles and cells of one spare gate cluster
+SPARE_CLUSTER = inv_a sky130_fd_sc_hd__inv_2 inv_b sky130_fd_sc_hd__inv_2 nand2 sky130_fd_sc_hd__nand2_2 nor2 sky130_fd_sc_hd__nor2_2 a21oi sky130_fd_sc_hd__a21oi_2 o21ai sky130_fd_sc_hd__o21ai_2 mux2 sky130_fd_sc_hd__mux2_2 xor2 sky130_fd_sc_hd__xor2_2 delay sky130_fd_sc_hd__dlygate4sd3_1 tie sky130_fd_sc_hd__conb_1 diode_a sky130_fd_sc_hd__diode_2 diode_b sky130_fd_sc_hd__diode_2 diode_c sky130_fd_sc_hd__diode_2
+
+# Roles and cells of one spare flip-flop site: a flip-flop with reset and one
+# with set, each beside a tie cell of its own (role <flip-flop>_tie), which
+# keeps the tied nets a few microns long in crowded logic
+SPARE_FLOP_SITE = reset sky130_fd_sc_hd__sdfrtp_1 set sky130_fd_sc_hd__sdfstp_1
+SPARE_FLOP_TIE = sky130_fd_sc_hd__conb_1
+
+# Clock trees that get spare flip-flop sites
+SPARE_TREES = ungated gate1 gate2 gate3 gate4 ts host
+
+# Farthest a logic cell or flip-flop may be from its spare (um, Manhattan)
+SPARE_REACH = 200
+
+# Farthest a spare flip-flop may be from its leaf buffer (um, Manhattan)
+SPARE_LEAF_DISTANCE = 60
+
+# Spare gates as a percentage of the placed logic cells, lower and upper bound
+SPARE_SHARE = 1.5 3.0
+
+# Spares keep out of places where the held wiring takes more than this share
+# of the signal tracks, since the router can only add wires there around it
+SPARE_WIRE_LIMIT = 0.5

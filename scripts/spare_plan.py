@@ -1,0 +1,791 @@
+#!/usr/bin/env python3
+"""Places and scan positions of the spare cells, planned on the routed DEF of release 1.1.
+
+Gate clusters and flip-flop sites are chosen by a greedy cover: each step takes
+the candidate that brings the most still uncovered cells within reach, until
+none is left. The result is a Tcl edit list for flow/spare_place.tcl.
+"""
+
+import argparse
+import heapq
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_def import Layout, met1_boxes, read_settings, wire_boxes  # noqa: E402
+
+BIN = 10.0
+CLOCK_PASS_ROOT = re.compile(r"^(clock_|clkbuf_|clknet_|u_\w*clock)")
+TREE_PENALTY = 100.0
+
+# Track pitches of the signal layers, and the bins in which the held
+# wiring's share of the tracks is taken
+PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
+CROWD_BIN = 20.0
+SHARED_HOP_PENALTY = 400.0
+
+# Longest new scan hop to or from a site (um): a long hop couples onto the
+# wires beside it, and one beside the core_clk input net moved every
+# core_clk sink (r19)
+HOP_REACH = 80.0
+
+# Longest new leaf net from a sibling leaf buffer to its spare flip-flops (um)
+SIBLING_REACH = 400.0
+
+# A new leaf buffer fed from the parent net of a leaf put a pin on the
+# tree's upper levels, whose wiring detoured by up to 600 ps when routed
+# again among the held wires (r19). A new leaf is fed from a leaf net
+# instead, beside that leaf's buffer, one level further down.
+NEW_LEAVES = True
+
+# Largest share of the tracks taken by the held wiring at any pin of a leaf
+# net that gains spare flip-flops
+LEAF_NET_LIMIT = 0.8
+CLOCK_OF = {"ungated": "core_clk", "gate1": "core_clk", "gate2": "core_clk", "gate3": "core_clk",
+            "gate4": "core_clk", "ts": "ts_clk", "host": "host_clk"}
+
+UNITS = [
+    ("u_intake.", "intake"), ("u_config.", "config"), ("u_photon_buffer.", "buffer"),
+    ("u_code_table.", "table"), ("u_scoring.", "scoring"), ("g_code[", "hist"),
+    ("u_reassign.", "reassign"), ("u_readout.", "readout"), ("u_result_fifo.", "result"),
+]
+
+
+def unit_of(name):
+    for prefix, unit in UNITS:
+        if name.startswith(prefix):
+            return unit
+    return None
+
+
+def escape(name):
+    """A name as the database keeps it, with its brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def pairs(text):
+    words = text.split()
+    return list(zip(words[0::2], words[1::2]))
+
+
+def greedy_cover(points, candidates, reach):
+    """Pick candidates until every point lies within reach (Manhattan, um) of one.
+
+    points: list of (x, y); candidates: list of (x, y, payload). A lazy greedy
+    cover: gains only fall as points are covered, so a candidate whose gain,
+    taken again, still leads the heap is the best one.
+    """
+    bucket = 50.0
+    members = defaultdict(list)
+    for index, (x, y) in enumerate(points):
+        members[(int(x // bucket), int(y // bucket))].append(index)
+    covered = [False] * len(points)
+    span = int(reach // bucket) + 1
+
+    def within(candidate):
+        x, y, _ = candidate
+        column, row = int(x // bucket), int(y // bucket)
+        for dx in range(-span, span + 1):
+            for dy in range(-span, span + 1):
+                for index in members.get((column + dx, row + dy), ()):
+                    px, py = points[index]
+                    if not covered[index] and abs(px - x) + abs(py - y) <= reach:
+                        yield index
+
+    # Between equal gains, the candidate with more points in reach wins,
+    # which keeps the last picks amid the cells instead of at the edges
+    density = [sum(1 for _ in within(candidate)) for candidate in candidates]
+    heap = [(-density[number], -density[number], number) for number in range(len(candidates))]
+    heapq.heapify(heap)
+    chosen = []
+    while heap and not all(covered):
+        _, _, number = heapq.heappop(heap)
+        fresh = sum(1 for _ in within(candidates[number]))
+        if fresh == 0:
+            continue
+        if heap and (-fresh, -density[number]) > heap[0][:2]:
+            heapq.heappush(heap, (-fresh, -density[number], number))
+            continue
+        chosen.append(candidates[number])
+        for index in list(within(candidates[number])):
+            covered[index] = True
+    left = [points[index] for index, done in enumerate(covered) if not done]
+    return chosen, left
+
+
+def free_area(layout, macros):
+    """Row area in each bin that no cell but fill takes, in um2."""
+    used = defaultdict(float)
+    for cell in layout.cells.values():
+        if "__fill_" in cell.master or cell.name.startswith("spare_"):
+            continue
+        width, height = layout.size(cell)
+        if layout.masters[cell.master]["block"]:
+            continue
+        used[(int((cell.x + width / 2) // BIN), int((cell.y + height / 2) // BIN))] += width * height
+    return used
+
+
+def inside_macro(x, y, macros, margin):
+    for x1, y1, x2, y2 in macros:
+        if x1 - margin <= x <= x2 + margin and y1 - margin <= y <= y2 + margin:
+            return True
+    return False
+
+
+def room_near(used, x, y, need, radius_bins=1):
+    column, row = int(x // BIN), int(y // BIN)
+    free = 0.0
+    for dx in range(-radius_bins, radius_bins + 1):
+        for dy in range(-radius_bins, radius_bins + 1):
+            free += BIN * BIN - used.get((column + dx, row + dy), 0.0)
+    return free >= need
+
+
+# Scan chains, traced as stitched: from each scan input port through SCD
+# pins, across buffers, inverter pairs and lockup latches
+PASS_BUFFER = re.compile(r"__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
+PASS_INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
+
+
+def scan_next(layout, net, inverted=False, depth=0):
+    if depth > 24 or net is None:
+        return None
+    for cell, pin in layout.loads(net):
+        if not inverted and (pin == "SCD" or (cell.name.startswith("scan_lockup_") and pin == "D")):
+            return cell, pin
+        if pin != "A":
+            continue
+        if PASS_BUFFER.search(cell.master):
+            found = scan_next(layout, cell.pins.get("X"), inverted, depth + 1)
+        elif PASS_INVERTER.search(cell.master):
+            found = scan_next(layout, cell.pins.get("Y"), not inverted, depth + 1)
+        else:
+            continue
+        if found:
+            return found
+    return None
+
+
+def trace_chains(layout):
+    chains = {}
+    for chain in range(8):
+        net = layout.ports.get(f"scan_in[{chain}]")
+        order = []
+        while True:
+            found = scan_next(layout, net)
+            if not found:
+                break
+            cell, pin = found
+            if pin == "SCD":
+                order.append(cell.name)
+            net = cell.pins.get("Q")
+        chains[chain] = order
+    return chains
+
+
+class Sites:
+    """Free sites of the rows, and the held met1 that a new cell's pins must keep clear of.
+
+    The held wiring does not move, so a pin under a met1 wire would have no
+    access for the router: a place is taken only where every signal pin has
+    a point on the routing grid (met2 tracks and half tracks across, met1
+    tracks and half tracks up) whose via pad, grown to met1's minimum area,
+    keeps met1 spacing from all held met1 and the cell's own, with room for
+    the via up to met2 beside the held met2. The cell's own met1 (pins and
+    obstructions) keeps met1 spacing from the held met1 as well.
+    """
+
+    # via pads grown to met1's minimum area of 0.083 um2
+    PADS = ((0.145, 0.145), (0.18, 0.115), (0.115, 0.18))
+    UP_PADS = ((0.13, 0.16), (0.16, 0.13))
+    GRID_X = (0.23, 0.23)
+    GRID_Y = (0.17, 0.17)
+    SPACING = 0.14
+    RAIL = 0.24
+    BUCKET = 2.0
+
+    def __init__(self, layout, halo, limit):
+        self.layout = layout
+        self.limit = limit
+        self.journal = None
+        # One line of sites a row height, over the whole core; sites outside
+        # every row segment (rows are cut at the macros) count as used
+        self.step = layout.rows[0][4]
+        self.x0 = min(row[0] for row in layout.rows)
+        width = max(row[0] + row[3] * row[4] for row in layout.rows) - self.x0
+        count = int(round(width / self.step))
+        levels = {}
+        for x, y, orient, sites, _ in layout.rows:
+            levels.setdefault(y, (orient, []))[1].append((x, sites))
+        self.rows = [(self.x0, y, levels[y][0], count, self.step) for y in sorted(levels)]
+        self.height = self.rows[1][1] - self.rows[0][1]
+        self.used = []
+        for _, y, _, _, _ in self.rows:
+            line = bytearray(b"\x01" * count)
+            for x, sites in levels[y][1]:
+                first = int(round((x - self.x0) / self.step))
+                line[first:first + sites] = bytes(sites)
+            self.used.append(line)
+        for cell in layout.cells.values():
+            if "__fill_" in cell.master:
+                continue
+            width, height = layout.size(cell)
+            margin = 0.0
+            if layout.masters[cell.master]["block"]:
+                margin = halo
+                if cell.orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+            side = self.step if "__conb_" in cell.master else 0.0
+            self.mark(cell.x - margin - side, cell.y - margin, cell.x + width + margin + side,
+                      cell.y + height + margin)
+        self.met1 = defaultdict(list)
+        self.met2 = defaultdict(list)
+        self.wire_use = defaultdict(float)
+        for wiring in layout.net_wiring.values():
+            for layer, box in wire_boxes(wiring, layout.scale):
+                if layer in PITCH:
+                    centre = ((box[0] + box[2]) / 2 // CROWD_BIN, (box[1] + box[3]) / 2 // CROWD_BIN)
+                    self.wire_use[centre] += max(box[2] - box[0], box[3] - box[1]) * PITCH[layer] \
+                        / (CROWD_BIN * CROWD_BIN * len(PITCH))
+                if layer == "met1":
+                    self.add_met1(box)
+                elif layer == "met2":
+                    for column in range(int(box[0] // self.BUCKET), int(box[2] // self.BUCKET) + 1):
+                        for row in range(int(box[1] // self.BUCKET), int(box[3] // self.BUCKET) + 1):
+                            self.met2[(column, row)].append(box)
+        for cell in layout.cells.values():
+            if cell.master in layout.masters:
+                for box in self.obstructions(cell.master, cell.x, cell.y, cell.orient):
+                    self.add_met1(box)
+        offsets = [(rows, sites) for rows in range(-14, 15) for sites in range(-130, 131)]
+        self.offsets = sorted(offsets, key=lambda item: abs(item[0]) * self.height + abs(item[1]) * self.step)
+
+    def add_met1(self, box):
+        for column in range(int(box[0] // self.BUCKET), int(box[2] // self.BUCKET) + 1):
+            for row in range(int(box[1] // self.BUCKET), int(box[3] // self.BUCKET) + 1):
+                self.met1[(column, row)].append(box)
+
+    def transform(self, master, x, y, orient, rect):
+        width, height = self.layout.masters[master]["size"]
+        x1, y1, x2, y2 = rect
+        if orient in ("FS", "S"):
+            y1, y2 = height - y2, height - y1
+        if orient in ("FN", "S"):
+            x1, x2 = width - x2, width - x1
+        return x + x1, y + y1, x + x2, y + y2
+
+    def obstructions(self, master, x, y, orient):
+        """The cell's own met1: obstructions and pin shapes."""
+        cell = self.layout.masters[master]
+        rects = list(cell["met1"])
+        for metal in cell["pin_met1"].values():
+            rects += metal
+        return [self.transform(master, x, y, orient, rect) for rect in rects]
+
+    def row_range(self, y1, y2):
+        first = max(0, int(math.floor((y1 - self.rows[0][1]) / self.height + 1e-6)))
+        last = min(len(self.rows) - 1, int(math.ceil((y2 - self.rows[0][1]) / self.height - 1e-6)) - 1)
+        return range(first, last + 1)
+
+    def mark(self, x1, y1, x2, y2):
+        first = max(0, int(math.floor((x1 - self.x0) / self.step + 1e-6)))
+        for row in self.row_range(y1, y2):
+            last = min(self.rows[row][3], int(math.ceil((x2 - self.x0) / self.step - 1e-6)))
+            for site in range(first, last):
+                self.used[row][site] = 1
+
+    def clear(self, box, own=(), layer=None):
+        x1, y1, x2, y2 = box
+        near = list(own)
+        index = self.met1 if layer is None else layer
+        for column in range(int((x1 - self.SPACING) // self.BUCKET), int((x2 + self.SPACING) // self.BUCKET) + 1):
+            for row in range(int((y1 - self.SPACING) // self.BUCKET), int((y2 + self.SPACING) // self.BUCKET) + 1):
+                near += index.get((column, row), ())
+        for mx1, my1, mx2, my2 in near:
+            if mx1 < x2 + self.SPACING and mx2 > x1 - self.SPACING and my1 < y2 + self.SPACING and my2 > y1 - self.SPACING:
+                return False
+        return True
+
+    def pins_reachable(self, master, x, y, orient):
+        height = self.layout.masters[master]["size"][1]
+        own = self.obstructions(master, x, y, orient)
+        # the cell's own met1 must keep clear of the held met1 first
+        if not all(self.clear(box) for box in own):
+            return False
+        for pin, rects in self.layout.masters[master]["shapes"].items():
+            if self.layout.masters[master]["pin_met1"].get(pin):
+                continue
+            if rects and not any(self.rect_reachable(self.transform(master, x, y, orient, rect), own, y, height)
+                                 for rect in rects):
+                return False
+        return True
+
+    @staticmethod
+    def grid(low, high, pitch):
+        """Points of a routing grid (origin, step) within [low, high]."""
+        origin, step = pitch
+        first = math.ceil((low - origin) / step - 1e-9)
+        last = math.floor((high - origin) / step + 1e-9)
+        return [origin + index * step for index in range(first, last + 1)]
+
+    def rect_reachable(self, rect, own, y, height):
+        """A via onto the pin, of either orientation, keeps met1 spacing from all around."""
+        rx1, ry1, rx2, ry2 = rect
+        xs = [(rx1 + rx2) / 2] + self.grid(rx1 + 0.085, rx2 - 0.085, self.GRID_X)
+        ys = [(ry1 + ry2) / 2] + self.grid(ry1 + 0.085, ry2 - 0.085, self.GRID_Y)
+        for half_x, half_y in self.PADS:
+            for px in xs:
+                for py in ys:
+                    # clear of the row's met1 rails too
+                    if py - half_y < y + self.RAIL + self.SPACING or py + half_y > y + height - self.RAIL - self.SPACING:
+                        continue
+                    if not self.clear((px - half_x, py - half_y, px + half_x, py + half_y), own):
+                        continue
+                    # and room on met2 for the via up
+                    if any(self.clear((px - up_x, py - up_y, px + up_x, py + up_y), layer=self.met2)
+                           for up_x, up_y in self.UP_PADS):
+                        return True
+        return False
+
+    def room_for(self, pairs, x, y, farthest):
+        """Whether each (cell, its tie) pair fits near (x, y), the tie beside its cell; nothing stays placed."""
+        self.journal = []
+        fits = True
+        for master, tie in pairs:
+            place = self.place(master, x, y, farthest=farthest)
+            if place is None:
+                fits = False
+                break
+            width, height = self.layout.masters[master]["size"]
+            if self.place(tie, place[0] + width / 2, place[1] + height / 2, 1, farthest=farthest) is None:
+                fits = False
+                break
+        for row, first, last, boxes in self.journal:
+            self.used[row][first:last] = bytes(last - first)
+            for box in boxes:
+                for column in range(int(box[0] // self.BUCKET), int(box[2] // self.BUCKET) + 1):
+                    for line in range(int(box[1] // self.BUCKET), int(box[3] // self.BUCKET) + 1):
+                        self.met1[(column, line)].remove(box)
+        self.journal = None
+        return fits
+
+    def crowded(self, x, y):
+        """Share of the signal tracks that the held wiring takes around a point."""
+        return self.wire_use.get((int(x // CROWD_BIN), int(y // CROWD_BIN)), 0.0)
+
+    def place(self, master, x, y, padding=0, commit=True, farthest=None):
+        """Nearest legal place to (x, y) for a cell's lower left corner, or None."""
+        width = int(round(self.layout.masters[master]["size"][0] / self.step))
+        row0 = int(round((y - self.rows[0][1]) / self.height))
+        site0 = int(round((x - self.x0) / self.step))
+        for rows, sites in self.offsets:
+            if farthest is not None and abs(rows) * self.height + abs(sites) * self.step > farthest:
+                return None
+            row = row0 + rows
+            site = site0 + sites
+            if not 0 <= row < len(self.rows) or site - padding < 0 or site + width + padding > self.rows[row][3]:
+                continue
+            if any(self.used[row][site - padding:site + width + padding]):
+                continue
+            px = self.x0 + site * self.step
+            py = self.rows[row][1]
+            orient = self.rows[row][2]
+            if self.crowded(px, py) > self.limit:
+                continue
+            if not self.pins_reachable(master, px, py, orient):
+                continue
+            if commit:
+                for index in range(site - padding, site + width + padding):
+                    self.used[row][index] = 1
+                for box in self.obstructions(master, px, py, orient):
+                    self.add_met1(box)
+                if self.journal is not None:
+                    self.journal.append((row, site - padding, site + width + padding,
+                                         self.obstructions(master, px, py, orient)))
+            return px, py, orient
+        return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--config", required=True, help="the flow's settings, for the macro halo")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--chains", required=True, help="the chain report of the start layout")
+    parser.add_argument("--chain-report", required=True, help="the chain report with the spares")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    reach = float(settings["SPARE_REACH"])
+    leaf_distance = float(settings["SPARE_LEAF_DISTANCE"])
+    cluster = pairs(settings["SPARE_CLUSTER"])
+    site = pairs(settings["SPARE_FLOP_SITE"])
+    tie_master = settings["SPARE_FLOP_TIE"]
+    trees = settings["SPARE_TREES"].split()
+
+    layout = Layout(arguments.def_path, arguments.lef, wiring=True)
+    macros = []
+    for cell in layout.cells.values():
+        if layout.masters[cell.master]["block"]:
+            width, height = layout.size(cell)
+            if cell.orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((cell.x, cell.y, cell.x + width, cell.y + height))
+    used = free_area(layout, macros)
+    report = []
+    config = read_settings(arguments.config)
+    sites_free = Sites(layout, float(config["MACRO_HALO"]), float(settings["SPARE_WIRE_LIMIT"]))
+
+    def area_of(kinds):
+        return sum(layout.masters[master]["size"][0] * layout.masters[master]["size"][1] for _, master in kinds)
+
+    # Gate clusters: every logic cell within reach of a cluster's centre. The
+    # cluster's cells spread up to about 10 um from the point once legalized.
+    logic = [cell for cell in layout.cells.values() if layout.is_logic(cell)]
+    points = [layout.centre(cell) for cell in logic]
+    cluster_area = area_of(cluster)
+    core = (layout.die[0] + 15, layout.die[1] + 15, layout.die[2] - 15, layout.die[3] - 15)
+    candidates = []
+    channel = []
+    for column in range(int(core[0] // BIN) + 1, int(core[2] // BIN)):
+        for row in range(int(core[1] // BIN) + 1, int(core[3] // BIN)):
+            if (column + row) % 2:
+                continue
+            x, y = (column + 0.5) * BIN, (row + 0.5) * BIN
+            if inside_macro(x, y, macros, 12) or not room_near(used, x, y, 3 * cluster_area) \
+                    or sites_free.crowded(x, y) > sites_free.limit:
+                continue
+            if inside_macro(x, y, layout.blockages, 12):
+                channel.append((x, y, None))
+            else:
+                candidates.append((x, y, None))
+    clusters, left = greedy_cover(points, candidates, reach - 10)
+
+    # The channels between macros are kept for routing: a cluster goes there
+    # only for cells that no other place reaches
+    if left:
+        more, left = greedy_cover(left, channel, reach - 10)
+        clusters += more
+    if left:
+        sys.exit(f"{len(left)} logic cells are out of reach of every place with room for a cluster")
+
+    # Region of a cluster: the unit that owns most flip-flops near it
+    flops = [cell for cell in layout.cells.values() if layout.is_flop(cell)]
+    flop_bins = defaultdict(list)
+    for cell in flops:
+        x, y = layout.centre(cell)
+        flop_bins[(int(x // 50), int(y // 50))].append(cell)
+
+    def region_of(x, y):
+        votes = Counter()
+        for radius in (1, 2, 4, 8):
+            for dx in range(-radius, radius + 1):
+                for dy in range(-radius, radius + 1):
+                    for cell in flop_bins.get((int(x // 50) + dx, int(y // 50) + dy), ()):
+                        unit = unit_of(cell.name)
+                        if unit:
+                            votes[unit] += 1
+            if votes:
+                return votes.most_common(1)[0][0]
+        return "core"
+
+    numbered = Counter()
+    cluster_lines = []
+    for x, y, _ in sorted(clusters, key=lambda item: (item[0], item[1])):
+        region = region_of(x, y)
+        numbered[region] += 1
+        cluster_lines.append((f"spare_{region}_{numbered[region]}", x, y))
+
+    # Places, each the nearest free one with reachable pins. Sites go first,
+    # beside their leaves, since they have the least room to move.
+    places = []
+    relaxed = []
+
+    def put(name, master, x, y):
+        padding = 1 if "conb" in master else 0
+        place = sites_free.place(master, x, y, padding)
+        if place is None:
+            # In crowded logic a cell takes the nearest place in somewhat
+            # denser wiring rather than one farther away
+            limit = sites_free.limit
+            sites_free.limit = limit * 1.3
+            place = sites_free.place(master, x, y, padding)
+            sites_free.limit = limit
+            relaxed.append(name)
+        if place is None:
+            sys.exit(f"{name}: no free place with reachable pins near ({x:.1f}, {y:.1f})")
+        places.append((name, master) + place)
+        width, height = layout.masters[master]["size"]
+        return place[0] + width / 2, place[1] + height / 2
+
+    sibling_names = []
+    farthest = [0.0]
+
+    def place_site(name, tree, leaf, sibling, x, y):
+        """Cells of a flip-flop site: the site's line, with the centre of its flip-flops."""
+        lx, ly = layout.centre(leaf)
+        sibling_name = ""
+        if sibling:
+            sibling_name = f"eco2_clock_leaf_{len(sibling_names)}"
+            sibling_names.append(sibling_name)
+            put(sibling_name, leaf.master, lx, ly)
+        else:
+            x, y = lx, ly
+        centres = []
+        for role, master in site:
+            cx, cy = put(f"{name}_{role}", master, x, y)
+            put(f"{name}_{role}_tie", tie_master, cx, cy)
+            centres.append((cx, cy))
+            if not sibling:
+                farthest[0] = max(farthest[0], abs(cx - lx) + abs(cy - ly))
+        return [name, tree, leaf.name, sibling_name, sum(c[0] for c in centres) / len(centres),
+                sum(c[1] for c in centres) / len(centres)]
+
+    # Flip-flop sites: per tree, beside free-running leaf buffers, so that
+    # every flip-flop of the tree has one within reach
+    tree_flops = defaultdict(list)
+    leaves = defaultdict(dict)
+    for cell in flops:
+        leaf, tree, sub_gate = layout.clock_path(cell.pins.get("CLK"))
+        if tree is None:
+            sys.exit(f"{cell.name}: its clock reaches no known root")
+        tree_flops[tree].append(cell)
+        if sub_gate is None and leaf is not None:
+            leaves[tree][leaf.name] = leaf
+    # Leaves that clock a register at a port are left alone, since their
+    # sinks' arrival is the port's timing
+    port_flops = set()
+    for port, net in layout.ports.items():
+        frontier = [net]
+        for _ in range(4):
+            following = []
+            for each in frontier:
+                for cell, pin in layout.loads(each) + [layout.driver(each)]:
+                    if cell is None or cell == "PIN":
+                        continue
+                    if layout.is_flop(cell):
+                        port_flops.add(cell.name)
+                    elif re.search(r"__(buf|dlygate|clkbuf|inv)", cell.master) and not CLOCK_PASS_ROOT.match(cell.name):
+                        following += [net_of for pin_of, net_of in cell.pins.items() if net_of != each]
+            frontier = following
+    port_leaves = set()
+    for name in port_flops:
+        leaf, tree, sub_gate = layout.clock_path(layout.cells[name].pins.get("CLK"))
+        if leaf is not None:
+            port_leaves.add(leaf.name)
+    report.append(f"leaves that clock port registers, left alone: {len(port_leaves)}")
+    for tree in leaves:
+        for name in port_leaves:
+            leaves[tree].pop(name, None)
+
+    site_area = area_of(site)
+    site_masters = [(master, tie_master) for _, master in site]
+    site_lines = []
+    for tree in trees:
+        points = [layout.centre(cell) for cell in tree_flops[tree]]
+        candidates = []
+        for leaf in leaves[tree].values():
+            x, y = layout.centre(leaf)
+            # The leaf net gains the spares and is routed again: its pins must
+            # not stand in crowded wiring, round which it would detour
+            pins = [cell for cell, _ in layout.loads(leaf.pins.get("X"))]
+            if room_near(used, x, y, 2.5 * site_area) and sites_free.crowded(x, y) <= sites_free.limit \
+                    and max(sites_free.crowded(*layout.centre(cell)) for cell in pins) <= LEAF_NET_LIMIT \
+                    and sites_free.room_for(site_masters, x, y, leaf_distance * 0.6):
+                candidates.append((x, y, leaf.name))
+        chosen, left = greedy_cover(points, candidates, reach - 15)
+        for number, (x, y, leaf) in enumerate(sorted(chosen), 1):
+            site_lines.append(place_site(f"spare_{tree}_{number}", tree, layout.cells[leaf], False, x, y))
+
+        # Flip-flops that no free-running leaf reaches (those of a sub-gate
+        # whose own leaves lie far from the root's) get sites of their own,
+        # on a new leaf buffer beside the nearest free-running leaf and fed
+        # from the same net, so that only a short stub joins the parent net
+        siblings = []
+        limit = sites_free.limit
+        for relax in ((1.0,) if NEW_LEAVES else ()):
+            if not left:
+                break
+            sites_free.limit = limit * relax
+            spots = {((int(px // BIN) + dx + 0.5) * BIN, (int(py // BIN) + dy + 0.5) * BIN)
+                     for px, py in left for dx in range(-15, 16, 2) for dy in range(-15, 16, 2)}
+            near = [(x, y, None) for x, y in sorted(spots)
+                    if room_near(used, x, y, 3 * site_area, 2) and sites_free.crowded(x, y) <= sites_free.limit
+                    and not inside_macro(x, y, macros, 12)
+                    and sites_free.room_for(site_masters, x, y, 20)]
+            more, left = greedy_cover(left, near, reach - 15)
+            siblings += [(x, y, relax) for x, y, _ in more]
+        # Where the held wiring leaves no place for a flip-flop within reach
+        # (the readout's logic of 1.1 is covered in met1 and its clock
+        # trunks could not be routed again round a new leaf), the flip-flops
+        # go without, and the miss is reported
+        sites_free.limit = limit
+        if left:
+            report.append(f"tree {tree}: {len(left)} flip-flops have no place for a spare within reach")
+        for number, (x, y, relax) in enumerate(sorted(siblings), len(chosen) + 1):
+            sites_free.limit = limit * relax
+            # The new leaf goes beside the leaf that feeds it, away from
+            # crowded wiring, and that leaf's net is routed again
+            parents = [leaf for leaf in leaves[tree].values()
+                       if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
+                       and max(sites_free.crowded(*layout.centre(cell))
+                               for cell, _ in layout.loads(leaf.pins.get("X"))) <= LEAF_NET_LIMIT]
+            if not parents:
+                report.append(f"{tree}: no leaf away from crowded wiring to take a sibling beside it")
+                break
+            parent = min(parents, key=lambda leaf: abs(layout.centre(leaf)[0] - x) + abs(layout.centre(leaf)[1] - y))
+            if abs(layout.centre(parent)[0] - x) + abs(layout.centre(parent)[1] - y) > SIBLING_REACH:
+                report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um of"
+                              f" ({x:.0f}, {y:.0f}) to take a sibling")
+                continue
+            site_lines.append(place_site(f"spare_{tree}_{number}", tree, parent, True, x, y))
+            sites_free.limit = limit
+        report.append(f"tree {tree}: {len(tree_flops[tree])} flip-flops, {len(leaves[tree])} free-running leaves,"
+                      f" {len(chosen)} sites on leaves, {len(siblings)} on new sibling leaves")
+
+    # Scan: each site's flip-flops go ahead of the nearest flip-flop of their
+    # clock in a chain that stays no longer than the longest of 1.1. The
+    # core_clk trees are balanced together and 1.0 stitched across them
+    # without lockup latches, so a flip-flop of another core_clk tree may
+    # take the place, at a cost of TREE_PENALTY um. A clock whose every
+    # chain is full (host_clk sits in one chain) enters a core_clk chain as
+    # one run, behind a lockup latch on its own clock, since its tree is
+    # earlier than core_clk's and the next flip-flop would miss hold.
+    chains = trace_chains(layout)
+    chain_of = {name: chain for chain, order in chains.items() for name in order}
+    longest = max(len(order) for order in chains.values())
+    added = Counter()
+    flop_tree = {}
+    for tree, cells in tree_flops.items():
+        for cell in cells:
+            flop_tree[cell.name] = tree
+    per_site = len(site)
+
+    def nearest_place(x, y, size, usable):
+        for hop in (HOP_REACH, 2 * HOP_REACH, 4 * HOP_REACH, 1e9):
+            best = nearest_within(x, y, size, usable, hop)
+            if best:
+                return best
+        return None
+
+    def nearest_within(x, y, size, usable, hop_reach):
+        best = None
+        for cell in flops:
+            if cell.name not in chain_of or not usable(cell):
+                continue
+            chain = chain_of[cell.name]
+            if len(chains[chain]) + added[chain] + size > longest:
+                continue
+            # The new wires run from the driver of the flip-flop's scan input
+            # to the site, and from the site to the flip-flop, and neither end
+            # may sit in crowded wiring
+            cx, cy = layout.centre(cell)
+            driver, _ = layout.driver(cell.pins["SCD"])
+            if driver is None or driver == "PIN":
+                continue
+            dx, dy = layout.centre(driver)
+            if sites_free.crowded(cx, cy) > sites_free.limit or sites_free.crowded(dx, dy) > sites_free.limit:
+                continue
+            if abs(cx - x) + abs(cy - y) > hop_reach or abs(dx - x) + abs(dy - y) > hop_reach:
+                continue
+            cost = abs(cx - x) + abs(cy - y) + abs(dx - x) + abs(dy - y)
+            cost += TREE_PENALTY if flop_tree[cell.name] != tree else 0
+            # A scan hop of its own (two pins) is cut; a logic net that also
+            # feeds the next scan input would have to be routed again
+            if len(layout.nets[cell.pins["SCD"]]) > 2:
+                cost += SHARED_HOP_PENALTY
+            if best is None or cost < best[0]:
+                best = (cost, cell.name, chain)
+        return best
+
+    runs = defaultdict(list)
+    for line in site_lines:
+        name, tree, leaf, sibling, x, y = line
+        best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree])
+        if best is None:
+            runs[tree].append(line)
+            continue
+        cost, ahead, chain = best
+        added[chain] += per_site
+        line += [ahead, 0]
+        report.append(f"{name}: {sibling + ' beside ' if sibling else ''}leaf {leaf}, chain {chain} ahead of {ahead}")
+    for tree, lines in runs.items():
+        x = sum(line[4] for line in lines) / len(lines)
+        y = sum(line[5] for line in lines) / len(lines)
+        best = nearest_place(x, y, per_site * len(lines), lambda cell: CLOCK_OF[flop_tree[cell.name]] == "core_clk")
+        if best is None:
+            sys.exit(f"tree {tree}: no chain has room for its spares")
+        cost, ahead, chain = best
+        added[chain] += per_site * len(lines)
+        lines.sort(key=lambda line: -line[4])
+        for index, line in enumerate(lines):
+            line += [ahead, int(index == len(lines) - 1)]
+            report.append(f"{line[0]}: leaf {line[2]}, chain {chain} ahead of {ahead}"
+                          + (", then a lockup latch" if index == len(lines) - 1 else ""))
+    for chain in sorted(chains):
+        report.append(f"chain {chain}: {len(chains[chain])} flip-flops, {added[chain]} spares")
+
+    # The chain report of 1.1 with the new lengths, for the scan-shift check
+    lines = []
+    for line in Path(arguments.chains).read_text().splitlines():
+        match = re.match(r"^chain (\d+)\s+(\d+)( flip-flops.*)$", line)
+        if match:
+            chain = int(match[1])
+            line = f"chain {chain}  {int(match[2]) + added[chain]:4d}{match[3]}"
+        lines.append(line)
+    Path(arguments.chain_report).write_text("\n".join(lines) + "\n")
+
+    in_runs = {id(line) for lines in runs.values() for line in lines}
+    ordered = [line for line in site_lines if id(line) not in in_runs]
+    for tree, lines in runs.items():
+        ordered += lines
+    lockup_count = 0
+    site_entries = []
+    for name, tree, leaf, sibling_name, x, y, ahead, lockup in ordered:
+        lockup_name = ""
+        if lockup:
+            lockup_name = f"scan_lockup_spare_{lockup_count}"
+            lockup_count += 1
+            put(lockup_name, "sky130_fd_sc_hd__dlxtn_1", x, y)
+        site_entries.append((name, tree, leaf, sibling_name, ahead, lockup_name))
+    report.append(f"spare flip-flops on existing leaves: farthest {farthest[0]:.1f} um from their leaf buffer")
+
+    largest = 0.0
+    for name, x, y in cluster_lines:
+        for role, master in sorted(cluster, key=lambda item: -layout.masters[item[1]]["size"][0]):
+            cx, cy = put(f"{name}_{role}", master, x, y)
+            largest = max(largest, abs(cx - x) + abs(cy - y))
+    report.append(f"gate cluster cells: farthest {largest:.1f} um from their cluster's point")
+    report.append(f"cells placed in denser wiring for want of room: {len(relaxed)} {' '.join(relaxed)}".rstrip())
+
+    gates = len(clusters) * len([role for role, master in cluster if not re.search(r"conb|diode", master)])
+    report.insert(0, f"gate clusters: {len(clusters)}, {gates} spare gates,"
+                     f" {100.0 * gates / len(logic):.2f}% of {len(logic)} logic cells")
+    report.insert(1, f"flip-flop sites: {len(site_lines)}")
+
+    dbu = layout.scale
+    with open(arguments.tcl, "w") as tcl:
+        tcl.write(f"# Written by scripts/spare_plan.py from {arguments.def_path}\n")
+        tcl.write("set spare_places {\n")
+        for name, master, x, y, orient in places:
+            tcl.write(f"  {{{name} {master} {round(x * dbu)} {round(y * dbu)} {orient}}}\n")
+        tcl.write("}\nset spare_clusters {\n")
+        for name, x, y in cluster_lines:
+            tcl.write(f"  {name}\n")
+        tcl.write("}\nset spare_sites {\n")
+        for name, tree, leaf, sibling_name, ahead, lockup_name in site_entries:
+            tcl.write(f"  {{{name} {tree} {{{escape(leaf)}}} {{{sibling_name}}} {{{escape(ahead)}}} {{{lockup_name}}}}}\n")
+        tcl.write("}\n")
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()

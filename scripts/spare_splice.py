@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Splice the routed wiring of the changed nets into the placed DEF.
+
+Every other net keeps the entry of the placed DEF, wiring and all, byte for
+byte. The cells come from the routed DEF, which may add antenna diodes.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def split_section(text, name):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match:
+        sys.exit(f"no {name} section")
+    return match
+
+
+def entries(body):
+    """Entries of a DEF section as (name, text), each from its '- ' line to the line ending in ';'."""
+    result = []
+    current = None
+    for line in body.splitlines(keepends=True):
+        if current is None:
+            match = re.match(r"^\s*- (\S+)", line)
+            if not match:
+                sys.exit(f"unparsed line: {line.strip()}")
+            current = [match[1], line]
+        else:
+            current[1] += line
+        if line.rstrip().endswith(";"):
+            result.append(tuple(current))
+            current = None
+    if current is not None:
+        sys.exit(f"entry {current[0]} has no end")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
+    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    placed = Path(arguments.placed).read_text()
+    routed = Path(arguments.routed).read_text()
+    # names as the database writes them may keep the DEF's escapes
+    changed = {name.replace("\\", "") for name in Path(arguments.nets).read_text().split()}
+    if not changed:
+        sys.exit("no changed nets")
+
+    routed_nets = dict(entries(split_section(routed, "NETS")[2]))
+    placed_match = split_section(placed, "NETS")
+    spliced = []
+    replaced = 0
+    for name, text in entries(placed_match[2]):
+        plain = name.replace("\\", "")
+        if plain in changed:
+            if name not in routed_nets:
+                sys.exit(f"net {plain} is not in the routed DEF")
+            new = routed_nets[name]
+            if "ROUTED" not in new and len(re.findall(r"\( \S+ \S+ \)", new.split("+")[0])) > 1:
+                sys.exit(f"net {plain} has no wiring in the routed DEF")
+            spliced.append(new)
+            replaced += 1
+        else:
+            spliced.append(text)
+    if replaced != len(changed):
+        sys.exit(f"{len(changed) - replaced} changed nets are missing from the placed DEF")
+
+    # Cells from the routed DEF, where antenna repair may have added diodes
+    routed_cells = split_section(routed, "COMPONENTS")
+    placed_cells = split_section(placed, "COMPONENTS")
+    placed_names = {name for name, _ in entries(placed_cells[2])}
+    added = [name for name, _ in entries(routed_cells[2]) if name not in placed_names]
+    routed_names = {name for name, _ in entries(routed_cells[2])}
+    lost = placed_names - routed_names
+    if lost:
+        sys.exit(f"{len(lost)} cells of the placed DEF are missing from the routed one")
+
+    nets_block = f"NETS {placed_match[1]} ;\n{''.join(spliced)}END NETS\n"
+    text = placed[:placed_match.start()] + nets_block + placed[placed_match.end():]
+    cells_match = split_section(text, "COMPONENTS")
+    text = text[:cells_match.start()] + routed_cells[0] + text[cells_match.end():]
+    Path(arguments.output).write_text(text)
+
+    report = [f"nets spliced from the routed DEF: {replaced}",
+              f"nets kept from the placed DEF: {len(spliced) - replaced}",
+              f"cells added by the routing session: {len(added)} {' '.join(sorted(added))}".rstrip()]
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,128 @@
+# cdm_engine release 1.2: spare cells for metal-only changes, added to the
+# routed layout of release 1.1
+include = "signoff/cdm_engine_spares.limits.toml"
+design = "build/eco/src/design.json"
+
+# The netlist of release 1.1, and the layout with the spares
+[files]
+synth = "build/eco/synth/1_synth.v"
+def = "build/spares/8_route.def"
+gds = "build/spares/8_route.gds"
+
+# The routed layout of release 1.1 is the start
+[frozen]
+start = "build/eco/8_route.def"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
+reason = "release 1.2 adds spare gate clusters and spare flip-flops to the routed layout of release 1.1 and changes nothing else"
+except = [
+  # the spares: gate clusters and flip-flop sites, named spare_<region>_<n>_<role>
+  "spare_*",
+  # new leaf buffers for spare flip-flops far from any free-running leaf of
+  # their tree, each a sibling fed from the same net as an existing leaf
+  "eco2_clock_leaf_*",
+  # the lockup latch behind the host_clk spares, which enter a core_clk chain
+  "scan_lockup_spare_*",
+]
+
+# No cell of 1.1 moves or changes size; the cells added are the spares and
+# their leaf buffers and lockup latch
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1025
+
+# only the nets that gain or lose a pin: ties, scan hops and clock leaves
+[[goal]]
+figure = "nets_rerouted"
+max = 465
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdm_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdm_engine_shift.sdc"]
+
+# The layout reads run-time copies of the SRAM LEFs with antenna gate areas
+# on their inputs, which the kit's views lack.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sram_1rw1r_model.v", "tb/models/cdm_schedule_checks.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sram_1rw1r_model.v", "tb/models/cdm_schedule_checks.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no cell of the kit meets; the SDC holds them to its own limit"
+
+# Scan is stitched after placement; functional mode is compared with
+# scan_en at 0, and the scan ports are rewired by the stitching.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock trees in the scan chains, open while the launching clock is low"
+
+# The stitched chains toggle in func too; their ports are timed there on the
+# clocks of the chain ends, counted from the mean clock arrival.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Bits 23:22 of a stream word carry no field in any word type.
+[[allow]]
+what = "unread_input"
+names = ["stamp_data[22]", "stamp_data[23]"]
+reason = "reserved bits of every stream word type, ignored by the parser"
+
+# Crossings in func
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ts_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "each reset port is sampled by two plain flip-flops of every domain that needs it, for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.u_stamp_fifo.write_gray", "u_intake.u_stamp_fifo.read_gray", "u_result_fifo.write_gray", "u_result_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_sequencer.core_busy", "u_intake.u_stamp_fifo.ts_block", "u_result_fifo.host_side_active"]
+reason = "single-bit status flags of one domain's reset state, held for many cycles of the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_intake.u_stamp_fifo.memory", "u_result_fifo.memory"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# Crossings in shift
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ts_rst_n", "host_rst_n", "stamp_data", "stamp_valid", "result_ready"]
+modes = ["shift"]
+reason = "in scan shift only the chains move on scan_clk; the functional ports are held still and their paths are false paths in the shift constraints"
