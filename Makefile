@@ -187,9 +187,10 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/picture.tcl
 	STAGE=5_place QT_QPA_PLATFORM=offscreen timeout 300 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
 	  2>&1 | tee $(LOG_DIR)/5_place_picture.log
 
-# The routed layout with its wires, for the README
+# The routed layout with its wires, for the README; for release 1.2 the
+# cells, with the spares highlighted
 $(BUILD_DIR)/8_route.png: $(BUILD_DIR)/8_route.odb flow/picture.tcl
-	STAGE=8_route WIRES=1 QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
+	STAGE=8_route $(if $(filter 2,$(ECO)),SPARES=1,WIRES=1) QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
 	  2>&1 | tee $(LOG_DIR)/8_route_picture.log
 
 # The same with the places where global routing is over capacity
@@ -223,7 +224,7 @@ equiv: $(BUILD_DIR)/5_place.odb
 # Landing checks
 SIGNOFF_DIR = build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco equiv test-model test-reassign2
+.PHONY: ci ci-function ci-flow ci-early ci-eco ci-spares equiv test-model test-reassign2
 
 test-model:
 	python3 -m unittest discover -s model
@@ -243,7 +244,12 @@ ci-eco: eco-src
 	signoff run signoff/cdm_engine_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(SIGNOFF_DIR)/ci-eco
 
-ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early ci-eco
+# Release 1.2: the lock of its configuration; its design and bench are those
+# of release 1.1
+ci-spares:
+	signoff run signoff/cdm_engine_spares.toml --only lock --out $(SIGNOFF_DIR)/ci-spares
+
+ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early ci-eco ci-spares
 
 # Sign-off
 # The flow to GDS, the sign-off command in both modes, and the project's own

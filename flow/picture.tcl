@@ -1,6 +1,7 @@
 # Picture of a stage: cell density, SRAMs and blockages, without the grid,
 # and the congestion markers of global routing where given; with WIRES=1 the
-# routed wires instead of the density
+# routed wires instead of the density, and with SPARES=1 the spare cells
+# highlighted
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -25,6 +26,8 @@ if {[catch {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Layers/met5" visible false
     gui::set_display_controls "Layers/via4" visible false
+  } elseif {[info exists ::env(SPARES)] && $::env(SPARES)} {
+    # the spares alone, which the density would hide
   } else {
     gui::set_heatmap Placement GridX 50
     gui::set_heatmap Placement GridY 50
@@ -32,6 +35,19 @@ if {[catch {
   }
 
   set block [ord::get_db_block]
+
+  # Spare cells of release 1.2 in the highlight colours, gate clusters in
+  # the first and flip-flop sites in the second
+  if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^spare_(ungated|gate[1-4]|ts|host)_} $name]} {
+        gui::highlight_inst $name 1
+      } elseif {[string match spare_* $name]} {
+        gui::highlight_inst $name 0
+      }
+    }
+  }
   if {[info exists ::env(MARKERS)]} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(MARKERS)]
     gui::select_marker_category $markers

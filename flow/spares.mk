@@ -4,7 +4,7 @@ SPARE_CLUSTER = inv_a sky130_fd_sc_hd__inv_2 inv_b sky130_fd_sc_hd__inv_2 nand2 
 # Roles and cells of one spare flip-flop site: a flip-flop with reset and one
 # with set, each beside a tie cell of its own (role <flip-flop>_tie), which
 # keeps the tied nets a few microns long in crowded logic
-SPARE_FLOP_SITE = reset sky130_fd_sc_hd__sdfrtp_1 set sky130_fd_sc_hd__sdfstp_1
+SPARE_FLOP_SITE = reset sky130_fd_sc_hd__sdfrtp_2 set sky130_fd_sc_hd__sdfstp_2
 SPARE_FLOP_TIE = sky130_fd_sc_hd__conb_1
 
 # Clock trees that get spare flip-flop sites

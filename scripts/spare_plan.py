@@ -25,11 +25,11 @@ TREE_PENALTY = 100.0
 # wiring's share of the tracks is taken
 PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
 CROWD_BIN = 20.0
-SHARED_HOP_PENALTY = 400.0
 
-# Longest new scan hop to or from a site (um): a long hop couples onto the
-# wires beside it, and one beside the core_clk input net moved every
-# core_clk sink (r19)
+# Shortest new scan hop to or from a site that is looked for first (um),
+# doubled twice at most: a long hop couples onto the wires beside it (one
+# beside the core_clk input net moved every core_clk sink), and a spare's
+# output drives about 320 um within the slew limit (r19)
 HOP_REACH = 80.0
 
 # Longest new leaf net from a sibling leaf buffer to its spare flip-flops (um)
@@ -669,13 +669,15 @@ def main():
     per_site = len(site)
 
     def nearest_place(x, y, size, usable):
-        for hop in (HOP_REACH, 2 * HOP_REACH, 4 * HOP_REACH, 1e9):
-            best = nearest_within(x, y, size, usable, hop)
+        # a hop of its own away from crowded wiring first, then any hop
+        for hop, strict in ((HOP_REACH, True), (2 * HOP_REACH, True), (4 * HOP_REACH, True),
+                            (4 * HOP_REACH, False)):
+            best = nearest_within(x, y, size, usable, hop, strict)
             if best:
                 return best
         return None
 
-    def nearest_within(x, y, size, usable, hop_reach):
+    def nearest_within(x, y, size, usable, hop_reach, strict):
         best = None
         for cell in flops:
             if cell.name not in chain_of or not usable(cell):
@@ -691,24 +693,32 @@ def main():
             if driver is None or driver == "PIN":
                 continue
             dx, dy = layout.centre(driver)
-            if sites_free.crowded(cx, cy) > sites_free.limit or sites_free.crowded(dx, dy) > sites_free.limit:
+            # a logic net that also feeds the next scan input is never cut:
+            # it would be routed again, longer, under the logic's own load
+            if len(layout.nets[cell.pins["SCD"]]) > 2:
+                continue
+            if strict and (sites_free.crowded(cx, cy) > sites_free.limit
+                           or sites_free.crowded(dx, dy) > sites_free.limit):
                 continue
             if abs(cx - x) + abs(cy - y) > hop_reach or abs(dx - x) + abs(dy - y) > hop_reach:
                 continue
             cost = abs(cx - x) + abs(cy - y) + abs(dx - x) + abs(dy - y)
             cost += TREE_PENALTY if flop_tree[cell.name] != tree else 0
-            # A scan hop of its own (two pins) is cut; a logic net that also
-            # feeds the next scan input would have to be routed again
-            if len(layout.nets[cell.pins["SCD"]]) > 2:
-                cost += SHARED_HOP_PENALTY
             if best is None or cost < best[0]:
                 best = (cost, cell.name, chain)
         return best
 
     runs = defaultdict(list)
+    unchained = []
     for line in site_lines:
         name, tree, leaf, sibling, x, y = line
         best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree])
+        if best is None and any(CLOCK_OF[flop_tree[name]] == CLOCK_OF[tree]
+                                and len(chains[chain_of[name]]) + added[chain_of[name]] + per_site <= longest
+                                for name in chain_of):
+            # a chain of its clock has room, but no hop that short: the site goes
+            unchained.append(line)
+            continue
         if best is None:
             runs[tree].append(line)
             continue
@@ -724,7 +734,9 @@ def main():
             sys.exit(f"tree {tree}: no chain has room for its spares")
         cost, ahead, chain = best
         added[chain] += per_site * len(lines)
-        lines.sort(key=lambda line: -line[4])
+        # the run ends at the site nearest the flip-flop that it goes ahead of
+        ax, ay = layout.centre(layout.cells[ahead])
+        lines.sort(key=lambda line: -(abs(line[4] - ax) + abs(line[5] - ay)))
         for index, line in enumerate(lines):
             line += [ahead, int(index == len(lines) - 1)]
             report.append(f"{line[0]}: leaf {line[2]}, chain {chain} ahead of {ahead}"
@@ -742,6 +754,15 @@ def main():
         lines.append(line)
     Path(arguments.chain_report).write_text("\n".join(lines) + "\n")
 
+    for line in unchained:
+        report.append(f"{line[0]}: no flip-flop of its clock within {4 * HOP_REACH:g} um in a chain with room;"
+                      f" the site is not built")
+        site_lines.remove(line)
+        for role, master in site:
+            for name in (f"{line[0]}_{role}", f"{line[0]}_{role}_tie"):
+                places[:] = [place for place in places if place[0] != name]
+        if line[3]:
+            places[:] = [place for place in places if place[0] != line[3]]
     in_runs = {id(line) for lines in runs.values() for line in lines}
     ordered = [line for line in site_lines if id(line) not in in_runs]
     for tree, lines in runs.items():
@@ -753,7 +774,9 @@ def main():
         if lockup:
             lockup_name = f"scan_lockup_spare_{lockup_count}"
             lockup_count += 1
-            put(lockup_name, "sky130_fd_sc_hd__dlxtn_1", x, y)
+            # beside the flip-flop that it feeds, since a latch drives less
+            # than the spare's flip-flop
+            put(lockup_name, "sky130_fd_sc_hd__dlxtn_1", *layout.centre(layout.cells[ahead]))
         site_entries.append((name, tree, leaf, sibling_name, ahead, lockup_name))
     report.append(f"spare flip-flops on existing leaves: farthest {farthest[0]:.1f} um from their leaf buffer")
 

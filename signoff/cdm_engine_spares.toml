@@ -17,11 +17,45 @@ reason = "release 1.2 adds spare gate clusters and spare flip-flops to the route
 except = [
   # the spares: gate clusters and flip-flop sites, named spare_<region>_<n>_<role>
   "spare_*",
-  # new leaf buffers for spare flip-flops far from any free-running leaf of
-  # their tree, each a sibling fed from the same net as an existing leaf
+  # new leaf buffers for spare flip-flops that no free-running leaf of their
+  # tree reaches, each fed from the net of an existing leaf beside it
   "eco2_clock_leaf_*",
   # the lockup latch behind the host_clk spares, which enter a core_clk chain
   "scan_lockup_spare_*",
+  # registers of 1.1 whose scan input now comes from a spare, written by scripts/spare_frozen_except.py
+  "g_code[0].u_hist_bank.history_word[1][17]",
+  "g_code[0].u_hist_bank.write_address[4]",
+  "g_code[1].u_hist_bank.bin3[7]",
+  "g_code[1].u_hist_bank.hits[0]",
+  "g_code[1].u_hist_bank.read_data[6]",
+  "g_code[1].u_hist_bank.read_data[9]",
+  "g_code[1].u_hist_bank.write_mask[0]",
+  "g_code[2].u_hist_bank.bin3[6]",
+  "g_code[2].u_hist_bank.bin5[8]",
+  "g_code[2].u_hist_bank.read_data[1]",
+  "g_code[3].u_hist_bank.history_address[1][2]",
+  "g_code[3].u_hist_bank.history_word[0][5]",
+  "g_code[3].u_hist_bank.history_word[2][14]",
+  "g_code[3].u_hist_bank.write_mask[1]",
+  "u_code_table.front_offsets[9]",
+  "u_config.last_bin[1]",
+  "u_intake.u_parser.register_data[13]",
+  "u_intake.u_stamp_fifo.memory[7][1]",
+  "u_intake.u_stamp_fifo.u_ts_status_sync.q[1]",
+  "u_readout.best_raw[1][14]",
+  "u_readout.best_raw[3][14]",
+  "u_readout.best_weight[2][5]",
+  "u_readout.read_bin[2]",
+  "u_reassign.digit6[2][0][0]",
+  "u_reassign.tripled6[3][0]",
+  "u_reassign.valid5[1]",
+  "u_reassign.valid6[1]",
+  "u_result_fifo.memory[12][30]",
+  "u_result_fifo.memory[14][14]",
+  "u_result_fifo.memory[9][16]",
+  "u_result_fifo.u_read_sync.meta[4]",
+  "u_result_fifo.u_read_sync.q[2]",
+  # end of the registers
 ]
 
 # No cell of 1.1 moves or changes size; the cells added are the spares and
@@ -36,12 +70,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1025
+max = 983
 
 # only the nets that gain or lose a pin: ties, scan hops and clock leaves
 [[goal]]
 figure = "nets_rerouted"
-max = 465
+max = 385
 
 [[mode]]
 name = "func"
