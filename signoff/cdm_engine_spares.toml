@@ -132,6 +132,20 @@ what = "unread_input"
 names = ["stamp_data[22]", "stamp_data[23]"]
 reason = "reserved bits of every stream word type, ignored by the parser"
 
+# The spare flip-flops have scan enable tied high and capture their scan
+# input in every mode. Those of host_clk enter a core_clk chain, so the
+# register ahead of them crosses into host_clk in functional mode too; the
+# spares' outputs reach only scan inputs, which functional mode ignores.
+[[crossing]]
+scheme = "other"
+from = [
+  # registers of 1.1 ahead of a run of host_clk spares, written by scripts/spare_frozen_except.py
+  "g_code[2].u_hist_bank.history_word[3][23]",
+  # end of the crossing registers
+]
+to = ["spare_host_*"]
+reason = "spare flip-flops of host_clk sample their scan input, a core_clk register, with scan enable tied high; their outputs feed only the next scan input and the lockup latch, which functional mode does not read"
+
 # Crossings in func
 [[crossing]]
 scheme = "reset"
