@@ -1,9 +1,8 @@
 # Spare cells, second stage: the nets whose connections changed are routed
 # in a scratch session read from the placed DEF. Every other net keeps its
 # wiring as special wiring, which the router takes as fixed metal and does
-# not move; a session read from the database stops on such nets. Only the
-# changed nets' new wiring leaves this session, spliced into the placed DEF
-# by scripts/spare_splice.py.
+# not move. Only the changed nets' new wiring leaves this session, spliced
+# into the placed DEF by scripts/spare_splice.py.
 
 source flow/spare_session.tcl
 read_layout_def $::env(SPARE_DIR)/1_spare_place.def

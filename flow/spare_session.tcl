@@ -7,6 +7,15 @@ proc read_layout_def {path} {
     read_lef $lef
   }
   read_def $path
+
+  # supply connections of every cell, fill added later too, as the grid
+  # stage makes them; the DEF carries the connections but not the rules
+  add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+  add_global_connection -net VDD -pin_pattern {^VPB$}
+  add_global_connection -net VDD -pin_pattern {^vccd1$}
+  add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+  add_global_connection -net VSS -pin_pattern {^VNB$}
+  add_global_connection -net VSS -pin_pattern {^vssd1$}
 }
 
 proc spare_session {} {
