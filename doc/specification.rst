@@ -898,3 +898,102 @@ above), because the count registers of a code lie along its histogram bank
 and a single 16-bit compare missed setup after routing. The best counts are
 final at least two edges before a burst sends its first peak word, so the
 flags are always up to date.
+
+Spare cells (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has the function of release 1.1 and adds spare cells to the base
+layers, so that a later change can be made in the metal layers alone. It is
+an ECO on the routed layout of 1.1: no cell of 1.1 moves or changes size, and
+every net whose connections do not change keeps its wiring.
+
+The mix comes from the metal fixes that the spares must serve. A gate
+cluster holds one cell for each kind of fix below, with a second inverter
+because a polarity fix often needs one at each end of a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells
+   * - polarity of a signal or an enable
+     - inverter (sky130_fd_sc_hd__inv_2)
+   * - reset value of a state bit
+     - spare flip-flop with reset or with set, or an inverter pair round a flip-flop
+   * - gating term added to an enable or a condition
+     - NAND2, NOR2, and AOI21 or OAI21 for an AND-OR term (nand2_2, nor2_2, a21oi_2, o21ai_2)
+   * - select between two sources
+     - MUX2 (mux2_2)
+   * - compare of a field with a constant or another field
+     - XOR2 (xor2_2) per bit, with NAND2 or NOR2 to combine
+   * - hold fix on a new or rerouted path
+     - delay cell (dlygate4sd3_1)
+   * - antenna repair of a long new wire
+     - three unconnected diodes (diode_2), one for each input of the largest gate in the cluster
+   * - constants of the fix
+     - tie cell (conb_1)
+
+A cluster holds nine gates, a tie cell and three diodes. The gates' inputs
+hang on the tie's low output, their outputs stay open, and every cell of a
+cluster is dont_touch. Clusters stand on free sites of the logic rows so
+that every logic cell has a cluster's centre within 200 um (Manhattan),
+chosen by a greedy cover of the logic cells (tie, fill, tap and diode cells
+count as no logic). The channels between macros take a cluster only for
+cells that nothing else reaches. On the layout of 1.1 this gives 62 clusters
+with 558 gates, 2.7% of the 20,341 logic cells.
+
+Each clock tree gets spare flip-flops: the ungated core_clk tree, the trees
+of gates 1 to 4, ts_clk and host_clk. A site holds a scan flip-flop with
+reset (sdfrtp_2) and one with set (sdfstp_2), each beside a tie cell of its
+own that holds data low and reset or set off. The drive of 2 lets a spare's
+output carry a scan hop of up to 320 um within the slew limit. A site
+hangs on a free-running leaf net of its tree (no gate of a unit, such as
+the record, field or storage gate, above it), so that a later change gets
+the tree's own clock, and stands within 60 um of that leaf's buffer. Sites
+are chosen by a greedy cover so that every flip-flop of a tree has a spare
+of the same tree within 200 um. Where no free-running leaf reaches (behind
+the record gate and the ts storage gate, whose leaves stand far from the
+root's), a site gets a new leaf buffer beside a leaf of the tree, fed from
+that leaf's net, with a leaf net of up to 400 um of its own. The new leaf
+is one level below its feeder, so its spares see the clock up to 0.45 ns
+after the tree's other sinks at ss, inside the skew targets (run r20).
+Leaves that clock a register at a port take no spare, since their arrival
+is the port's timing. The spare flip-flops are not dont_touch.
+
+The spare flip-flops join the scan chains without changing the stitching of
+1.1. Each site goes ahead of the nearest flip-flop of its clock in a chain
+that stays no longer than the longest chain of 1.1 (508), taking the place
+of a scan hop of its own, so that no logic net is routed again. The hop is
+looked for within 80 um first, and within 320 um at most. The core_clk
+trees are one tree for this purpose, since they are balanced together and
+1.0 already stitches across them. host_clk's flip-flops all lie in the
+longest chain, so the host_clk spares enter a core_clk chain as one run,
+ending on a lockup latch (scan_lockup_spare_0) beside the next flip-flop,
+which opens while host_clk is low, because host_clk arrives earlier than
+core_clk and the next flip-flop would otherwise miss hold. Scan enable of a
+spare is tied high. The spare then shifts in every mode and captures its
+scan input in functional mode, and no scan-enable net of 1.1 gains a pin.
+A change that puts a spare to use ties its data to the new logic, moves SCE
+to the scan enable of the flip-flop that follows it, and keeps the chain.
+
+Only the nets that gain or lose a pin are routed: the tie nets, the cut scan
+hops, and the leaf nets that gain a spare or a new leaf. Every other net
+keeps its wiring, which the router takes as fixed metal. A spare therefore
+stands only where its own met1 (pins and obstructions) keeps met1 spacing
+from the held met1, and where every pin has a point on the routing grid
+whose via pad, grown to met1's minimum area, keeps that spacing too, with
+room for a via to met2. Spares stay out of places where the held wiring
+takes more than half of the signal tracks, round which the router could
+only detour. Long runs of held clock wiring keep one extra spacing from the
+new wires, which would otherwise add coupling to them.
+
+Two kinds of flip-flop find no spare of their tree within 200 um. The
+readout and the result FIFO's host side are covered in met1 after release
+1.1, and no flip-flop fits there under the held wiring, which leaves 44
+flip-flops of gate 4 and 11 of host_clk without one. West of the code
+tables the chains with room are more than 320 um from some sites, which are
+not built. The figures stand in run r20.
+
+Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
+gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for
+the new leaf buffers, and ``scan_lockup_spare_<n>`` for the lockup latch.

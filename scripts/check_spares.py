@@ -8,11 +8,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from layout_def import FLOP, Layout, read_settings, unescape
+from layout_def import FLOP, Layout, read_settings, scan_chains, unescape
 
 SPARE = re.compile(r"^spare_([a-z][a-z0-9]*)_(\d+)_(\w+)$")
-BUFFER = re.compile(r"__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
-INVERTER = re.compile(r"__(clkinvlp|clkinv|inv|bufinv)_\d+$")
 TIE = re.compile(r"__conb_\d+$")
 DIODE = re.compile(r"__diode_\d+$")
 ASYNC_PINS = ("RESET_B", "SET_B")
@@ -102,63 +100,6 @@ def tie_strays(layout, group, tie_role):
     own = group.pins()
     return [f"{inst}/{pin}" for net in tie.pins.values() for inst, pin in layout.nets.get(net, [])
             if (inst, pin) not in own]
-
-
-def scan_next(layout, net, inverted=False, depth=0):
-    """The scan input (SCD, a lockup latch's D or a scan_out port) that a net reaches through
-    buffers and pairs of inverters."""
-    if net is None or depth > 24:
-        return None
-    for inst, pin in layout.nets.get(net, []):
-        if inst == "PIN":
-            if not inverted and pin.startswith("scan_out"):
-                return "PIN", pin
-            continue
-        cell = layout.cells.get(inst)
-        if cell is None or layout.direction(cell, pin) == "OUTPUT":
-            continue
-        if not inverted and (pin == "SCD" or (cell.name.startswith("scan_lockup_") and pin == "D")):
-            return cell, pin
-        if pin != "A":
-            continue
-        if BUFFER.search(cell.master):
-            found = scan_next(layout, cell.pins.get("X"), inverted, depth + 1)
-        elif INVERTER.search(cell.master):
-            found = scan_next(layout, cell.pins.get("Y"), not inverted, depth + 1)
-        else:
-            continue
-        if found:
-            return found
-    return None
-
-
-def scan_chains(layout):
-    """Flip-flops of each chain in shift order, and the port where the chain ends."""
-    chains = {}
-    ports = sorted((int(re.search(r"\d+", port)[0]), port) for port in layout.ports
-                   if re.match(r"^scan_in\[\d+\]$", port))
-    for number, port in ports:
-        flops = []
-        seen = set()
-        end = None
-        net = layout.ports[port]
-        while True:
-            found = scan_next(layout, net)
-            if found is None:
-                break
-            cell, pin = found
-            if cell == "PIN":
-                end = pin
-                break
-            if cell.name in seen:
-                end = f"a loop at {cell.name}"
-                break
-            seen.add(cell.name)
-            if pin == "SCD":
-                flops.append(cell.name)
-            net = cell.pins.get("Q")
-        chains[number] = (flops, end)
-    return chains
 
 
 def main():

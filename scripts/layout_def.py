@@ -22,6 +22,8 @@ SUB_GATES = {
 }
 
 CLOCK_PASS = re.compile(r"__(clk)?(buf|inv|dly)")
+SCAN_BUFFER = re.compile(r"__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
+SCAN_INVERTER = re.compile(r"__(clkinvlp|clkinv|inv|bufinv)_\d+$")
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df\w+$")
 # Cells with no logic function; a tie cell's fix is a change of its pin
 PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|diode|conb)")
@@ -160,6 +162,63 @@ class Layout:
         return leaf, None, sub_gate
 
 
+def scan_next(layout, net, inverted=False, depth=0):
+    """The scan input (SCD, a lockup latch's D or a scan_out port) that a net reaches through
+    buffers and pairs of inverters."""
+    if net is None or depth > 24:
+        return None
+    for inst, pin in layout.nets.get(net, []):
+        if inst == "PIN":
+            if not inverted and pin.startswith("scan_out"):
+                return "PIN", pin
+            continue
+        cell = layout.cells.get(inst)
+        if cell is None or layout.direction(cell, pin) == "OUTPUT":
+            continue
+        if not inverted and (pin == "SCD" or (cell.name.startswith("scan_lockup_") and pin == "D")):
+            return cell, pin
+        if pin != "A":
+            continue
+        if SCAN_BUFFER.search(cell.master):
+            found = scan_next(layout, cell.pins.get("X"), inverted, depth + 1)
+        elif SCAN_INVERTER.search(cell.master):
+            found = scan_next(layout, cell.pins.get("Y"), not inverted, depth + 1)
+        else:
+            continue
+        if found:
+            return found
+    return None
+
+
+def scan_chains(layout):
+    """Flip-flops of each chain in shift order, and the port where the chain ends."""
+    chains = {}
+    ports = sorted((int(re.search(r"\d+", port)[0]), port) for port in layout.ports
+                   if re.match(r"^scan_in\[\d+\]$", port))
+    for number, port in ports:
+        flops = []
+        seen = set()
+        end = None
+        net = layout.ports[port]
+        while True:
+            found = scan_next(layout, net)
+            if found is None:
+                break
+            cell, pin = found
+            if cell == "PIN":
+                end = pin
+                break
+            if cell.name in seen:
+                end = f"a loop at {cell.name}"
+                break
+            seen.add(cell.name)
+            if pin == "SCD":
+                flops.append(cell.name)
+            net = cell.pins.get("Q")
+        chains[number] = (flops, end)
+    return chains
+
+
 def read_settings(path):
     """NAME = value lines of a make include."""
     settings = {}
@@ -287,8 +346,3 @@ def wire_boxes(wiring, scale):
                 boxes.append(("met1", (last[0] - dx, last[1] - dy, last[0] + dx, last[1] + dy)))
             layer = "met2" if layer == "met1" else "met1"
     return boxes
-
-
-def met1_boxes(wiring, scale):
-    """Met1 rectangles of a net's regular wiring."""
-    return [box for layer, box in wire_boxes(wiring, scale) if layer == "met1"]

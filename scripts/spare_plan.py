@@ -15,7 +15,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_def import Layout, met1_boxes, read_settings, wire_boxes  # noqa: E402
+from layout_def import Layout, read_settings, scan_chains, wire_boxes  # noqa: E402
 
 BIN = 10.0
 CLOCK_PASS_ROOT = re.compile(r"^(clock_|clkbuf_|clknet_|u_\w*clock)")
@@ -145,46 +145,9 @@ def room_near(used, x, y, need, radius_bins=1):
     return free >= need
 
 
-# Scan chains, traced as stitched: from each scan input port through SCD
-# pins, across buffers, inverter pairs and lockup latches
-PASS_BUFFER = re.compile(r"__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
-PASS_INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
-
-
-def scan_next(layout, net, inverted=False, depth=0):
-    if depth > 24 or net is None:
-        return None
-    for cell, pin in layout.loads(net):
-        if not inverted and (pin == "SCD" or (cell.name.startswith("scan_lockup_") and pin == "D")):
-            return cell, pin
-        if pin != "A":
-            continue
-        if PASS_BUFFER.search(cell.master):
-            found = scan_next(layout, cell.pins.get("X"), inverted, depth + 1)
-        elif PASS_INVERTER.search(cell.master):
-            found = scan_next(layout, cell.pins.get("Y"), not inverted, depth + 1)
-        else:
-            continue
-        if found:
-            return found
-    return None
-
-
 def trace_chains(layout):
-    chains = {}
-    for chain in range(8):
-        net = layout.ports.get(f"scan_in[{chain}]")
-        order = []
-        while True:
-            found = scan_next(layout, net)
-            if not found:
-                break
-            cell, pin = found
-            if pin == "SCD":
-                order.append(cell.name)
-            net = cell.pins.get("Q")
-        chains[chain] = order
-    return chains
+    """Flip-flops of each scan chain in shift order."""
+    return {chain: flops for chain, (flops, end) in scan_chains(layout).items()}
 
 
 class Sites:
