@@ -109,7 +109,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the spare plan (make include)")
     parser.add_argument("--dont-touch", required=True, help="instance names held by the layout stage")
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
-    parser.add_argument("--list", help="the hand-off's spare-cell list, held to the layout")
+    parser.add_argument("--list", help="the hand-off's spare-cell list: only it is held to the layout")
     args = parser.parse_args()
 
     checks = Checks()
@@ -165,6 +165,9 @@ def run(args, checks):
         (sites if is_site else clusters)[prefix] = Group(place, members)
         strays += [cell.name for role, cell in members.items() if role not in roles]
     spares = {cell.name for members in groups.values() for cell in members.values()} | set(strays)
+    if args.list:
+        check_list(args, checks, layout, spares)
+        return
     checks.item("spare names", bool(spares) and not strays,
                 f"{len(spares)} spares in {len(clusters)} clusters and {len(sites)} flip-flop sites"
                 + (f", unknown names or roles: {listing(strays)}" if strays else ""))
@@ -363,25 +366,26 @@ def run(args, checks):
     old_longest = max((len(flops) for flops, end in old_chains.values()), default=0)
     checks.item("longest chain", 0 < longest <= old_longest, f"{longest} flip-flops, {old_longest} before")
 
-    # The hand-off list: every spare of the layout once, with its cell and place
-    if args.list:
-        with open(args.list, newline="") as handle:
-            rows = list(csv.DictReader(handle))
-        listed = {row["instance"]: row for row in rows}
-        wrong = []
-        for name in sorted(spares):
-            cell = layout.cells[name]
-            row = listed.get(name)
-            if row is None:
-                wrong.append(f"{name} missing")
-            elif row["cell"] != cell.master or abs(float(row["x_um"]) - cell.x) > 0.001 \
-                    or abs(float(row["y_um"]) - cell.y) > 0.001:
-                wrong.append(f"{name} differs")
-        wrong += [f"{name} not in the layout" for name in listed if name not in spares]
-        if len(rows) != len(listed):
-            wrong.append("an instance listed twice")
-        checks.item("hand-off list", bool(rows) and not wrong,
-                    f"{len(rows)} rows" + (f": {listing(wrong)}" if wrong else ""))
+
+def check_list(args, checks, layout, spares):
+    """The hand-off list: every spare of the layout once, with its cell and place."""
+    with open(args.list, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    listed = {row["instance"]: row for row in rows}
+    wrong = []
+    for name in sorted(spares):
+        cell = layout.cells[name]
+        row = listed.get(name)
+        if row is None:
+            wrong.append(f"{name} missing")
+        elif row["cell"] != cell.master or abs(float(row["x_um"]) - cell.x) > 0.001 \
+                or abs(float(row["y_um"]) - cell.y) > 0.001:
+            wrong.append(f"{name} differs")
+    wrong += [f"{name} not in the layout" for name in listed if name not in spares]
+    if len(rows) != len(listed):
+        wrong.append("an instance listed twice")
+    checks.item("hand-off list", bool(rows) and not wrong,
+                f"{len(rows)} rows" + (f": {listing(wrong)}" if wrong else ""))
 
 
 if __name__ == "__main__":
