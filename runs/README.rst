@@ -184,3 +184,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (incremental routing)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 20,699 placed, 0.247 mm2
+   * - `r19 <r19_spares_development.rst>`_
+     - 39784d9 to 63b5a75
+     - release 1.2 spare stages on the routed database of r18 (trials)
+     - +0.483 (router's estimate)
+     - 0
+     - +0.101 (router's estimate)
+     - n/a (changed nets only)
+     - 0 on routed nets (router)
+     - 13,069 synthesized; 983 cells added, 0 moved
+   * - `r20 <r20_signoff_release_1_2.rst>`_
+     - 7cfc24d (layout 63b5a75), then ade383a
+     - make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own checks of spare reach and clock moves fail; release run
+     - +0.633 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 21,682 placed, 0.256 mm2

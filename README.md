@@ -12,55 +12,62 @@ times on the receiver die.
 
 ![Routed layout of release 1.1: the two SRAM rows, the trunk between them and its wires on met1 to met4](runs/cdm_engine_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the register PEAK_MIN (0x03): a code whose peak weighted
-count is below it is reported as for an empty window. It was made as a
-functional ECO on the routed layout of release 1.0: the patched RTL was
-synthesized again, its changed cones were merged into the routed database,
-and only new and changed nets were routed. No cell of 1.0 moved. Release 1.1
-is run r18, built by `make eco` and checked by `make ECO=1 signoff
-SIGNOFF_ARGS=--record` on a clean clone at commit acef3fd. Every figure
-below comes from that run unless another run is named.
+Release 1.2 has the function of release 1.1 and adds spare cells for
+metal-only changes: 62 clusters of spare gates (inverters, NAND2, NOR2,
+AOI21, OAI21, MUX2, XOR2, a delay cell, a tie and three diodes) and 40 sites
+of spare flip-flops with reset and with set on the clock trees, in the scan
+chains. It is an ECO on the routed layout of 1.1: no cell of 1.1 moved or
+changed size, and only the 385 nets that gained or lost a pin were routed,
+with the wiring of every other net held (specification, Spare cells; run
+r20; the spares are shown in [runs/cdm_engine_spares.png](runs/cdm_engine_spares.png)).
+Release 1.2 is run r20, built by `make spares` and checked by `make ECO=2
+signoff SIGNOFF_ARGS=--record` on a clean clone at commit 7cfc24d (layout at
+63b5a75). Every figure below comes from that run unless another is named.
 
-The sign-off command ended SIGNOFF OPEN for the ECO's configuration
-(`signoff/cdm_engine_eco.toml`): 29 of its checks passed, frozen, DRC and
-LVS among them, and the mutation score is open at 25 of 30, where 26 are
-needed, with the same 54 mutants and verdicts as 1.0. So **the block is not signed off**. The release run
-(`signoff run signoff/cdm_engine_eco.toml --release`) on the same build at
-commit e134f7c passed 30 checks, the record of r18's figures among them,
-and failed on the mutation score alone, as the release bars make an open
-item fail. Every check of the project's own passed on the ECO's layout.
+The sign-off command ended SIGNOFF OPEN for the configuration of 1.2
+(`signoff/cdm_engine_spares.toml`): 29 of its checks passed, frozen, DRC
+and LVS among them, and the mutation score is open at 25 of 30 (26
+needed), with the draw and verdicts of 1.1. RELEASE_SENTENCE Two own
+checks fail and are listed in `signoff/pending`: 254 flip-flops have no
+spare flip-flop of their tree within 200 um, and 113 existing clock sinks
+moved by more than 20 ps against 1.1 (up to 61.5 ps at ss), with port
+slacks moved by up to 34.7 ps. So **the block is not signed off**.
 
-| Target | Specification | Result (r18) | Status |
+| Target | Specification | Result (r20) | Status |
 |---|---|---|---|
 | Zone of 512 photons, both passes, readout and clear | at most 1,600 core_clk cycles | 1,550 (testbench, workload run) | met |
-| Packets at PEAK_MIN = 0 | those of release 1.0 | every 1.0 run passes on the 1.1 RTL and netlist | met |
-| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.631 ns, hold +0.099 ns | met |
-| core_clk insertion delay, through the regional gates | at most 3.5 ns at every flop and macro clock pin | 2.859 to 3.127 ns at ss, 1.030 to 1.144 ns at ff | met |
-| core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.268 ns at ss, 0.114 ns at ff | met |
-| ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.397 ns and 0.106 ns at ss | met |
-| host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.202 ns and 0.072 ns at ss | met |
-| Four regional gates within two levels of the root | yes | each one level below the core_clk mux | met |
-| Idle standard-cell power | at most 15% of full load | 13.1% at ss (2.391 of 18.274 mW), 12.5% at ff | met |
-| Static IR drop | at most 3% per rail | VPWR 0.816 mV (0.05%), VGND 0.747 mV (0.04%) at 92.2 mW | met |
+| Function of release 1.1 | unchanged | design, bench, equivalence and rtl checks pass on the 1.1 design | met |
+| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.633 ns, hold +0.099 ns | met |
+| core_clk insertion delay, through the regional gates | at most 3.5 ns | 2.860 to 3.433 ns at ss, 1.030 to 1.242 ns at ff | met |
+| core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.573 ns at ss, 0.212 ns at ff | met |
+| ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.712 ns and 0.421 ns at ss | met |
+| host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.586 ns and 0.455 ns at ss | met |
+| Idle standard-cell power | at most 15% of full load | 14.0% at ss (2.627 of 18.745 mW), 13.3% at ff | met |
+| Static IR drop | at most 3% per rail | VPWR 0.816 mV (0.05%), VGND 0.747 mV (0.04%) at 92.7 mW | met |
 | DRC, LVS, antennas | clean | clean | met |
-| Outline, pins, pin order, placement, clock tree of 1.0 | kept | frozen check passes: 0 cells moved or resized, 280 removed (dead old cones), 822 added | met |
-| Cells | at most 26,000 | 13,069 synthesized, 20,699 placed beside 8 SRAMs | met |
+| Outline, pins, pin order, placement, clock tree and logic of 1.1 | kept | frozen check passes: 0 cells moved or resized, 797 added (983 with diodes), 385 nets routed | met |
+| Nets routed again | only those that gain or lose a pin | 385 of 385; the other 21,134 keep their wiring byte for byte | met |
+| Spare gates | about 2%, every logic cell within 200 um of a cluster | 558 gates (2.7%), worst 194 um | met |
+| Spare flip-flops | every flip-flop within 200 um of a spare of its tree | 254 flip-flops beyond (gate 1 has no site) | open |
+| Clock arrival of existing sinks against 1.1 | within 20 ps at ss and ff | 113 sinks over at ss (61.5 ps), 6 at ff (27.2 ps) | open |
+| Port timing against 1.1 | within 5 ps | stamp_ready 34.7 ps, stamp_valid 23.3 ps, resets 10.2 ps, result port 7.8 ps | open |
+| Scan chains | the stitching of 1.1 kept, the longest not longer | order of 1.1 kept, 470 to 508 (508 before); scan shift passes | met |
 | Testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs; 98.6% lines, 96.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20 | open |
-| Equivalence | layout netlist proved | equiv (against the new synthesis) and rtl pass | met |
-| Scan shift, four-state reset, gate windows | own benches pass and fail on broken inputs | 8 chains of 468 to 508; no control output unknown after reset; gates 3 and 4 within their windows | met |
-| Hand-off set | agrees with the block | `make handoff` check passes on the 1.1 set | met |
+| Hand-off set | agrees with the block | `make handoff` check passes on the 1.2 set with its spare-cell list | met |
 
-Release 1.0 is still built by `make gds` (and `make ECO=0 handoff-set` for
-its hand-off set) from the sources as they were frozen: `rtl/`, `tb/` and
-`flow/` hold release 1.0, and the change of 1.1 lives in `eco/`. Its
-figures, from run r15 at commit 2e4bb5c, are in the table of runs; the ECO
-run r18 rebuilt its layout to the same DEF byte for byte. `make signoff`
-runs the sign-off of 1.0 and then that of 1.1. For this release only the
-part of 1.1 was run (r18), because no source of 1.0 changed after r15; the
-sign-off of 1.0 was not run again.
+Release 1.1 (run r18, SIGNOFF OPEN on the mutants alone) is still built by
+`make eco` and release 1.0 (run r15) by `make gds`, from the sources as they
+were frozen: `rtl/`, `tb/` and `flow/` hold release 1.0, the change of 1.1
+lives in `eco/`, and the spare stages of 1.2 in `flow/spare_*.tcl` and
+`scripts/spare_*.py`. `make ECO=1 handoff-set` and `make ECO=0
+handoff-set` give their hand-off sets. `make signoff` runs the sign-off of
+1.0, then that of 1.1, then that of 1.2. For this release only the part of
+1.2 was run (r20); it rebuilt the layouts of 1.0 and 1.1 as its inputs,
+whose sources did not change after r15 and r18, and the sign-off of 1.0
+and 1.1 was not run again.
 
 The one mutant short of the bar is survivor 19, which keeps gate 3 open
 after pass 2 and changes nothing but that gate's enable. The sign-off bench
@@ -74,6 +81,11 @@ level, hardened flat. SRAM timing and power rest on typical-only views and
 are estimates.
 
 ### Release notes
+
+Release 1.2: spare cells (specification, Spare cells; integration notes,
+Release 1.2), with the spare-cell list `cdm_engine_spares.csv` in the
+hand-off set under `build/spares/handoff/`. Clock sinks on the leaf nets
+that took spares moved by up to 61.5 ps, and the ports by up to 34.7 ps.
 
 Release 1.1: the PEAK_MIN register (specification, Registers and Readout;
 interface description, Registers), with the testbench's peak_min case and
@@ -94,8 +106,9 @@ views only, and LVS takes them as black boxes), and gate-level runs with
 timing (the netlist runs of the bench, scan shift and reset have no
 delays).
 
-Open: the mutation score (above). The block is not signed off until a
-sign-off run passes it.
+Open: the mutation score (above), and in release 1.2 the reach of the
+spare flip-flops and the clock and port moves against 1.1. The block is not
+signed off until a sign-off run passes it.
 
 ## RTL freeze
 
@@ -104,7 +117,8 @@ The RTL is frozen from commit 49da63c on, and with it the outline: a die of
 19.04) um. A later change of function is an ECO on the routed database, with
 its RTL change as a patch, and keeps the outline, pins and macro places.
 Release 1.1 is the first such ECO (`eco/`, `flow/eco_place.tcl`,
-`flow/eco_route.tcl`).
+`flow/eco_route.tcl`), and release 1.2 adds spare cells to its layout
+(`flow/spare_place.tcl`, `flow/spare_route.tcl`, `flow/spare_final.tcl`).
 
 ## Using the repository
 
@@ -116,17 +130,19 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model unit tests, sign-off lock, design, bench, coverage and mutants of 1.0 and of the 1.1 copy, the bench at REASSIGN_CYCLES = 2, the gate-window check, the flow through placement with its checks, equivalence, and the early sign-off run |
+| `make ci` | the landing checks (the test command): model unit tests, sign-off lock, design, bench, coverage and mutants of 1.0 and of the 1.1 copy, the lock of 1.2, the bench at REASSIGN_CYCLES = 2, the gate-window check, the flow through placement with its checks, equivalence, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/flow/` |
 | `make cts`, `make global-route`, `make route`, `make gds` | clock trees, global and detailed routing, each with its clock and timing report, and the merged GDS |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | release 1.0 (the flow from synthesis to GDS, the sign-off command in both modes, the worst paths and static drop of its reports, and every own check below), then `make eco-signoff`; fails if any fails |
+| `make signoff` | release 1.0 (the flow from synthesis to GDS, the sign-off command in both modes, the worst paths and static drop of its reports, and every own check below), then `make eco-signoff` and `make spares-signoff`; fails if any fails |
 | `make eco-src`, `make eco` | the patched copy of release 1.1 under `build/eco/src/`; then the layout of 1.0, the synthesis of the copy and the ECO stages to the GDS of 1.1 under `build/eco/` |
 | `make eco-signoff` | `make eco`, then the sign-off command on `signoff/cdm_engine_eco.toml` and every own check on the ECO's layout |
 | `make ECO=1 TARGET` | any check below on release 1.1: the copy's RTL and bench, and the ECO's layout in place of the flow's |
+| `make spares`, `make spares-signoff` | the layout of 1.1, then the spare stages to the GDS of 1.2 under `build/spares/`; then the sign-off command on `signoff/cdm_engine_spares.toml` and every own check on that layout |
+| `make ECO=2 TARGET` | any check on release 1.2, with `check-spares` (the spare plan) and `check-clock-moves` (clock arrival and port slack against 1.1) and their `test-` targets |
 | `make check-clocks`, `make scan-shift`, `make reset-x`, `make idle-power`, `make gate-windows` | the own checks one by one, each with a `test-` target that shows it failing on a bad input |
-| `make handoff`, `make ECO=1 test-handoff` | the hand-off set of release 1.1 under `build/eco/handoff/` (GDS, LEF abstract, ss and ff Liberty models, netlist, SPEF, plain SDC by mode and corner, pin order, clock table) and its check against the block, with its reports under `build/eco/handoff-work/`; `make ECO=0 handoff-set` gives the set of 1.0 under `build/flow/handoff/` |
+| `make handoff`, `make ECO=2 test-handoff` | the hand-off set of release 1.2 under `build/spares/handoff/` (GDS, LEF abstract, ss and ff Liberty models, netlist, SPEF, plain SDC by mode and corner, pin order, clock table, spare-cell list) and its check against the block, with its reports under `build/spares/handoff-work/`; `make ECO=1 handoff-set` and `make ECO=0 handoff-set` give the sets of 1.1 and 1.0 |
 | `make test-reassign2` | the bench against a copy of the RTL with REASSIGN_CYCLES = 2 |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -143,9 +159,9 @@ content of its inputs changes.
 | `tests/cases/` | generated test inputs and expected results; those of release 1.1 in `tests/cases/release_1.1/` |
 | `eco/` | the RTL and testbench patches of release 1.1 |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | floorplan, scan, grid, stitching, placement, clock tree and routing scripts, and their settings; the ECO's stages and settings (`eco_place.tcl`, `eco_route.tcl`, `eco.mk`) |
+| `flow/` | floorplan, scan, grid, stitching, placement, clock tree and routing scripts, and their settings; the ECO's stages and settings (`eco_place.tcl`, `eco_route.tcl`, `eco.mk`); the spare stages and settings (`spare_*.tcl`, `spares.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the floorplan check, the netlist edits and checks of the gate-level benches, the idle power check, the gate-window runs, the hand-off check and clock table, the excerpt of worst paths and static drop, and the ECO's cone comparison, copy paths and frozen list |
+| `scripts/` | the floorplan check, the netlist edits and checks of the gate-level benches, the idle power check, the gate-window runs, the hand-off check and clock table, the excerpt of worst paths and static drop, the ECO's cone comparison, copy paths and frozen list, and the spare plan, splice, list, check and clock comparison |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, model |
 | `runs/` | the table of runs and a record of each |
@@ -153,19 +169,22 @@ content of its inputs changes.
 ## Closed and open
 
 Closed: the specification, the interface description and the review table
-(26 rows); the reference model and its cases, for release 1.0 and 1.1; the
+(31 rows); the reference model and its cases, for release 1.0 and 1.1; the
 whole RTL at full size, frozen at 1.0, and the RTL and bench patches of 1.1;
 the testbench (12 runs, with schedule checks in the SRAM models and a
 scan-clock phase, also at REASSIGN_CYCLES = 2, and in 1.1 the peak_min case
 after a core reset); the constraints by mode; the flow from synthesis to a
 routed, filled and repaired layout and its GDS, with scan chains, clustered
 clock trees balanced on global routes and storage gates; the ECO stages of
-1.1 on that layout; every check of the sign-off command but the mutation
-score, for 1.0 (r15) and for 1.1 (r18); the project's own checks of clock
+1.1 on that layout, and the spare stages of 1.2 with every unchanged net
+held; every check of the sign-off command but the mutation score, for 1.0
+(r15), 1.1 (r18) and 1.2 (r20); the project's own checks of clock
 insertion and skew, scan shift, four-state reset, idle power, gate windows,
 floorplan rules and the hand-off set, run by `make signoff` on both
 layouts; the hand-off sets and the integration notes.
 
-Open: the mutation score, 25 of 30 against 26 in both releases (see
-Release 1.1). The block is therefore not signed off. The design review
+Open: the mutation score, 25 of 30 against 26 in every release; in 1.2 the
+reach of the spare flip-flops and the clock and port moves against 1.1
+(see Release 1.2 and `signoff/pending`). The block is therefore not signed
+off. The design review
 table has the status of every review finding.
