@@ -182,11 +182,29 @@ def main():
             failed = True
         cases.append(("release_1_1", {"--def": option(arguments, "--before")}, "spare names"))
 
+        # The hand-off list of the layout with one spare left out
+        listed = folder / "spares.csv"
+        lefs = [value for key, value in zip(arguments, arguments[1:]) if key == "--lef"]
+        made = subprocess.run([sys.executable, str(CHECK.parent / "spare_list.py"), "--def", str(layout),
+                               "--settings", option(arguments, "--settings"), "-o", str(listed),
+                               *[item for lef in lefs for item in ("--lef", lef)]],
+                              capture_output=True, text=True)
+        if made.returncode != 0:
+            print(f"FAIL  cannot list the spares: {made.stdout}{made.stderr}")
+            failed = True
+        else:
+            rows = listed.read_text().splitlines()
+            (folder / "spares_short.csv").write_text("\n".join(rows[:1] + rows[2:]) + "\n")
+            cases.append(("handoff_list_short", {"--list": folder / "spares_short.csv"}, "hand-off list"))
+
         jobs = [("layout", arguments)]
         for name, changes, expected in cases:
             changed = list(arguments)
             for key, value in changes.items():
-                changed[changed.index(key) + 1] = str(value)
+                if key in changed:
+                    changed[changed.index(key) + 1] = str(value)
+                else:
+                    changed += [key, str(value)]
             jobs.append((name, changed))
         results = run_all(jobs, folder)
 
