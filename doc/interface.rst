@@ -278,7 +278,8 @@ restores the reset values, PEAK_MIN to 0.
 
 Release 1.0 has no PEAK_MIN and ignores a write to 0x03. Release 1.1 with
 PEAK_MIN at 0 sends every packet bit for bit as release 1.0 does, with the
-same zone cycles and port timing.
+same zone cycles and port timing. Release 1.2 adds only spare cells, which
+nothing at the ports or registers can see: it behaves as release 1.1.
 
 Code table
 ----------
