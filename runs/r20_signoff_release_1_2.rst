@@ -5,8 +5,10 @@ r20: sign-off run for release 1.2 (spare cells)
 clean clone with an empty build folder, the layout at 63b5a75 and the
 sign-off at 7cfc24d (whose changes since are the crossing entry, the supply
 rules of the DEF sessions and the pending rows). ``make spares`` rebuilt
-release 1.0 and release 1.1 and then ran the spare stages on the routed
-database of 1.1. The spare stages took about 7 minutes at 8 threads, the
+release 1.0 and release 1.1, whose routed DEFs came out byte for byte
+those of the builds of r15 and r18, and then ran the spare stages on the
+routed database of 1.1. The DEF of 1.2 came out byte for byte that of the
+main build folder, which ran the same stages apart. The spare stages took about 7 minutes at 8 threads, the
 sign-off run 31 and the own checks 15. The hand-off set was built again at
 ade383a after the spare list's check was split from the reach check, and
 the release run (``signoff run signoff/cdm_engine_spares.toml --release``)
