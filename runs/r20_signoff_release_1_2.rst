@@ -31,7 +31,17 @@ ran on the same build at that commit.
      and handoff-set at ade383a
    own checks failed: check-clock-moves check-spares (listed in signoff/pending)
 
-RELEASE_RUN_PLACEHOLDER
+The release run applies the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 543 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL cdm_engine_spares (not signed off): 30 passed; failed: mutants
+
+The mutants check draws the same 54 mutants as for 1.1, with the same
+verdicts, since the design and bench are those of 1.1; the row of
+``signoff/pending`` covers all three configurations.
 
 Frozen
 ------

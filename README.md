@@ -29,8 +29,10 @@ signoff SIGNOFF_ARGS=--record` on a clean clone at commit 7cfc24d (layout at
 The sign-off command ended SIGNOFF OPEN for the configuration of 1.2
 (`signoff/cdm_engine_spares.toml`): 29 of its checks passed, frozen, DRC
 and LVS among them, and the mutation score is open at 25 of 30 (26
-needed), with the draw and verdicts of 1.1. RELEASE_SENTENCE Two own
-checks fail and are listed in `signoff/pending`: 254 flip-flops have no
+needed), with the draw and verdicts of 1.1. The release run
+(`signoff run signoff/cdm_engine_spares.toml --release`) on the same build
+at commit ade383a passed 30 checks, the record of r20's figures among them,
+and failed on the mutation score alone. Two own checks fail and are listed in `signoff/pending`: 254 flip-flops have no
 spare flip-flop of their tree within 200 um, and 113 existing clock sinks
 moved by more than 20 ps against 1.1 (up to 61.5 ps at ss), with port
 slacks moved by up to 34.7 ps. So **the block is not signed off**.
