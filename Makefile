@@ -549,11 +549,14 @@ spares-signoff: spares
 
 ifeq ($(ECO),2)
 SPARE_PLAN_INPUTS = $(SPARE_START).def $(ECO_DIR)/reports/scan_chains.rpt scripts/spare_plan.py scripts/layout_def.py \
-  flow/spares.mk flow/config.mk $(CELL_LEF) $(SRAM_FLOW_LEFS)
+  flow/spares.mk flow/config.mk $(CELL_LEF) $(SRAM_FLOW_LEFS) $(SLOW_LIB)
 SPARE_PLACE_INPUTS = $(SPARE_DIR)/spare_edits.tcl $(SPARE_START).odb flow/spare_place.tcl flow/spare_session.tcl \
   flow/spares.mk flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
-SPARE_ROUTE_INPUTS = $(SPARE_DIR)/1_spare_place.def flow/spare_route.tcl flow/spare_session.tcl flow/config.mk
-SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/1_spare_place.def scripts/spare_splice.py \
+SPARE_KEPT_INPUTS = $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
+  flow/spare_route.tcl flow/spare_session.tcl flow/config.mk
+SPARE_ROUTE_INPUTS = $(SPARE_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
+SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/2_spare_kept_splice.def \
+  $(SPARE_DIR)/spare_rest_nets.txt scripts/spare_splice.py \
   flow/spare_final.tcl flow/spare_session.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 SPARE_ENV = SPARE_DIR=$(SPARE_DIR) SPARE_START=$(SPARE_START).odb SPARE_EDITS=$(SPARE_DIR)/spare_edits.tcl \
   SPARE_REPORT_DIR=$(REPORT_DIR)
@@ -562,6 +565,8 @@ $(STAMP_DIR)/spare_plan: $(SPARE_PLAN_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_PLAN_INPUTS))
 $(STAMP_DIR)/spare_place: $(SPARE_PLACE_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_PLACE_INPUTS))
+$(STAMP_DIR)/spare_kept: $(SPARE_KEPT_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_KEPT_INPUTS))
 $(STAMP_DIR)/spare_route: $(SPARE_ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_ROUTE_INPUTS))
 $(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
@@ -571,24 +576,37 @@ $(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
 $(SPARE_DIR)/spare_edits.tcl: $(STAMP_DIR)/spare_plan
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	python3 scripts/spare_plan.py --def $(SPARE_START).def --settings flow/spares.mk --config flow/config.mk \
+	  --liberty $(SLOW_LIB) \
 	  $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef)) --tcl $@ --report $(REPORT_DIR)/spare_plan.rpt \
 	  --chains $(ECO_DIR)/reports/scan_chains.rpt --chain-report $(REPORT_DIR)/scan_chains.rpt
 
 $(SPARE_DIR)/1_spare_place.odb: $(STAMP_DIR)/spare_place
 	$(SPARE_ENV) $(PNR) flow/spare_place.tcl 2>&1 | tee $(LOG_DIR)/1_spare_place.log
 
-$(SPARE_DIR)/1_spare_place.def: $(SPARE_DIR)/1_spare_place.odb
+$(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
+  $(SPARE_DIR)/spare_rest_nets.txt: $(SPARE_DIR)/1_spare_place.odb
 
-# The changed nets routed in a scratch session from the DEF, with every
-# other net's wiring held as special wiring
+# The changed nets routed in scratch sessions from the DEF, with every
+# other net's wiring held as special wiring: first those that keep their
+# wiring and only gain pins, then the rest
+$(SPARE_DIR)/2_spare_kept.def: $(STAMP_DIR)/spare_kept
+	$(SPARE_ENV) SPARE_PASS=kept SPARE_ROUTE_IN=$(SPARE_DIR)/1_spare_place.def SPARE_ROUTE_OUT=$@ \
+	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_kept.log
+
+$(SPARE_DIR)/2_spare_kept_splice.def: $(SPARE_DIR)/2_spare_route.def
+
 $(SPARE_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
-	$(SPARE_ENV) $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_route.log
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/1_spare_place.def --routed $(SPARE_DIR)/2_spare_kept.def \
+	  --nets $(SPARE_DIR)/spare_kept_nets.txt -o $(SPARE_DIR)/2_spare_kept_splice.def \
+	  --report $(REPORT_DIR)/spare_splice_kept.rpt
+	$(SPARE_ENV) SPARE_PASS=rest SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_kept_splice.def SPARE_ROUTE_OUT=$@ \
+	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_route.log
 
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
 $(SPARE_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/1_spare_place.def --routed $(SPARE_DIR)/2_spare_route.def \
-	  --nets $(SPARE_DIR)/spare_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_kept_splice.def --routed $(SPARE_DIR)/2_spare_route.def \
+	  --nets $(SPARE_DIR)/spare_rest_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
 	$(SPARE_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
 
 $(SPARE_DIR)/8_route.def $(SPARE_DIR)/8_route.v $(SPARE_DIR)/8_route_ss.spef $(SPARE_DIR)/8_route_ff.spef \
@@ -611,18 +629,27 @@ $(CLOCK_MOVES_DIR)/%/sinks.csv $(CLOCK_MOVES_DIR)/%/ports.csv &: build/%/8_route
 	  REPORT_DIR=$(CLOCK_MOVES_DIR)/$* CLOCK_SINKS_CSV=$(CLOCK_MOVES_DIR)/$*/sinks.csv \
 	  PORT_TIMING_CSV=$(CLOCK_MOVES_DIR)/$*/ports.csv $(PNR) flow/report_clocks.tcl > $(CLOCK_MOVES_DIR)/$*/run.log 2>&1
 
-CLOCK_MOVES = $(CLOCK_MOVES_DIR)/eco/sinks.csv $(CLOCK_MOVES_DIR)/eco/ports.csv \
-  $(CLOCK_MOVES_DIR)/spares/sinks.csv $(CLOCK_MOVES_DIR)/spares/ports.csv
+# The scan ports carry data in shift mode alone, and are judged there
+$(CLOCK_MOVES_DIR)/%/ports_shift.csv: build/%/8_route.odb build/%/8_route_ss.spef build/%/8_route_ff.spef \
+    build/%/8_route_tt.spef flow/report_clocks.tcl constraints/cdm_engine_shift.sdc flow/config.mk
+	@mkdir -p $(CLOCK_MOVES_DIR)/$*/shift
+	BUILD_DIR=build/$* STAGE=8_route MODE=shift MODE_SDC=constraints/cdm_engine_shift.sdc PARASITICS=extraction \
+	  REPORT_DIR=$(CLOCK_MOVES_DIR)/$*/shift PORT_TIMING_CSV=$@ \
+	  $(PNR) flow/report_clocks.tcl > $(CLOCK_MOVES_DIR)/$*/shift/run.log 2>&1
+
+CLOCK_MOVES = $(foreach layout,eco spares,$(foreach table,sinks ports ports_shift,$(CLOCK_MOVES_DIR)/$(layout)/$(table).csv))
 
 check-clock-moves: $(CLOCK_MOVES)
 	python3 scripts/compare_clocks.py --before-sinks $(CLOCK_MOVES_DIR)/eco/sinks.csv \
 	  --after-sinks $(CLOCK_MOVES_DIR)/spares/sinks.csv --before-ports $(CLOCK_MOVES_DIR)/eco/ports.csv \
-	  --after-ports $(CLOCK_MOVES_DIR)/spares/ports.csv --sink-limit $(SPARE_SINK_LIMIT) \
+	  --after-ports $(CLOCK_MOVES_DIR)/spares/ports.csv --before-shift-ports $(CLOCK_MOVES_DIR)/eco/ports_shift.csv \
+	  --after-shift-ports $(CLOCK_MOVES_DIR)/spares/ports_shift.csv --sink-limit $(SPARE_SINK_LIMIT) \
 	  --port-limit $(SPARE_PORT_LIMIT) --report $(CLOCK_MOVES_DIR)/compare.rpt
 
 test-clock-moves: $(CLOCK_MOVES)
 	python3 scripts/test_compare_clocks.py --sinks $(CLOCK_MOVES_DIR)/spares/sinks.csv \
-	  --ports $(CLOCK_MOVES_DIR)/spares/ports.csv --sink-limit $(SPARE_SINK_LIMIT) --port-limit $(SPARE_PORT_LIMIT)
+	  --ports $(CLOCK_MOVES_DIR)/spares/ports.csv --shift-ports $(CLOCK_MOVES_DIR)/spares/ports_shift.csv \
+	  --sink-limit $(SPARE_SINK_LIMIT) --port-limit $(SPARE_PORT_LIMIT)
 
 SPARE_CHECK_ARGUMENTS = --def $(SPARE_DIR)/8_route.def --before $(ECO_DIR)/8_route.def --settings flow/spares.mk \
   --dont-touch $(SPARE_DIR)/reports/spares_dont_touch.txt $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef))

@@ -118,7 +118,7 @@ puts $report "gate clusters: [llength $spare_clusters], [llength $spares] cells"
 # a neighbour.
 set sites {}
 foreach entry $spare_sites {
-  lassign $entry site tree leaf_name sibling ahead lockup
+  lassign $entry site tree leaf_name sibling ahead lockup hops_in hops_out
   set leaf [$block findInst $leaf_name]
   if {$leaf eq "NULL"} {
     error "$site: no leaf buffer $leaf_name"
@@ -153,15 +153,27 @@ foreach entry $spare_sites {
       }
     }
   }
-  lappend sites [list $site $flops $clock $ahead $lockup]
+  lappend sites [list $site $flops $clock $ahead $lockup $hops_in $hops_out]
 }
 
 # Scan. Each site's flip-flops enter their chain as a run ahead of the
-# flip-flop that the plan names. A run of a clock
+# flip-flop that the plan names, behind the plan's buffers on long hops. A run of a clock
 # that the chain does not carry ends on a lockup latch that opens while the
 # run's clock is low, as the chains of 1.0 do at a change of tree.
+proc scan_buffers {names scan_net} {
+  global spares
+  foreach name $names {
+    set buffer [new_cell $name]
+    [$buffer findITerm A] connect $scan_net
+    set scan_net [new_net ${name}_x]
+    [$buffer findITerm X] connect $scan_net
+    lappend spares $buffer
+  }
+  return $scan_net
+}
+
 foreach entry $sites {
-  lassign $entry site flops clock ahead lockup
+  lassign $entry site flops clock ahead lockup hops_in hops_out
   set next [$block findInst $ahead]
   if {$next eq "NULL"} {
     error "$site: no flip-flop $ahead"
@@ -169,6 +181,7 @@ foreach entry $sites {
   set scan_term [$next findITerm SCD]
   set scan_net [$scan_term getNet]
   $scan_term disconnect
+  set scan_net [scan_buffers $hops_in $scan_net]
   foreach inst $flops {
     [$inst findITerm SCD] connect $scan_net
     set scan_net [new_net [$inst getName]_q]
@@ -182,6 +195,7 @@ foreach entry $sites {
     [$latch findITerm Q] connect $scan_net
     lappend spares $latch
   }
+  set scan_net [scan_buffers $hops_out $scan_net]
   $scan_term connect $scan_net
   puts $report "$site: [llength $flops] flip-flops on [$clock getName], ahead of $ahead[expr {$lockup ne "" ? ", then $lockup" : ""}]"
 }
@@ -192,30 +206,53 @@ foreach inst $untouchable {
 global_connect
 check_placement -verbose
 
-# Nets whose connections changed lose their wires; the next stage routes
-# them with every other net held
+# Nets whose connections changed are routed in the next stage with every
+# other net held. A net that only gains pins, as a clock net does when it
+# takes a spare or a new leaf, keeps its wiring, and the router adds only
+# the way to the new pins: routed whole again, such a net moved its sinks
+# by up to 61 ps (run r20).
 set changed [open $::env(SPARE_DIR)/spare_nets.txt w]
+set kept [open $::env(SPARE_DIR)/spare_kept_nets.txt w]
+set rest [open $::env(SPARE_DIR)/spare_rest_nets.txt w]
 set count 0
+set kept_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set pins [net_pins $net]
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  puts $changed $name
+  incr count
+  set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+  set lost 0
+  foreach pin $old {
+    if {$pin ni $pins} {
+      incr lost
     }
-    puts $changed $name
-    incr count
+  }
+  if {[llength $old] > 0 && $lost == 0 && [$net getWire] ne "NULL"} {
+    puts $kept $name
+    incr kept_count
+    continue
+  }
+  puts $rest $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+close $kept
+close $rest
 close $changed
 set added [open $::env(SPARE_DIR)/spare_cells.txt w]
 foreach inst $spares {
   puts $added [$inst getName]
 }
 close $added
-puts $report "cells added: [llength $spares]; nets to route: $count"
+puts $report "cells added: [llength $spares]; nets to route: $count, $kept_count of them keeping their wiring"
 close $report
 
 write_db $::env(SPARE_DIR)/1_spare_place.odb

@@ -1,20 +1,120 @@
 # Spare cells, second stage: the nets whose connections changed are routed
-# in a scratch session read from the placed DEF. Every other net keeps its
-# wiring as special wiring, which the router takes as fixed metal and does
-# not move. Only the changed nets' new wiring leaves this session, spliced
-# into the placed DEF by scripts/spare_splice.py.
+# in a scratch session read from the DEF. Every other net keeps its wiring
+# as special wiring, which the router takes as fixed metal and does not
+# move. Only the routed nets' wiring leaves this session, spliced into the
+# placed DEF by scripts/spare_splice.py.
+#
+# Nets that only gained pins (the clock leaf nets that take spares or new
+# leaves) keep their wiring, and the router adds the way to the new pins.
+# They go first, in a pass of their own, since the widened clock wires of
+# the second pass made the router move their old wiring (run r21). The
+# second pass routes the rest with those nets held.
 
 source flow/spare_session.tcl
-read_layout_def $::env(SPARE_DIR)/1_spare_place.def
+read_layout_def $::env(SPARE_ROUTE_IN)
 spare_session
 
 set block [ord::get_db_block]
-set changed [dict create]
-set list [open $::env(SPARE_DIR)/spare_nets.txt]
+set pass $::env(SPARE_PASS)
+set kept [dict create]
+set list [open $::env(SPARE_DIR)/spare_kept_nets.txt]
 while {[gets $list name] >= 0} {
-  dict set changed $name 1
+  dict set kept $name 1
 }
 close $list
+set changed [dict create]
+set waiting [dict create]
+set list [open $::env(SPARE_DIR)/spare_nets.txt]
+while {[gets $list name] >= 0} {
+  if {($pass eq "kept") == [dict exists $kept $name]} {
+    dict set changed $name 1
+  } elseif {$pass eq "kept"} {
+    dict set waiting $name 1
+  }
+}
+close $list
+
+proc wire_shapes {net} {
+  set shapes {}
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      lappend shapes [list $name {*}[$shape getViaXY]]
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+set old_shapes [dict create]
+if {$pass eq "kept"} {
+  foreach name [dict keys $kept] {
+    dict set old_shapes $name [wire_shapes [$block findNet $name]]
+  }
+}
+
+# An old shape counts as kept where the new wiring covers its centre line
+# on its layer, since a new branch may split an old segment in two
+proc covered {shape rects} {
+  lassign $shape layer x1 y1 x2 y2
+  set steps 8
+  for {set step 0} {$step <= $steps} {incr step} {
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set x [expr {$x1 + ($x2 - $x1) * $step / $steps}]
+      set y [expr {($y1 + $y2) / 2}]
+    } else {
+      set x [expr {($x1 + $x2) / 2}]
+      set y [expr {$y1 + ($y2 - $y1) * $step / $steps}]
+    }
+    set inside 0
+    foreach rect $rects {
+      lassign $rect other a1 b1 a2 b2
+      if {$other eq $layer && $x >= $a1 && $x <= $a2 && $y >= $b1 && $y <= $b2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc check_kept {} {
+  global old_shapes
+  set moved 0
+  dict for {name shapes} $old_shapes {
+    set now [wire_shapes [[ord::get_db_block] findNet $name]]
+    set vias [dict create]
+    set rects {}
+    foreach shape $now {
+      if {[llength $shape] == 3} {
+        dict set vias $shape 1
+      } else {
+        lappend rects $shape
+      }
+    }
+    set lost 0
+    foreach shape $shapes {
+      if {[llength $shape] == 3 ? ![dict exists $vias $shape] : ![covered $shape $rects]} {
+        incr lost
+      }
+    }
+    if {$lost} {
+      puts "$name: $lost of [llength $shapes] old shapes moved"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "$moved nets that only gained pins lost some of their old wiring"
+  }
+}
 
 # Held nets as special wiring: each segment and via of the routed wire
 # becomes a rectangle or a via of a special wire. A rectangle that is odd
@@ -23,11 +123,12 @@ close $list
 set shape_iterator [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
 #
-# Long runs of held clock wires above met1 are widened by one spacing on
-# each side, in this session only, so that the new wires keep that distance
-# from them: a scan hop that ran beside the core_clk input net added 22 fF to it
-# and moved every core_clk sink by 20 ps at ss (run r19).
-set keep_off [expr {round(0.14 * [$block getDbUnitsPerMicron])}]
+# In the second pass, long runs of held clock wires above met1 are widened
+# by one spacing on each side, in this session only, so that the new wires
+# keep that distance from them: a scan hop that ran beside the core_clk
+# input net added 22 fF to it and moved every core_clk sink by 20 ps at ss
+# (run r19).
+set keep_off [expr {$pass eq "kept" ? 0 : round(0.14 * [$block getDbUnitsPerMicron])}]
 
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK" || [string match clock_* [$net getName]]} {
@@ -42,16 +143,65 @@ proc clock_net {net} {
   }
   return 0
 }
+# Nets on the paths between the ports and their first registers keep new
+# wires 0.8 um off above met1 in the second pass, and one spacing on met1,
+# and the clock trunks above the leaves 0.8 um off on met3 and up: new
+# wires beside them added up to 1.2 fF to port paths and 0.9 fF to the
+# host_clk trunk, and moved port timing by up to 17 ps (run r21).
+proc port_nets {} {
+  set found [dict create]
+  set frontier {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+      lappend frontier [$term getNet]
+    }
+  }
+  for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $found [$net getName]]} {
+        continue
+      }
+      dict set found [$net getName] 1
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(buf|dlygate|dlymetal|clkdlybuf|clkbuf|clkinv|inv)} $master]
+            || [regexp {^(clock_|clkbuf_|clknet_)} [$inst getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+set on_port_path [expr {$pass eq "kept" ? [dict create] : [port_nets]}]
+set port_keep_off [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
+
 set held 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  # the other changed nets wait for the second pass, unrouted
+  if {[dict exists $waiting [$net getName]]} {
+    $net setSpecial
     continue
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  set grow [expr {[clock_net $net] ? $keep_off : 0}]
+  set clock [clock_net $net]
+  set port_path [dict exists $on_port_path [$net getName]]
+  set trunk [expr {$pass ne "kept" && $clock && ![string match clknet_leaf_* [$net getName]]}]
+  set grow [expr {$clock || $port_path ? $keep_off : 0}]
   set special [odb::dbSWire_create $net ROUTED]
   $shape_iterator begin $wire
   while {[$shape_iterator next $shape]} {
@@ -62,9 +212,16 @@ foreach net [$block getNets] {
       }
       odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
     } else {
-      # only long runs above met1 grow, so that pins keep their access
+      # On clock nets only long runs above met1 grow, so that pins keep
+      # their access. Port paths grow all over, since no new cell stands
+      # near them (scripts/spare_plan.py).
       set widen 0
-      if {$grow && [[$shape getTechLayer] getName] ne "met1" && [$shape getLength] > 10 * $keep_off} {
+      set upper [expr {[[$shape getTechLayer] getName] ne "met1"}]
+      if {$port_path} {
+        set widen [expr {$upper ? $port_keep_off : $keep_off}]
+      } elseif {$trunk && [[$shape getTechLayer] getName] ni {met1 met2}} {
+        set widen $port_keep_off
+      } elseif {$grow && $upper && [$shape getLength] > 10 * $keep_off} {
         set widen $grow
       }
       set x1 [expr {[$shape xMin] - $widen}]
@@ -81,7 +238,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "held [$block getName]: $held nets as special wiring, [dict size $changed] nets to route"
+puts "held [$block getName]: $held nets as special wiring, [dict size $changed] nets to route in pass $pass"
 
 # Violations that touch a routed net; the rest lie between held shapes,
 # whose own rules differ from those of the routed wires they stand for
@@ -106,6 +263,7 @@ proc own_violations {report} {
 proc route_until_clean {report} {
   for {set call 1} {$call <= 2} {incr call} {
     detailed_route -output_drc $report -verbose 1
+    check_kept
     set violations [own_violations $report]
     puts "detailed route call $call: $violations violations on routed nets"
     if {$violations == 0} {
@@ -134,8 +292,8 @@ proc release_frozen {status} {
 
 # The held wiring fills some gcells of the readout to capacity in the
 # global router's count, though the detailed router finds tracks there
-global_route -allow_congestion -congestion_report_file $::env(SPARE_REPORT_DIR)/spare_congestion.rpt
-route_until_clean $::env(SPARE_REPORT_DIR)/spare_route_drc.rpt
+global_route -allow_congestion -congestion_report_file $::env(SPARE_REPORT_DIR)/spare_congestion_$pass.rpt
+route_until_clean $::env(SPARE_REPORT_DIR)/spare_route_drc_$pass.rpt
 
 # Antennas of the new wires: diodes beside the new cells' inputs, then
 # another route, until the check is clean
@@ -161,7 +319,7 @@ proc routed_antennas {report} {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-  if {[routed_antennas $::env(SPARE_REPORT_DIR)/spare_antennas_$round.rpt] == 0} {
+  if {[routed_antennas $::env(SPARE_REPORT_DIR)/spare_antennas_${pass}_$round.rpt] == 0} {
     break
   }
   set status [lock_frozen]
@@ -170,7 +328,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   global_route -end_incremental
   release_frozen $status
-  route_until_clean $::env(SPARE_REPORT_DIR)/spare_route_drc_$round.rpt
+  route_until_clean $::env(SPARE_REPORT_DIR)/spare_route_drc_${pass}_$round.rpt
 }
 
-write_def $::env(SPARE_DIR)/2_spare_route.def
+write_def $::env(SPARE_ROUTE_OUT)

@@ -13,8 +13,20 @@ SPARE_TREES = ungated gate1 gate2 gate3 gate4 ts host
 # Farthest a logic cell or flip-flop may be from its spare (um, Manhattan)
 SPARE_REACH = 200
 
-# Farthest a spare flip-flop may be from its leaf buffer (um, Manhattan)
-SPARE_LEAF_DISTANCE = 60
+# Farthest a spare flip-flop or a new leaf buffer may be from the leaf
+# buffer whose net it hangs on (um, Manhattan)
+SPARE_LEAF_DISTANCE = 20
+
+# New leaf buffer, where a leaf can't take a site's flip-flops, and the
+# largest arrival change that a leaf's slow-corner delay table may give
+# for what its net gains (ns): 20 ps against release 1.1, less the 7.5 ps
+# that sinks on untouched nets moved in run r21
+SPARE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_4
+SPARE_LEAF_BUDGET = 0.012
+
+# The same for a leaf that clocks a register at a port (ns): 5 ps against
+# release 1.1, less what the port paths moved otherwise in run r21
+SPARE_PORT_BUDGET = 0.003
 
 # Spare gates as a percentage of the placed logic cells, lower and upper bound
 SPARE_SHARE = 1.5 3.0

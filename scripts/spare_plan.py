@@ -32,18 +32,22 @@ CROWD_BIN = 20.0
 # output drives about 320 um within the slew limit (r19)
 HOP_REACH = 80.0
 
+# Where no short hop reaches a chain with room, the new scan wires take a
+# buffer every HOP_STEP um, within the reach of a spare's output (r19)
+HOP_STEP = 300.0
+HOP_BUFFER = "sky130_fd_sc_hd__buf_2"
+
 # Longest new leaf net from a sibling leaf buffer to its spare flip-flops (um)
 SIBLING_REACH = 400.0
 
-# A new leaf buffer fed from the parent net of a leaf put a pin on the
-# tree's upper levels, whose wiring detoured by up to 600 ps when routed
-# again among the held wires (r19). A new leaf is fed from a leaf net
-# instead, beside that leaf's buffer, one level further down.
+# Where no leaf can take a site, a new leaf buffer beside a leaf is fed
+# from that leaf's net, one level further down. Fed from the leaf's parent
+# net instead, at the tree's own depth, it made the router lay the upper
+# clock nets anew and moved 243 sinks by more than 20 ps (run r21). Every
+# net that gains a pin keeps its wiring, and the router adds the way to
+# the new pins (flow/spare_route.tcl).
 NEW_LEAVES = True
 
-# Largest share of the tracks taken by the held wiring at any pin of a leaf
-# net that gains spare flip-flops
-LEAF_NET_LIMIT = 0.8
 CLOCK_OF = {"ungated": "core_clk", "gate1": "core_clk", "gate2": "core_clk", "gate3": "core_clk",
             "gate4": "core_clk", "ts": "ts_clk", "host": "host_clk"}
 
@@ -52,6 +56,46 @@ UNITS = [
     ("u_code_table.", "table"), ("u_scoring.", "scoring"), ("g_code[", "hist"),
     ("u_reassign.", "reassign"), ("u_readout.", "readout"), ("u_result_fifo.", "result"),
 ]
+
+
+# Distance that new cells keep from the wiring of port paths (um)
+PORT_KEEP_OFF = 2.0
+
+# Capacitance of a new stub on met1 and met2 beside other wires (fF per um)
+WIRE_CAP = 0.2
+
+
+def read_liberty(path, masters):
+    """Input pin capacitances (fF) and the rise delay table of the named cells."""
+    text = Path(path).read_text()
+    cells = {}
+    for master in masters:
+        start = text.find(f'cell ("{master}")')
+        if start < 0:
+            sys.exit(f"{path}: no cell {master}")
+        end = text.find("\n    cell (", start + 1)
+        body = text[start:end if end > 0 else len(text)]
+        pins = {name: 1000 * float(cap) for name, cap in
+                re.findall(r'pin \("(\w+)"\) \{[^{}]*?\bcapacitance : ([\d.]+)', body)}
+        table = None
+        rise = body.find("cell_rise")
+        if rise >= 0:
+            block = body[rise:rise + 8000]
+            slews = [float(value) for value in re.search(r'index_1\s*\(\s*"([^"]*)"', block)[1].split(",")]
+            loads = [1000 * float(value) for value in re.search(r'index_2\s*\(\s*"([^"]*)"', block)[1].split(",")]
+            rows = [[1000 * float(value) for value in row.split(",")]
+                    for row in re.findall(r'"([^"]*)"', re.search(r"values\s*\((.*?)\);", block, re.S)[1])]
+            table = (slews, loads, rows)
+        cells[master] = {"pins": pins, "rise": table}
+    return cells
+
+
+def delay_slope(cell, load):
+    """Rise delay gained per fF of added load at about 0.2 ns input slew (ps per fF)."""
+    slews, loads, rows = cell["rise"]
+    row = rows[min(range(len(slews)), key=lambda index: abs(slews[index] - 0.2))]
+    index = max(0, min(len(loads) - 2, max(i for i in range(len(loads)) if loads[i] <= load) if load >= loads[0] else 0))
+    return (row[index + 1] - row[index]) / (loads[index + 1] - loads[index])
 
 
 def unit_of(name):
@@ -315,17 +359,19 @@ class Sites:
         return False
 
     def room_for(self, pairs, x, y, farthest):
-        """Whether each (cell, its tie) pair fits near (x, y), the tie beside its cell; nothing stays placed."""
+        """Farthest distance from (x, y) at which each (cell, its tie) pair fits, the tie beside
+        its cell, or None where they don't fit; nothing stays placed."""
         self.journal = []
-        fits = True
+        fits = 0.0
         for master, tie in pairs:
             place = self.place(master, x, y, farthest=farthest)
             if place is None:
-                fits = False
+                fits = None
                 break
             width, height = self.layout.masters[master]["size"]
+            fits = max(fits, abs(place[0] + width / 2 - x) + abs(place[1] + height / 2 - y))
             if self.place(tie, place[0] + width / 2, place[1] + height / 2, 1, farthest=farthest) is None:
-                fits = False
+                fits = None
                 break
         for row, first, last, boxes in self.journal:
             self.used[row][first:last] = bytes(last - first)
@@ -379,6 +425,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--config", required=True, help="the flow's settings, for the macro halo")
+    parser.add_argument("--liberty", required=True, help="slow-corner cell library, for the leaves' load")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains", required=True, help="the chain report of the start layout")
@@ -392,6 +439,9 @@ def main():
     site = pairs(settings["SPARE_FLOP_SITE"])
     tie_master = settings["SPARE_FLOP_TIE"]
     trees = settings["SPARE_TREES"].split()
+    leaf_cell = settings["SPARE_LEAF_CELL"]
+    budget = 1000 * float(settings["SPARE_LEAF_BUDGET"])
+    port_budget = 1000 * float(settings["SPARE_PORT_BUDGET"])
 
     layout = Layout(arguments.def_path, arguments.lef, wiring=True)
     macros = []
@@ -429,12 +479,12 @@ def main():
                 channel.append((x, y, None))
             else:
                 candidates.append((x, y, None))
-    clusters, left = greedy_cover(points, candidates, reach - 10)
+    clusters, left = greedy_cover(points, candidates, reach - 20)
 
     # The channels between macros are kept for routing: a cluster goes there
     # only for cells that no other place reaches
     if left:
-        more, left = greedy_cover(left, channel, reach - 10)
+        more, left = greedy_cover(left, channel, reach - 20)
         clusters += more
     if left:
         sys.exit(f"{len(left)} logic cells are out of reach of every place with room for a cluster")
@@ -498,7 +548,7 @@ def main():
         if sibling:
             sibling_name = f"eco2_clock_leaf_{len(sibling_names)}"
             sibling_names.append(sibling_name)
-            put(sibling_name, leaf.master, lx, ly)
+            put(sibling_name, leaf_cell, lx, ly)
         else:
             x, y = lx, ly
         centres = []
@@ -525,17 +575,20 @@ def main():
     # Leaves that clock a register at a port are left alone, since their
     # sinks' arrival is the port's timing
     port_flops = set()
+    port_nets = set()
     for port, net in layout.ports.items():
         frontier = [net]
-        for _ in range(4):
+        for _ in range(8):
             following = []
             for each in frontier:
-                for cell, pin in layout.loads(each) + [layout.driver(each)]:
-                    if cell is None or cell == "PIN":
+                port_nets.add(each)
+                for inst, pin in layout.nets.get(each, []):
+                    cell = layout.cells.get(inst)
+                    if cell is None:
                         continue
                     if layout.is_flop(cell):
                         port_flops.add(cell.name)
-                    elif re.search(r"__(buf|dlygate|clkbuf|inv)", cell.master) and not CLOCK_PASS_ROOT.match(cell.name):
+                    elif re.search(r"__(buf|dlygate|dlymetal|clkdlybuf|clkbuf|clkinv|inv)", cell.master) and not CLOCK_PASS_ROOT.match(cell.name):
                         following += [net_of for pin_of, net_of in cell.pins.items() if net_of != each]
             frontier = following
     port_leaves = set()
@@ -544,33 +597,91 @@ def main():
         if leaf is not None:
             port_leaves.add(leaf.name)
     report.append(f"leaves that clock port registers, left alone: {len(port_leaves)}")
+
+    # New cells keep clear of the wiring between the ports and their
+    # registers, so that their wires do not couple onto it (run r21)
+    for net in port_nets:
+        for _, (x1, y1, x2, y2) in wire_boxes(layout.net_wiring.get(net, ""), layout.scale):
+            sites_free.mark(x1 - PORT_KEEP_OFF, y1 - PORT_KEEP_OFF, x2 + PORT_KEEP_OFF, y2 + PORT_KEEP_OFF)
+    report.append(f"nets between ports and their registers, kept clear of: {len(port_nets)}")
+    port_leaf_cells = defaultdict(dict)
     for tree in leaves:
         for name in port_leaves:
-            leaves[tree].pop(name, None)
+            if name in leaves[tree]:
+                port_leaf_cells[tree][name] = leaves[tree].pop(name)
 
+    # Every leaf net that gains a pin keeps its wiring, so its sinks move
+    # only by the load that it gains: the pins, and a stub about as long as
+    # the new cells lie from the leaf buffer. A leaf net takes what it gains
+    # only where the slow corner's delay table of its buffer gives no more
+    # than the budget for all of it.
+    all_leaves = [leaf for tree in leaves for leaf in leaves[tree].values()] \
+        + [leaf for tree in port_leaf_cells for leaf in port_leaf_cells[tree].values()]
+    clock_masters = {leaf.master for leaf in all_leaves} | {leaf_cell}
+    liberty = read_liberty(arguments.liberty, clock_masters | {master for _, master in site})
+    site_load = sum(liberty[master]["pins"]["CLK"] for _, master in site)
+    child_load = liberty[leaf_cell]["pins"]["A"]
+
+    def net_load(net):
+        pins = 0.0
+        for cell, pin in layout.loads(net):
+            pins += liberty.get(cell.master, {"pins": {}})["pins"].get(pin, 2.0)
+        spans = [max(x2 - x1, y2 - y1) for _, (x1, y1, x2, y2) in
+                 wire_boxes(layout.net_wiring.get(net, ""), layout.scale)]
+        return pins + WIRE_CAP * sum(span for span in spans if span > 0.5)
+
+    def gain(added, distance):
+        # the stub runs to the new pins and between them, about twice their distance
+        return added + WIRE_CAP * 2 * distance
+
+    def leaf_change(leaf, added):
+        net = leaf.pins.get("X")
+        return delay_slope(liberty[leaf.master], net_load(net)) * (gained[net] + added)
+
+    def site_change(leaf):
+        distance = sites_free.room_for(site_masters, *layout.centre(leaf), leaf_distance)
+        return None if distance is None else leaf_change(leaf, gain(site_load, distance))
+
+    def child_distance(leaf):
+        x, y = layout.centre(leaf)
+        place = sites_free.place(leaf_cell, x, y, commit=False, farthest=leaf_distance)
+        if place is None:
+            return None
+        width, height = layout.masters[leaf_cell]["size"]
+        return abs(place[0] + width / 2 - x) + abs(place[1] + height / 2 - y)
+
+    def child_change(leaf):
+        distance = child_distance(leaf)
+        return None if distance is None else leaf_change(leaf, gain(child_load, distance))
+
+    gained = defaultdict(float)
     site_area = area_of(site)
     site_masters = [(master, tie_master) for _, master in site]
     site_lines = []
     for tree in trees:
+        changes = [(site_change(leaf), child_change(leaf)) for leaf in leaves[tree].values()]
+        report.append(f"tree {tree}: leaves that can take a site "
+                      f"{sum(site is not None and site <= budget for site, _ in changes)},"
+                      f" a new leaf {sum(child is not None and child <= budget for _, child in changes)},"
+                      f" of {len(changes)}")
         points = [layout.centre(cell) for cell in tree_flops[tree]]
         candidates = []
         for leaf in leaves[tree].values():
             x, y = layout.centre(leaf)
-            # The leaf net gains the spares and is routed again: its pins must
-            # not stand in crowded wiring, round which it would detour
-            pins = [cell for cell, _ in layout.loads(leaf.pins.get("X"))]
-            if room_near(used, x, y, 2.5 * site_area) and sites_free.crowded(x, y) <= sites_free.limit \
-                    and max(sites_free.crowded(*layout.centre(cell)) for cell in pins) <= LEAF_NET_LIMIT \
-                    and sites_free.room_for(site_masters, x, y, leaf_distance * 0.6):
+            change = site_change(leaf)
+            if change is not None and change <= budget and room_near(used, x, y, 2.5 * site_area) \
+                    and sites_free.crowded(x, y) <= sites_free.limit:
                 candidates.append((x, y, leaf.name))
         chosen, left = greedy_cover(points, candidates, reach - 15)
         for number, (x, y, leaf) in enumerate(sorted(chosen), 1):
+            gained[layout.cells[leaf].pins.get("X")] += gain(site_load,
+                                                               sites_free.room_for(site_masters, x, y, leaf_distance))
             site_lines.append(place_site(f"spare_{tree}_{number}", tree, layout.cells[leaf], False, x, y))
 
         # Flip-flops that no free-running leaf reaches (those of a sub-gate
         # whose own leaves lie far from the root's) get sites of their own,
         # on a new leaf buffer beside the nearest free-running leaf and fed
-        # from the same net, so that only a short stub joins the parent net
+        # from its net, so that only a short stub joins that net
         siblings = []
         limit = sites_free.limit
         for relax in ((1.0,) if NEW_LEAVES else ()):
@@ -582,7 +693,7 @@ def main():
             near = [(x, y, None) for x, y in sorted(spots)
                     if room_near(used, x, y, 3 * site_area, 2) and sites_free.crowded(x, y) <= sites_free.limit
                     and not inside_macro(x, y, macros, 12)
-                    and sites_free.room_for(site_masters, x, y, 20)]
+                    and sites_free.room_for(site_masters, x, y, 20) is not None]
             more, left = greedy_cover(left, near, reach - 15)
             siblings += [(x, y, relax) for x, y, _ in more]
         # Where the held wiring leaves no place for a flip-flop within reach
@@ -595,19 +706,25 @@ def main():
         for number, (x, y, relax) in enumerate(sorted(siblings), len(chosen) + 1):
             sites_free.limit = limit * relax
             # The new leaf goes beside the leaf that feeds it, away from
-            # crowded wiring, and that leaf's net is routed again
+            # crowded wiring, where that leaf can take its load. A leaf
+            # that clocks a port register takes one only within the port
+            # budget, since its arrival is the port's timing.
             parents = [leaf for leaf in leaves[tree].values()
                        if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
-                       and max(sites_free.crowded(*layout.centre(cell))
-                               for cell, _ in layout.loads(leaf.pins.get("X"))) <= LEAF_NET_LIMIT]
+                       and (child_change(leaf) or budget + 1) <= budget]
+            parents += [leaf for leaf in port_leaf_cells[tree].values()
+                        if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
+                        and (child_change(leaf) or port_budget + 1) <= port_budget]
             if not parents:
-                report.append(f"{tree}: no leaf away from crowded wiring to take a sibling beside it")
-                break
+                report.append(f"{tree}: no leaf away from crowded wiring, with load to spare, for a new leaf"
+                              f" near ({x:.0f}, {y:.0f})")
+                continue
             parent = min(parents, key=lambda leaf: abs(layout.centre(leaf)[0] - x) + abs(layout.centre(leaf)[1] - y))
             if abs(layout.centre(parent)[0] - x) + abs(layout.centre(parent)[1] - y) > SIBLING_REACH:
                 report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um of"
                               f" ({x:.0f}, {y:.0f}) to take a sibling")
                 continue
+            gained[parent.pins.get("X")] += gain(child_load, child_distance(parent))
             site_lines.append(place_site(f"spare_{tree}_{number}", tree, parent, True, x, y))
             sites_free.limit = limit
         report.append(f"tree {tree}: {len(tree_flops[tree])} flip-flops, {len(leaves[tree])} free-running leaves,"
@@ -618,9 +735,11 @@ def main():
     # core_clk trees are balanced together and 1.0 stitched across them
     # without lockup latches, so a flip-flop of another core_clk tree may
     # take the place, at a cost of TREE_PENALTY um. A clock whose every
-    # chain is full (host_clk sits in one chain) enters a core_clk chain as
-    # one run, behind a lockup latch on its own clock, since its tree is
-    # earlier than core_clk's and the next flip-flop would miss hold.
+    # chain is full (host_clk sits in one chain), or whose own flip-flops
+    # nearby take their scan input from a logic net (ts_clk's, but for the
+    # chains' first flip-flops), enters a core_clk chain as one run, behind
+    # a lockup latch on its own clock, since its tree is earlier than
+    # core_clk's and the next flip-flop would miss hold.
     chains = trace_chains(layout)
     chain_of = {name: chain for chain, order in chains.items() for name in order}
     longest = max(len(order) for order in chains.values())
@@ -632,9 +751,9 @@ def main():
     per_site = len(site)
 
     def nearest_place(x, y, size, usable):
-        # a hop of its own away from crowded wiring first, then any hop
-        for hop, strict in ((HOP_REACH, True), (2 * HOP_REACH, True), (4 * HOP_REACH, True),
-                            (4 * HOP_REACH, False)):
+        # the shortest hop, always away from crowded wiring, where the
+        # router found no way for the new wires (run r21)
+        for hop, strict in ((HOP_REACH, True), (2 * HOP_REACH, True), (4 * HOP_REACH, True)):
             best = nearest_within(x, y, size, usable, hop, strict)
             if best:
                 return best
@@ -648,6 +767,10 @@ def main():
             chain = chain_of[cell.name]
             if len(chains[chain]) + added[chain] + size > longest:
                 continue
+            # a chain's first flip-flop keeps its scan input, whose port
+            # timing follows that flip-flop's clock
+            if chains[chain][0] == cell.name:
+                continue
             # The new wires run from the driver of the flip-flop's scan input
             # to the site, and from the site to the flip-flop, and neither end
             # may sit in crowded wiring
@@ -656,8 +779,9 @@ def main():
             if driver is None or driver == "PIN":
                 continue
             dx, dy = layout.centre(driver)
-            # a logic net that also feeds the next scan input is never cut:
-            # it would be routed again, longer, under the logic's own load
+            # A logic net that also feeds the next scan input is never cut:
+            # it would be routed again, under the logic's own load, and ran
+            # 100 um along the scan-enable tree (run r21)
             if len(layout.nets[cell.pins["SCD"]]) > 2:
                 continue
             if strict and (sites_free.crowded(cx, cy) > sites_free.limit
@@ -671,37 +795,99 @@ def main():
                 best = (cost, cell.name, chain)
         return best
 
+    # Sites with the fewest chains in reach choose first, so that a chain
+    # with room is not filled by sites that have others
+    def chains_in_reach(line):
+        name, tree, leaf, sibling, x, y = line[:6]
+        found = set()
+        for cell in flops:
+            if cell.name not in chain_of or CLOCK_OF[flop_tree[cell.name]] != CLOCK_OF[tree]:
+                continue
+            driver, _ = layout.driver(cell.pins["SCD"])
+            if driver is None or driver == "PIN":
+                continue
+            cx, cy = layout.centre(cell)
+            dx, dy = layout.centre(driver)
+            if max(abs(cx - x) + abs(cy - y), abs(dx - x) + abs(dy - y)) <= 4 * HOP_REACH:
+                found.add(chain_of[cell.name])
+        return len(found)
+
+    hop_names = []
+    far_targets = set()
+
+    def hop_buffers(x, y, ahead):
+        """Buffers on the scan wires from the driver of ahead's scan input to the site, and on to ahead."""
+        cell = layout.cells[ahead]
+        driver, _ = layout.driver(cell.pins["SCD"])
+        legs = []
+        for (x1, y1), (x2, y2) in ((layout.centre(driver), (x, y)), ((x, y), layout.centre(cell))):
+            length = abs(x2 - x1) + abs(y2 - y1)
+            count = max(0, math.ceil(length / HOP_STEP) - 1)
+            names = []
+            for index in range(1, count + 1):
+                # along the leg, first across, then up
+                run = length * index / (count + 1)
+                across = min(run, abs(x2 - x1))
+                px = x1 + math.copysign(across, x2 - x1)
+                py = y1 + math.copysign(run - across, y2 - y1)
+                name = f"scan_hop_spare_{len(hop_names)}"
+                hop_names.append(name)
+                put(name, HOP_BUFFER, px, py)
+                names.append(name)
+            legs.append(names)
+        return legs
+
     runs = defaultdict(list)
     unchained = []
-    for line in site_lines:
+    for line in sorted(site_lines, key=chains_in_reach):
         name, tree, leaf, sibling, x, y = line
         best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree])
-        if best is None and any(CLOCK_OF[flop_tree[name]] == CLOCK_OF[tree]
-                                and len(chains[chain_of[name]]) + added[chain_of[name]] + per_site <= longest
-                                for name in chain_of):
-            # a chain of its clock has room, but no hop that short: the site goes
-            unchained.append(line)
-            continue
+        hops = ([], [])
+        if best is None:
+            # No flip-flop of its clock within a short hop in a chain with
+            # room: the site goes ahead of the nearest one at any distance,
+            # with buffers on the new scan wires at most HOP_STEP apart, and
+            # one such site a flip-flop, so that no two long hops run side
+            # by side
+            best = nearest_within(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree]
+                                  and cell.name not in far_targets, math.inf, True)
+            if best is None and CLOCK_OF[tree] == "core_clk":
+                unchained.append(line)
+                continue
+            if best is not None:
+                far_targets.add(best[1])
+                hops = hop_buffers(x, y, best[1])
         if best is None:
             runs[tree].append(line)
             continue
         cost, ahead, chain = best
         added[chain] += per_site
-        line += [ahead, 0]
-        report.append(f"{name}: {sibling + ' beside ' if sibling else ''}leaf {leaf}, chain {chain} ahead of {ahead}")
+        line += [ahead, 0, *hops]
+        report.append(f"{name}: {sibling + ' beside ' if sibling else ''}leaf {leaf}, chain {chain} ahead of {ahead}"
+                      + (f", {len(hops[0]) + len(hops[1])} scan buffers" if hops[0] or hops[1] else ""))
+    # A tree's sites go as one run where one hop reaches them all, else
+    # each site as a run of its own with its own lockup latch
+    groups = []
     for tree, lines in runs.items():
         x = sum(line[4] for line in lines) / len(lines)
         y = sum(line[5] for line in lines) / len(lines)
         best = nearest_place(x, y, per_site * len(lines), lambda cell: CLOCK_OF[flop_tree[cell.name]] == "core_clk")
-        if best is None:
-            sys.exit(f"tree {tree}: no chain has room for its spares")
-        cost, ahead, chain = best
+        if best is not None:
+            groups.append((lines, best))
+            continue
+        for line in lines:
+            best = nearest_place(line[4], line[5], per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == "core_clk")
+            if best is None:
+                unchained.append(line)
+            else:
+                groups.append(([line], best))
+    for lines, (cost, ahead, chain) in groups:
         added[chain] += per_site * len(lines)
         # the run ends at the site nearest the flip-flop that it goes ahead of
         ax, ay = layout.centre(layout.cells[ahead])
         lines.sort(key=lambda line: -(abs(line[4] - ax) + abs(line[5] - ay)))
         for index, line in enumerate(lines):
-            line += [ahead, int(index == len(lines) - 1)]
+            line += [ahead, int(index == len(lines) - 1), [], []]
             report.append(f"{line[0]}: leaf {line[2]}, chain {chain} ahead of {ahead}"
                           + (", then a lockup latch" if index == len(lines) - 1 else ""))
     for chain in sorted(chains):
@@ -718,21 +904,21 @@ def main():
     Path(arguments.chain_report).write_text("\n".join(lines) + "\n")
 
     for line in unchained:
-        report.append(f"{line[0]}: no flip-flop of its clock within {4 * HOP_REACH:g} um in a chain with room;"
-                      f" the site is not built")
+        report.append(f"{line[0]}: no flip-flop that it may go ahead of within {4 * HOP_REACH:g} um in a chain"
+                      f" with room; the site is not built")
         site_lines.remove(line)
         for role, master in site:
             for name in (f"{line[0]}_{role}", f"{line[0]}_{role}_tie"):
                 places[:] = [place for place in places if place[0] != name]
         if line[3]:
             places[:] = [place for place in places if place[0] != line[3]]
-    in_runs = {id(line) for lines in runs.values() for line in lines}
+    in_runs = {id(line) for lines, _ in groups for line in lines}
     ordered = [line for line in site_lines if id(line) not in in_runs]
-    for tree, lines in runs.items():
+    for lines, _ in groups:
         ordered += lines
     lockup_count = 0
     site_entries = []
-    for name, tree, leaf, sibling_name, x, y, ahead, lockup in ordered:
+    for name, tree, leaf, sibling_name, x, y, ahead, lockup, hops_in, hops_out in ordered:
         lockup_name = ""
         if lockup:
             lockup_name = f"scan_lockup_spare_{lockup_count}"
@@ -740,7 +926,7 @@ def main():
             # beside the flip-flop that it feeds, since a latch drives less
             # than the spare's flip-flop
             put(lockup_name, "sky130_fd_sc_hd__dlxtn_1", *layout.centre(layout.cells[ahead]))
-        site_entries.append((name, tree, leaf, sibling_name, ahead, lockup_name))
+        site_entries.append((name, tree, leaf, sibling_name, ahead, lockup_name, hops_in, hops_out))
     report.append(f"spare flip-flops on existing leaves: farthest {farthest[0]:.1f} um from their leaf buffer")
 
     largest = 0.0
@@ -766,8 +952,9 @@ def main():
         for name, x, y in cluster_lines:
             tcl.write(f"  {name}\n")
         tcl.write("}\nset spare_sites {\n")
-        for name, tree, leaf, sibling_name, ahead, lockup_name in site_entries:
-            tcl.write(f"  {{{name} {tree} {{{escape(leaf)}}} {{{sibling_name}}} {{{escape(ahead)}}} {{{lockup_name}}}}}\n")
+        for name, tree, leaf, sibling_name, ahead, lockup_name, hops_in, hops_out in site_entries:
+            tcl.write(f"  {{{name} {tree} {{{escape(leaf)}}} {{{sibling_name}}} {{{escape(ahead)}}} {{{lockup_name}}}"
+                      f" {{{' '.join(hops_in)}}} {{{' '.join(hops_out)}}}}}\n")
         tcl.write("}\n")
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))

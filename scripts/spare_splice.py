@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Splice the routed wiring of the changed nets into the placed DEF.
+"""Splice the routed wiring of the named nets into the placed DEF.
 
 Every other net keeps the entry of the placed DEF, wiring and all, byte for
 byte. The cells come from the routed DEF, which may add antenna diodes.
@@ -42,7 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
+    parser.add_argument("--nets", required=True, help="names of the nets to take from the routed DEF, one a line")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
