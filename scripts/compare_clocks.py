@@ -163,8 +163,14 @@ def compare_sinks(before, after, limit, lines, failures):
     lines.append("")
 
 
-def compare_ports(before, after, limit, lines, failures):
-    lines.append(f"Port slack, after minus before (ps), limit {limit * 1000:.1f} ps")
+def scan_ports(ports):
+    """The scan ports of a port table, and the rest."""
+    scan = {port: entry for port, entry in ports.items() if port_group(port, entry["direction"]).startswith("scan ")}
+    return scan, {port: entry for port, entry in ports.items() if port not in scan}
+
+
+def compare_ports(before, after, limit, lines, failures, title="Port slack, after minus before (ps)"):
+    lines.append(f"{title}, limit {limit * 1000:.1f} ps")
     lines.append(f"{'ports':<14} {'check':<6} {'corner':<6} {'timed':>6} {'change':>8}  port")
     common = [port for port in before if port in after]
     groups = defaultdict(list)
@@ -206,6 +212,8 @@ def main():
     parser.add_argument("--after-sinks", required=True, help="sink arrivals of the later layout (CSV)")
     parser.add_argument("--before-ports", required=True, help="port slacks of the earlier layout (CSV)")
     parser.add_argument("--after-ports", required=True, help="port slacks of the later layout (CSV)")
+    parser.add_argument("--before-shift-ports", help="port slacks of the earlier layout in shift mode (CSV)")
+    parser.add_argument("--after-shift-ports", help="port slacks of the later layout in shift mode (CSV)")
     parser.add_argument("--sink-limit", type=float, required=True, help="largest arrival change allowed (ns)")
     parser.add_argument("--port-limit", type=float, required=True, help="largest slack change allowed (ns)")
     parser.add_argument("--report", help="also write the comparison to this file")
@@ -219,7 +227,28 @@ def main():
         failures.append(str(error))
     else:
         compare_sinks(before_sinks, after_sinks, args.sink_limit, lines, failures)
-        compare_ports(before_ports, after_ports, args.port_limit, lines, failures)
+        if (args.before_shift_ports is None) != (args.after_shift_ports is None):
+            failures.append("shift-mode port slacks given for one layout only")
+        elif args.before_shift_ports is None:
+            compare_ports(before_ports, after_ports, args.port_limit, lines, failures)
+        else:
+            # The scan ports carry data in shift mode alone. In func mode
+            # their budget stands against the layout's mean clock arrival,
+            # which every new sink moves: those figures are shown, not judged.
+            try:
+                before_shift, _ = scan_ports(read_ports(args.before_shift_ports))
+                after_shift, _ = scan_ports(read_ports(args.after_shift_ports))
+            except BadInput as error:
+                failures.append(str(error))
+            else:
+                before_func_scan, before_rest = scan_ports(before_ports)
+                after_func_scan, after_rest = scan_ports(after_ports)
+                if not before_shift or set(before_shift) != set(before_func_scan):
+                    failures.append("the shift-mode port slacks do not hold the scan ports of the func mode")
+                compare_ports({**before_rest, **before_shift}, {**after_rest, **after_shift}, args.port_limit,
+                              lines, failures, "Port slack, after minus before (ps), scan ports in shift mode")
+                compare_ports(before_func_scan, after_func_scan, args.port_limit, lines, [],
+                              "Scan ports in func mode, not judged (budget against the mean clock arrival)")
 
     lines.extend(f"FAIL  {failure}" for failure in failures)
     lines.append("FAIL" if failures else "PASS")

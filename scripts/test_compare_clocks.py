@@ -14,10 +14,12 @@ SINK_SHIFT = 0.025
 PORT_SHIFT = 0.006
 
 
-def run_check(sinks, ports, after_sinks, after_ports, sink_limit, port_limit):
+def run_check(sinks, ports, shift, after_sinks, after_ports, after_shift, sink_limit, port_limit):
     command = [sys.executable, CHECK, "--before-sinks", sinks, "--after-sinks", after_sinks,
                "--before-ports", ports, "--after-ports", after_ports,
                "--sink-limit", str(sink_limit), "--port-limit", str(port_limit)]
+    if shift:
+        command += ["--before-shift-ports", shift, "--after-shift-ports", after_shift]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -66,6 +68,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sinks", required=True, help="sink arrivals of one layout (CSV)")
     parser.add_argument("--ports", required=True, help="port slacks of the same layout (CSV)")
+    parser.add_argument("--shift-ports", help="port slacks of the same layout in shift mode (CSV)")
     parser.add_argument("--sink-limit", type=float, required=True)
     parser.add_argument("--port-limit", type=float, required=True)
     arguments = parser.parse_args()
@@ -83,7 +86,7 @@ def main():
     try:
         untimed = [list(row) for row in ports]
         untimed[moved_port][-1] = "none"
-        good = (arguments.sinks, arguments.ports)
+        good = (arguments.sinks, arguments.ports, arguments.shift_ports)
         cases = [
             # name, after sinks, after ports, expected exit, texts that the one FAIL line must hold
             ("layout against itself", *good, 0, ()),
@@ -104,9 +107,31 @@ def main():
             (f"{port_name} without a path", arguments.sinks, write(untimed, work, "ports_untimed.csv"), 1,
              (f"gains or loses a path: {port_name} ",)),
         ]
+        if arguments.shift_ports:
+            # In shift mode a scan port is judged; in func mode its budget
+            # follows the mean clock arrival, and a move there is shown only
+            shift = read(arguments.shift_ports)
+            scan_row = next(index for index, row in enumerate(shift[1:], 1)
+                            if row[0].startswith("scan_in") and row[-1] != "none")
+            func_row = next(index for index, row in enumerate(ports[1:], 1)
+                            if row[0].startswith("scan_in") and row[-1] != "none")
+            cases += [
+                (f"{shift[scan_row][0]} slack {PORT_SHIFT * 1000:.0f} ps less in shift mode",
+                 arguments.sinks, arguments.ports,
+                 write(shifted(shift, scan_row, -PORT_SHIFT), work, "shift_moved.csv"), 1,
+                 (f"scan input {shift[scan_row][3]} at {shift[scan_row][2]}: 1 of ",)),
+                (f"{ports[func_row][0]} slack {PORT_SHIFT * 1000:.0f} ps less in func mode, shown only",
+                 arguments.sinks, write(shifted(ports, func_row, -PORT_SHIFT), work, "func_scan_moved.csv"),
+                 arguments.shift_ports, 0, ()),
+                ("shift-mode file without scan ports", arguments.sinks, arguments.ports,
+                 write([row for row in shift if not row[0].startswith("scan")], work, "shift_no_scan.csv"), 1,
+                 ("ports of the before set are missing after: scan_en",)),
+            ]
         failed = 0
-        for name, after_sinks, after_ports, expected, texts in cases:
-            status, output = run_check(*good, after_sinks, after_ports, arguments.sink_limit, arguments.port_limit)
+        for name, after_sinks, after_ports, *rest in cases:
+            after_shift, expected, texts = rest if len(rest) == 3 else (arguments.shift_ports, *rest)
+            status, output = run_check(*good, after_sinks, after_ports, after_shift, arguments.sink_limit,
+                                       arguments.port_limit)
             lines = output.strip().splitlines()
             misses = [line for line in lines if line.startswith("FAIL  ")]
             if expected == 0:
