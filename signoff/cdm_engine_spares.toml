@@ -17,49 +17,58 @@ reason = "release 1.2 adds spare gate clusters and spare flip-flops to the route
 except = [
   # the spares: gate clusters and flip-flop sites, named spare_<region>_<n>_<role>
   "spare_*",
-  # new leaf buffers for spare flip-flops that no free-running leaf of their
-  # tree reaches, each fed from the net of an existing leaf beside it
+  # new leaf buffers for spare flip-flops where no leaf can take a site
+  # within its load budget, each fed from the net of an existing leaf beside it
   "eco2_clock_leaf_*",
   # the lockup latch behind the host_clk spares, which enter a core_clk chain
   "scan_lockup_spare_*",
+  # buffers on the long scan hops to sites that no chain with room reaches
+  # within 320 um
+  "scan_hop_spare_*",
   # registers of 1.1 whose scan input now comes from a spare, written by scripts/spare_frozen_except.py
-  "g_code[0].u_hist_bank.history_word[1][17]",
-  "g_code[0].u_hist_bank.write_address[4]",
-  "g_code[1].u_hist_bank.bin3[7]",
+  "g_code[0].u_hist_bank.history_word[0][16]",
+  "g_code[0].u_hist_bank.history_word[3][24]",
+  "g_code[0].u_hist_bank.word5[19]",
+  "g_code[1].u_hist_bank.history_word[1][3]",
+  "g_code[1].u_hist_bank.history_word[2][0]",
   "g_code[1].u_hist_bank.hits[0]",
-  "g_code[1].u_hist_bank.read_data[6]",
-  "g_code[1].u_hist_bank.read_data[9]",
   "g_code[1].u_hist_bank.write_mask[0]",
-  "g_code[2].u_hist_bank.bin3[6]",
-  "g_code[2].u_hist_bank.bin5[8]",
-  "g_code[2].u_hist_bank.read_data[1]",
+  "g_code[2].u_hist_bank.history_word[0][25]",
+  "g_code[2].u_hist_bank.word6[22]",
+  "g_code[2].u_hist_bank.word6[26]",
   "g_code[3].u_hist_bank.history_address[1][2]",
-  "g_code[3].u_hist_bank.history_word[0][5]",
-  "g_code[3].u_hist_bank.history_word[2][14]",
+  "g_code[3].u_hist_bank.history_word[0][9]",
+  "g_code[3].u_hist_bank.word5[8]",
   "g_code[3].u_hist_bank.write_mask[1]",
+  "u_code_table.front_offsets[11]",
+  "u_code_table.front_offsets[14]",
   "u_code_table.front_offsets[9]",
+  "u_config.half_record[0][17]",
+  "u_config.half_record[0][21]",
+  "u_config.half_record[1][16]",
+  "u_config.half_record[1][17]",
+  "u_config.half_record[1][28]",
   "u_config.last_bin[1]",
   "u_intake.u_parser.register_data[13]",
-  "u_intake.u_stamp_fifo.memory[7][1]",
-  "u_intake.u_stamp_fifo.u_ts_status_sync.q[1]",
-  "u_readout.best_raw[1][14]",
-  "u_readout.best_raw[3][14]",
-  "u_readout.best_weight[2][5]",
+  "u_intake.u_stamp_fifo.ts_block",
+  "u_intake.u_stamp_fifo.u_read_pointer_sync.q[0]",
+  "u_readout.best_raw[3][13]",
+  "u_readout.best_weight[0][2]",
   "u_readout.read_bin[2]",
-  "u_reassign.digit6[2][0][0]",
+  "u_reassign.digit6[2][0][3]",
+  "u_reassign.tripled6[2][0]",
   "u_reassign.tripled6[3][0]",
   "u_reassign.valid5[1]",
-  "u_reassign.valid6[1]",
-  "u_result_fifo.memory[12][30]",
   "u_result_fifo.memory[14][14]",
-  "u_result_fifo.memory[9][16]",
-  "u_result_fifo.u_read_sync.meta[4]",
-  "u_result_fifo.u_read_sync.q[2]",
+  "u_result_fifo.memory[14][30]",
+  "u_result_fifo.memory[8][29]",
+  "u_result_fifo.memory[9][18]",
   # end of the registers
 ]
 
-# No cell of 1.1 moves or changes size; the cells added are the spares and
-# their leaf buffers and lockup latch
+# No cell of 1.1 moves or changes size; the cells added are the spares,
+# their leaf buffers, scan-hop buffers and lockup latch (the plan's 1,099
+# cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -70,12 +79,13 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 983
+max = 1099
 
 # only the nets that gain or lose a pin: ties, scan hops and clock leaves
+# (483, of which the 41 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 385
+max = 483
 
 [[mode]]
 name = "func"
