@@ -24,6 +24,13 @@ SPARE_LEAF_DISTANCE = 20
 SPARE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_4
 SPARE_LEAF_BUDGET = 0.012
 
+# A new leaf net longer than this (um) takes the larger buffer: clkbuf_4
+# left 13 spare clock pins over the 150 ps slew limit at tt on nets of 250
+# to 360 um, and a spare on a 139 um net 22 ps past the core_clk skew
+# target at ss (run r21)
+SPARE_LONG_LEAF_NET = 100
+SPARE_LONG_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
+
 # The same for a leaf that clocks a register at a port (ns): 5 ps against
 # release 1.1, less what the port paths moved otherwise in run r21
 SPARE_PORT_BUDGET = 0.003

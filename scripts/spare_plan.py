@@ -440,6 +440,8 @@ def main():
     tie_master = settings["SPARE_FLOP_TIE"]
     trees = settings["SPARE_TREES"].split()
     leaf_cell = settings["SPARE_LEAF_CELL"]
+    long_leaf_cell = settings["SPARE_LONG_LEAF_CELL"]
+    long_leaf_net = float(settings["SPARE_LONG_LEAF_NET"])
     budget = 1000 * float(settings["SPARE_LEAF_BUDGET"])
     port_budget = 1000 * float(settings["SPARE_PORT_BUDGET"])
 
@@ -542,13 +544,14 @@ def main():
     farthest = [0.0]
 
     def place_site(name, tree, leaf, sibling, x, y):
-        """Cells of a flip-flop site: the site's line, with the centre of its flip-flops."""
+        """Cells of a flip-flop site: the site's line, with the centre of its flip-flops.
+        sibling is the new leaf's cell, or empty for a site on the leaf's own net."""
         lx, ly = layout.centre(leaf)
         sibling_name = ""
         if sibling:
             sibling_name = f"eco2_clock_leaf_{len(sibling_names)}"
             sibling_names.append(sibling_name)
-            put(sibling_name, leaf_cell, lx, ly)
+            put(sibling_name, sibling, lx, ly)
         else:
             x, y = lx, ly
         centres = []
@@ -617,10 +620,9 @@ def main():
     # than the budget for all of it.
     all_leaves = [leaf for tree in leaves for leaf in leaves[tree].values()] \
         + [leaf for tree in port_leaf_cells for leaf in port_leaf_cells[tree].values()]
-    clock_masters = {leaf.master for leaf in all_leaves} | {leaf_cell}
+    clock_masters = {leaf.master for leaf in all_leaves} | {leaf_cell, long_leaf_cell}
     liberty = read_liberty(arguments.liberty, clock_masters | {master for _, master in site})
     site_load = sum(liberty[master]["pins"]["CLK"] for _, master in site)
-    child_load = liberty[leaf_cell]["pins"]["A"]
 
     def net_load(net):
         pins = 0.0
@@ -642,17 +644,24 @@ def main():
         distance = sites_free.room_for(site_masters, *layout.centre(leaf), leaf_distance)
         return None if distance is None else leaf_change(leaf, gain(site_load, distance))
 
-    def child_distance(leaf):
+    def child_cell(leaf, x, y):
+        # a new leaf net longer than SPARE_LONG_LEAF_NET takes the larger
+        # buffer, which keeps the clock slew limit at its far end
+        lx, ly = layout.centre(leaf)
+        return long_leaf_cell if abs(lx - x) + abs(ly - y) > long_leaf_net else leaf_cell
+
+    def child_distance(leaf, master):
         x, y = layout.centre(leaf)
-        place = sites_free.place(leaf_cell, x, y, commit=False, farthest=leaf_distance)
+        place = sites_free.place(master, x, y, commit=False, farthest=leaf_distance)
         if place is None:
             return None
-        width, height = layout.masters[leaf_cell]["size"]
+        width, height = layout.masters[master]["size"]
         return abs(place[0] + width / 2 - x) + abs(place[1] + height / 2 - y)
 
-    def child_change(leaf):
-        distance = child_distance(leaf)
-        return None if distance is None else leaf_change(leaf, gain(child_load, distance))
+    def child_change(leaf, master=None):
+        master = master or leaf_cell
+        distance = child_distance(leaf, master)
+        return None if distance is None else leaf_change(leaf, gain(liberty[master]["pins"]["A"], distance))
 
     gained = defaultdict(float)
     site_area = area_of(site)
@@ -676,7 +685,7 @@ def main():
         for number, (x, y, leaf) in enumerate(sorted(chosen), 1):
             gained[layout.cells[leaf].pins.get("X")] += gain(site_load,
                                                                sites_free.room_for(site_masters, x, y, leaf_distance))
-            site_lines.append(place_site(f"spare_{tree}_{number}", tree, layout.cells[leaf], False, x, y))
+            site_lines.append(place_site(f"spare_{tree}_{number}", tree, layout.cells[leaf], "", x, y))
 
         # Flip-flops that no free-running leaf reaches (those of a sub-gate
         # whose own leaves lie far from the root's) get sites of their own,
@@ -711,10 +720,10 @@ def main():
             # budget, since its arrival is the port's timing.
             parents = [leaf for leaf in leaves[tree].values()
                        if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
-                       and (child_change(leaf) or budget + 1) <= budget]
+                       and (child_change(leaf, child_cell(leaf, x, y)) or budget + 1) <= budget]
             parents += [leaf for leaf in port_leaf_cells[tree].values()
                         if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
-                        and (child_change(leaf) or port_budget + 1) <= port_budget]
+                        and (child_change(leaf, child_cell(leaf, x, y)) or port_budget + 1) <= port_budget]
             if not parents:
                 report.append(f"{tree}: no leaf away from crowded wiring, with load to spare, for a new leaf"
                               f" near ({x:.0f}, {y:.0f})")
@@ -724,8 +733,9 @@ def main():
                 report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um of"
                               f" ({x:.0f}, {y:.0f}) to take a sibling")
                 continue
-            gained[parent.pins.get("X")] += gain(child_load, child_distance(parent))
-            site_lines.append(place_site(f"spare_{tree}_{number}", tree, parent, True, x, y))
+            master = child_cell(parent, x, y)
+            gained[parent.pins.get("X")] += gain(liberty[master]["pins"]["A"], child_distance(parent, master))
+            site_lines.append(place_site(f"spare_{tree}_{number}", tree, parent, master, x, y))
             sites_free.limit = limit
         report.append(f"tree {tree}: {len(tree_flops[tree])} flip-flops, {len(leaves[tree])} free-running leaves,"
                       f" {len(chosen)} sites on leaves, {len(siblings)} on new sibling leaves")
@@ -762,7 +772,9 @@ def main():
     def nearest_within(x, y, size, usable, hop_reach, strict):
         best = None
         for cell in flops:
-            if cell.name not in chain_of or not usable(cell):
+            # one site or run ahead of a flip-flop, so that every new scan
+            # wire runs between the places it was planned for
+            if cell.name not in chain_of or cell.name in taken_ahead or not usable(cell):
                 continue
             chain = chain_of[cell.name]
             if len(chains[chain]) + added[chain] + size > longest:
@@ -778,10 +790,19 @@ def main():
             driver, _ = layout.driver(cell.pins["SCD"])
             if driver is None or driver == "PIN":
                 continue
+            # a synchroniser's first stage feeds its second stage alone
+            source = driver
+            while not layout.is_flop(source) and "A" in source.pins:
+                source, _ = layout.driver(source.pins["A"])
+                if source in (None, "PIN"):
+                    break
+            if source not in (None, "PIN") and ".meta" in source.name:
+                continue
             dx, dy = layout.centre(driver)
             # A logic net that also feeds the next scan input is never cut:
-            # it would be routed again, under the logic's own load, and ran
-            # 100 um along the scan-enable tree (run r21)
+            # routed again under the logic's own load, such nets ran along
+            # the scan-enable tree and a scan input's port net and moved
+            # their timing by up to 7 ps (run r21)
             if len(layout.nets[cell.pins["SCD"]]) > 2:
                 continue
             if strict and (sites_free.crowded(cx, cy) > sites_free.limit
@@ -813,7 +834,7 @@ def main():
         return len(found)
 
     hop_names = []
-    far_targets = set()
+    taken_ahead = set()
 
     def hop_buffers(x, y, ahead):
         """Buffers on the scan wires from the driver of ahead's scan input to the site, and on to ahead."""
@@ -846,22 +867,20 @@ def main():
         if best is None:
             # No flip-flop of its clock within a short hop in a chain with
             # room: the site goes ahead of the nearest one at any distance,
-            # with buffers on the new scan wires at most HOP_STEP apart, and
-            # one such site a flip-flop, so that no two long hops run side
-            # by side
-            best = nearest_within(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree]
-                                  and cell.name not in far_targets, math.inf, True)
+            # with buffers on the new scan wires at most HOP_STEP apart
+            best = nearest_within(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
+                                  math.inf, True)
             if best is None and CLOCK_OF[tree] == "core_clk":
                 unchained.append(line)
                 continue
             if best is not None:
-                far_targets.add(best[1])
                 hops = hop_buffers(x, y, best[1])
         if best is None:
             runs[tree].append(line)
             continue
         cost, ahead, chain = best
         added[chain] += per_site
+        taken_ahead.add(ahead)
         line += [ahead, 0, *hops]
         report.append(f"{name}: {sibling + ' beside ' if sibling else ''}leaf {leaf}, chain {chain} ahead of {ahead}"
                       + (f", {len(hops[0]) + len(hops[1])} scan buffers" if hops[0] or hops[1] else ""))
@@ -874,6 +893,8 @@ def main():
         best = nearest_place(x, y, per_site * len(lines), lambda cell: CLOCK_OF[flop_tree[cell.name]] == "core_clk")
         if best is not None:
             groups.append((lines, best))
+            added[best[2]] += per_site * len(lines)
+            taken_ahead.add(best[1])
             continue
         for line in lines:
             best = nearest_place(line[4], line[5], per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == "core_clk")
@@ -881,8 +902,9 @@ def main():
                 unchained.append(line)
             else:
                 groups.append(([line], best))
+                added[best[2]] += per_site
+                taken_ahead.add(best[1])
     for lines, (cost, ahead, chain) in groups:
-        added[chain] += per_site * len(lines)
         # the run ends at the site nearest the flip-flop that it goes ahead of
         ax, ay = layout.centre(layout.cells[ahead])
         lines.sort(key=lambda line: -(abs(line[4] - ax) + abs(line[5] - ay)))

@@ -22,12 +22,11 @@ except = [
   "eco2_clock_leaf_*",
   # the lockup latch behind the host_clk spares, which enter a core_clk chain
   "scan_lockup_spare_*",
-  # buffers on the long scan hops to sites that no chain with room reaches
-  # within 320 um
-  "scan_hop_spare_*",
   # registers of 1.1 whose scan input now comes from a spare, written by scripts/spare_frozen_except.py
+  "g_code[0].u_hist_bank.bin5[3]",
   "g_code[0].u_hist_bank.history_word[0][16]",
   "g_code[0].u_hist_bank.history_word[3][24]",
+  "g_code[0].u_hist_bank.history_word[3][27]",
   "g_code[0].u_hist_bank.word5[19]",
   "g_code[1].u_hist_bank.history_word[1][3]",
   "g_code[1].u_hist_bank.history_word[2][0]",
@@ -39,7 +38,6 @@ except = [
   "g_code[3].u_hist_bank.history_address[1][2]",
   "g_code[3].u_hist_bank.history_word[0][9]",
   "g_code[3].u_hist_bank.word5[8]",
-  "g_code[3].u_hist_bank.write_mask[1]",
   "u_code_table.front_offsets[11]",
   "u_code_table.front_offsets[14]",
   "u_code_table.front_offsets[9]",
@@ -48,17 +46,17 @@ except = [
   "u_config.half_record[1][16]",
   "u_config.half_record[1][17]",
   "u_config.half_record[1][28]",
+  "u_config.half_record[1][29]",
   "u_config.last_bin[1]",
   "u_intake.u_parser.register_data[13]",
-  "u_intake.u_stamp_fifo.ts_block",
-  "u_intake.u_stamp_fifo.u_read_pointer_sync.q[0]",
   "u_readout.best_raw[3][13]",
-  "u_readout.best_weight[0][2]",
   "u_readout.read_bin[2]",
   "u_reassign.digit6[2][0][3]",
+  "u_reassign.digit6[3][2][1]",
   "u_reassign.tripled6[2][0]",
   "u_reassign.tripled6[3][0]",
   "u_reassign.valid5[1]",
+  "u_result_fifo.memory[12][30]",
   "u_result_fifo.memory[14][14]",
   "u_result_fifo.memory[14][30]",
   "u_result_fifo.memory[8][29]",
@@ -67,7 +65,7 @@ except = [
 ]
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
-# their leaf buffers, scan-hop buffers and lockup latch (the plan's 1,099
+# their leaf buffers, scan-hop buffers and lockup latch (the plan's 1,068
 # cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
@@ -79,13 +77,13 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1099
+max = 1068
 
 # only the nets that gain or lose a pin: ties, scan hops and clock leaves
-# (483, of which the 41 leaf nets keep their wiring and gain a stub)
+# (438, of which the 36 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 483
+max = 438
 
 [[mode]]
 name = "func"
@@ -150,7 +148,7 @@ reason = "reserved bits of every stream word type, ignored by the parser"
 scheme = "other"
 from = [
   # registers of 1.1 ahead of a run of host_clk spares, written by scripts/spare_frozen_except.py
-  "g_code[2].u_hist_bank.history_word[3][23]",
+  "u_result_fifo.memory[9][18]",
   # end of the crossing registers
 ]
 to = ["spare_host_*"]
