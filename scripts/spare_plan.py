@@ -33,9 +33,14 @@ CROWD_BIN = 20.0
 HOP_REACH = 80.0
 
 # Where no short hop reaches a chain with room, the new scan wires take a
-# buffer every HOP_STEP um, within the reach of a spare's output (r19)
-HOP_STEP = 300.0
-HOP_BUFFER = "sky130_fd_sc_hd__buf_2"
+# buffer HOP_START um from the driver, so that a spare's output drives a
+# short wire only (one of 300 um through the result FIFO reached 1.2 ns of
+# slew, run r21), and then one every HOP_STEP um
+HOP_START = 10.0
+# Largest share of the tracks taken by the held wiring along a buffered hop
+HOP_PATH_LIMIT = 0.8
+HOP_STEP = 250.0
+HOP_BUFFER = "sky130_fd_sc_hd__buf_4"
 
 # Longest new leaf net from a sibling leaf buffer to its spare flip-flops (um)
 SIBLING_REACH = 400.0
@@ -769,6 +774,17 @@ def main():
                 return best
         return None
 
+    def crowded_path(x1, y1, x2, y2):
+        """Whether the path across, then up, from (x1, y1) to (x2, y2) meets crowded wiring."""
+        length = abs(x2 - x1) + abs(y2 - y1)
+        for step in range(int(length // 10) + 1):
+            run = min(length, 10.0 * step)
+            across = min(run, abs(x2 - x1))
+            if sites_free.crowded(x1 + math.copysign(across, x2 - x1),
+                                  y1 + math.copysign(run - across, y2 - y1)) > HOP_PATH_LIMIT:
+                return True
+        return False
+
     def nearest_within(x, y, size, usable, hop_reach, strict):
         best = None
         for cell in flops:
@@ -810,6 +826,10 @@ def main():
                 continue
             if abs(cx - x) + abs(cy - y) > hop_reach or abs(dx - x) + abs(dy - y) > hop_reach:
                 continue
+            # a buffered hop keeps out of crowded wiring all along, where
+            # its buffers found no room for their wires (run r21)
+            if hop_reach > 4 * HOP_REACH and (crowded_path(dx, dy, x, y) or crowded_path(x, y, cx, cy)):
+                continue
             cost = abs(cx - x) + abs(cy - y) + abs(dx - x) + abs(dy - y)
             cost += TREE_PENALTY if flop_tree[cell.name] != tree else 0
             if best is None or cost < best[0]:
@@ -843,11 +863,16 @@ def main():
         legs = []
         for (x1, y1), (x2, y2) in ((layout.centre(driver), (x, y)), ((x, y), layout.centre(cell))):
             length = abs(x2 - x1) + abs(y2 - y1)
-            count = max(0, math.ceil(length / HOP_STEP) - 1)
+            # a leg that a spare's output reaches takes none; a longer one
+            # takes the first beside its driver and then one every HOP_STEP
+            runs = []
+            if length > 4 * HOP_REACH:
+                runs = [HOP_START]
+                while runs[-1] + HOP_STEP < length - HOP_START:
+                    runs.append(runs[-1] + HOP_STEP)
             names = []
-            for index in range(1, count + 1):
+            for run in runs:
                 # along the leg, first across, then up
-                run = length * index / (count + 1)
                 across = min(run, abs(x2 - x1))
                 px = x1 + math.copysign(across, x2 - x1)
                 py = y1 + math.copysign(run - across, y2 - y1)

@@ -33,7 +33,6 @@ except = [
   "g_code[1].u_hist_bank.hits[0]",
   "g_code[1].u_hist_bank.write_mask[0]",
   "g_code[2].u_hist_bank.history_word[0][25]",
-  "g_code[2].u_hist_bank.word6[22]",
   "g_code[2].u_hist_bank.word6[26]",
   "g_code[3].u_hist_bank.history_address[1][2]",
   "g_code[3].u_hist_bank.history_word[0][9]",
@@ -57,15 +56,15 @@ except = [
   "u_reassign.tripled6[3][0]",
   "u_reassign.valid5[1]",
   "u_result_fifo.memory[12][30]",
-  "u_result_fifo.memory[14][14]",
   "u_result_fifo.memory[14][30]",
+  "u_result_fifo.memory[8][18]",
   "u_result_fifo.memory[8][29]",
   "u_result_fifo.memory[9][18]",
   # end of the registers
 ]
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
-# their leaf buffers, scan-hop buffers and lockup latch (the plan's 1,068
+# their leaf buffers, scan-hop buffers and lockup latch (the plan's 1,083
 # cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
@@ -77,13 +76,13 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1068
+max = 1083
 
 # only the nets that gain or lose a pin: ties, scan hops and clock leaves
-# (438, of which the 36 leaf nets keep their wiring and gain a stub)
+# (449, of which the 35 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 438
+max = 449
 
 [[mode]]
 name = "func"
