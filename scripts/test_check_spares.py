@@ -114,10 +114,16 @@ def damage(text, dont_touch, folder):
     layout.nets = layout.nets.replace(f"( {cluster}_inv_b ", f"( {cluster}_inv_c ")
     save("unknown_role", layout, "spare names")
 
+    # a spare on a leaf net of 1.1, since the distance of those on new
+    # leaves is that of the new leaf from its feeder
     layout = Layout(text)
+    on_leaf = [name for name in re.findall(r"^\s*- (spare_[a-z][a-z0-9]*_\d+_reset) ", layout.head, re.M)
+               if (layout.net_of(name, "CLK") or "").startswith("clknet_leaf_")]
+    if not on_leaf:
+        raise LookupError("no spare flip-flop hangs on a leaf net of 1.1")
     die_x = int(re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", text)[1])
-    at = int(re.search(rf"^\s*- {flop} \S+ .*?\( (-?\d+) ", layout.head, re.M)[1])
-    layout.move(flop, 300000 if at + 300000 < die_x else -300000)
+    at = int(re.search(rf"^\s*- {on_leaf[0]} \S+ .*?\( (-?\d+) ", layout.head, re.M)[1])
+    layout.move(on_leaf[0], 300000 if at + 300000 < die_x else -300000)
     save("spare_flop_far_from_leaf", layout, "site near leaf")
 
     layout = Layout(text)
