@@ -371,30 +371,32 @@ is named. The status column says what has run on the design as it stands.
        ss; r17 saw 193 and 248 ps of clock slew on new registers 416 um from
        their leaf.
      - high
-     - Each spare flip-flop stands within 60 um of the leaf buffer that it
-       joins. Where no leaf reaches, a new leaf buffer stands beside a leaf
-       of the tree and is fed from that leaf's net, since a pin on the
-       parent net had it routed again with detours of up to 600 ps (Spare
-       cells; run r19).
+     - A leaf net that gains pins keeps its wiring and gains a stub, and
+       takes only the load that its buffer's slow delay table turns into
+       12 ps or less. A site stands within 20 um of its leaf buffer; where
+       no leaf can take it, a new leaf buffer (clkbuf_4, clkbuf_8 past
+       100 um) beside a leaf and fed from its net takes the site. Fed from
+       the parent net, new leaves had the upper clock nets laid anew (Spare
+       cells; runs r19 and r21).
      - Clock comparison by region against 1.1 at ss and ff, every sink of
-       1.1 within 20 ps (check-clock-moves); spare check, leaf distance.
-     - not met: 113 sinks on the 34 leaf nets that took spares move by
-       more than 20 ps at ss (61.5 ps at most); the 3,479 on held nets by
-       7.7 ps at most (r20)
+       1.1 within 20 ps (check-clock-moves); spare check, leaf distance;
+       the stage's own check that every old shape of those nets stays.
+     - met: every sink of 1.1 within 11.7 ps at ss and 5.2 ps at ff (r22)
    * - 28
      - Release 1.2: the router moves unchanged neighbours and clock trunks.
        r18 routed 2,332 unchanged nets again, and host_clk's latest sink
        moved 26 ps with no host_clk sink added.
      - high
      - Every net whose connections do not change is held as special wiring
-       in a routing session of its own, and only the changed nets' new
-       wiring is spliced into the placed layout. Spares stand only where
-       their met1 and pin access keep clear of the held wiring.
+       in the routing sessions, and only the changed nets' wiring is
+       spliced into the placed layout. Spares stand only where their met1
+       and pin access keep clear of the held wiring, and 2 um clear of the
+       port paths, which with the clock trunks keep new wires 0.8 um off.
      - Frozen figures (nets rerouted equal to the changed nets); clock
-       arrival comparison; port slack within 5 ps of 1.1.
-     - held: 385 nets routed, exactly the changed ones, the others byte
-       for byte (r20); port slack moves by up to 34.7 ps through the
-       leaves that took spares, not met
+       arrival comparison; port slack within 5 ps of 1.1, the scan ports in
+       shift mode.
+     - met: 449 nets routed, exactly the changed ones, the others byte for
+       byte; port slack within 4.0 ps (r22)
    * - 29
      - Release 1.2: balancing the chains to within one flip-flop would move
        flip-flops of 1.1 between chains, with long scan hops, new lockup
@@ -402,11 +404,12 @@ is named. The status column says what has run on the design as it stands.
      - medium
      - The stitching of 1.1 stays. Each site goes ahead of the nearest
        flip-flop of its clock in a chain that stays no longer than 508, on
-       a scan hop of its own; host_clk's spares enter a core_clk chain as
-       one run behind one lockup latch.
+       a scan hop of its own, buffered where no such chain lies within
+       320 um; host_clk's spares enter a core_clk chain as one run behind
+       one lockup latch. No spare follows a synchroniser's first stage.
      - Scan-shift simulation of every chain on the 1.2 netlist; shift hold
        at ff in sign-off; spare check, chain order and longest chain.
-     - passes: order of 1.1 kept, chains 470 to 508, scan shift (r20)
+     - passes: order of 1.1 kept, chains 468 to 508, scan shift (r22)
    * - 30
      - Release 1.2: two spare flip-flops per cluster cannot cover seven
        clock trees. A later state bit of ungated readout control would take
@@ -418,15 +421,15 @@ is named. The status column says what has run on the design as it stands.
        own tree within 200 um; the free-running ones count in the idle
        budget.
      - Spare check, reach per tree; idle power on the 1.2 layout.
-     - not met: 254 flip-flops beyond 200 um, gate 1 without a site;
-       idle power 14.0% at ss (r20)
+     - not met: 638 flip-flops beyond 200 um, ts_clk without a site;
+       idle power 13.4% at ss (r22)
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.
      - medium
      - Three unconnected diodes in each gate cluster.
      - Spare check, cluster cells and free diodes.
-     - passes: 186 free diodes in 62 clusters (r20)
+     - passes: 195 free diodes in 65 clusters (r22)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

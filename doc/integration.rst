@@ -9,7 +9,7 @@ tell the chip team what the block expects from the top and what it gives,
 and they go with the hand-off set that ``make handoff`` writes.
 
 The current release is 1.2, the layout of release 1.1 with spare cells for
-metal-only changes (run r20). Release 1.1 is the layout of release 1.0 (run
+metal-only changes (run r22). Release 1.1 is the layout of release 1.0 (run
 r15) with the PEAK_MIN register added by an ECO (run r18). The next two
 sections give what 1.2 and 1.1 change for the chip. Every other figure below
 comes from the layout of r15 or from the sign-off run r15 itself, and holds
@@ -33,59 +33,59 @@ the layout.
 
    * - Item
      - Release 1.1 (r18)
-     - Release 1.2 (r20)
+     - Release 1.2 (r22)
    * - spare gates
      - none
-     - 62 clusters of 9 gates, a tie and 3 diodes (558 gates, dont_touch)
+     - 65 clusters of 9 gates, a tie and 3 diodes (585 gates, dont_touch)
    * - spare flip-flops
      - none
-     - 40 sites of sdfrtp_2 and sdfstp_2 (ungated 10, gate 2 30, gate 3 10,
-       gate 4 12, ts_clk 8, host_clk 10 flip-flops), in the scan chains
+     - 37 sites of sdfrtp_2 and sdfstp_2 (ungated 14, gate 1 6, gate 2 32,
+       gate 3 10, gate 4 10, host_clk 2 flip-flops; none on ts_clk), in the
+       scan chains
    * - cells of the layout that changed
      - 822 added, 280 removed
-     - 983 added (797 without diodes), none removed, moved or resized
+     - 1,083 added (888 without diodes), none removed, moved or resized
    * - nets routed again
      - 3,440
-     - 385, exactly those that gained or lost a pin
+     - 449, exactly those that gained or lost a pin; the 35 clock leaf nets
+       among them keep their wiring and gain a stub
    * - core_clk insertion and skew at ss
      - 2.859 to 3.127 ns, 0.268 ns
-     - 2.860 to 3.433 ns, 0.573 ns
+     - 2.860 to 3.409 ns, 0.549 ns
    * - core_clk insertion and skew at ff
      - 1.030 to 1.144 ns, 0.114 ns
      - 1.030 to 1.242 ns, 0.212 ns
    * - host_clk and ts_clk insertion and skew at ss
      - 2.202 ns, 0.072 ns; 2.397 ns, 0.106 ns
-     - 2.586 ns, 0.455 ns; 2.712 ns, 0.421 ns
+     - 2.524 ns, 0.394 ns; 2.397 ns, 0.107 ns
    * - scan chains
      - 468 to 508
-     - 470, 482, 488, 507, 508, 507, 495 and 483
+     - 468, 474, 484, 507, 508, 507, 501 and 485
    * - idle standard-cell power, ss and ff
      - 13.1% and 12.5%
-     - 14.0% and 13.3% (2.627 of 18.745 mW at ss)
+     - 13.4% and 12.8% (2.518 of 18.795 mW at ss)
    * - power at the workload (estimate)
      - 92.20 mW
-     - 92.73 mW
+     - 92.78 mW
    * - static IR drop, VPWR and VGND
      - 0.816 mV (0.05%), 0.747 mV (0.04%)
      - 0.816 mV (0.05%), 0.747 mV (0.04%)
    * - worst setup and hold slack (sign-off)
      - +0.631 ns, +0.099 ns
-     - +0.633 ns, +0.099 ns
+     - +0.632 ns, +0.097 ns
 
-The latest sinks of each tree are now spare flip-flops on new leaf buffers,
-one level below a leaf of their tree; the earliest sinks and the insertion
-of every existing sink are those of 1.1 to within the moves below. A top
-that balances against the block's clock table should read the 1.2 table,
-whose latest figures include the spares.
+The latest sinks of core_clk and host_clk are now spare flip-flops on new
+leaf buffers, one level below a leaf of their tree; the earliest sinks and
+the insertion of every existing sink are those of 1.1 to within the moves
+below. A top that balances against the block's clock table should read the
+1.2 table, whose latest figures include the spares.
 
-Existing clock sinks moved by at most 7.7 ps at ss, except those on the 34
-leaf nets that gained a spare or a new leaf and were routed again, which
-moved by up to 61.5 ps at ss (host_clk's ``u_result_fifo.reset_delay[0]``)
-and 27.2 ps at ff. The port timing moved with them: stamp_ready by 34.7 ps
-of setup at ss, stamp_valid by 23.3 ps of hold at ss, the result port by
-at most 7.8 ps, and the resets by 10.2 ps. The plan's targets of 20 ps and
-5 ps are not met, and the models of the 1.2 set carry these figures. The
-port budgets of Port budgets still hold.
+Existing clock sinks moved by at most 11.7 ps at ss and 5.2 ps at ff, and
+the port slacks by at most 4.0 ps (the scan ports in shift mode, where they
+carry data), against the plan's 20 ps and 5 ps. In func mode the scan
+ports' budgets count from the mean clock arrival, which the new sinks moved
+by about 8.5 ps at ss; the func figures of those ports moved by up to
+20.5 ps with it. The port budgets of Port budgets still hold.
 
 A metal-only change uses the spares as the specification describes. A gate
 of a cluster is freed by cutting its inputs from the tie; a spare flip-flop

@@ -936,64 +936,97 @@ because a polarity fix often needs one at each end of a net.
 A cluster holds nine gates, a tie cell and three diodes. The gates' inputs
 hang on the tie's low output, their outputs stay open, and every cell of a
 cluster is dont_touch. Clusters stand on free sites of the logic rows so
-that every logic cell has a cluster's centre within 200 um (Manhattan),
-chosen by a greedy cover of the logic cells (tie, fill, tap and diode cells
-count as no logic). The channels between macros take a cluster only for
-cells that nothing else reaches. On the layout of 1.1 this gives 62 clusters
-with 558 gates, 2.7% of the 20,341 logic cells.
+that every logic cell has a cluster within 200 um (Manhattan), chosen by
+a greedy cover of the logic cells (tie, fill, tap and diode cells count as
+no logic) within 180 um of a cluster's point, since a cluster's cells
+spread up to 46 um round it where the wiring of the port paths keeps them
+off. The channels between macros take a cluster only for cells that nothing
+else reaches. On the layout of 1.1 this gives 65 clusters with 585 gates,
+2.9% of the 20,341 logic cells.
 
 Each clock tree gets spare flip-flops: the ungated core_clk tree, the trees
 of gates 1 to 4, ts_clk and host_clk. A site holds a scan flip-flop with
 reset (sdfrtp_2) and one with set (sdfstp_2), each beside a tie cell of its
-own that holds data low and reset or set off. The drive of 2 lets a spare's
-output carry a scan hop of up to 320 um within the slew limit. A site
-hangs on a free-running leaf net of its tree (no gate of a unit, such as
-the record, field or storage gate, above it), so that a later change gets
-the tree's own clock, and stands within 60 um of that leaf's buffer. Sites
-are chosen by a greedy cover so that every flip-flop of a tree has a spare
-of the same tree within 200 um. Where no free-running leaf reaches (behind
-the record gate and the ts storage gate, whose leaves stand far from the
-root's), a site gets a new leaf buffer beside a leaf of the tree, fed from
-that leaf's net, with a leaf net of up to 400 um of its own. The new leaf
-is one level below its feeder, so its spares see the clock up to 0.45 ns
-after the tree's other sinks at ss, inside the skew targets (run r20).
-Leaves that clock a register at a port take no spare, since their arrival
-is the port's timing. The spare flip-flops are not dont_touch.
+own that holds data low and reset or set off. Sites are chosen by a greedy
+cover so that every flip-flop of a tree has a spare of the same tree within
+200 um, among the free-running leaves of the tree (no gate of a unit, such
+as the record, field or storage gate, above them). The spare flip-flops are
+not dont_touch.
+
+A site's clock must not move the sinks that its leaf already drives by
+more than the 20 ps that release 1.2 allows against 1.1. A leaf net that
+gains pins keeps its wiring and gains a stub (see below), so its sinks move
+only by the load that it gains: the new clock pins and a stub about twice
+as long as the new cells stand from the leaf buffer, at 0.2 fF per um. The
+plan reads the slow corner's rise-delay table of the leaf's buffer at the
+net's present load (1.1 to 1.4 ps per fF for clkbuf_16, 1.9 to 2.3 for
+clkbuf_8, 3.2 to 3.9 for clkbuf_4 near 0.2 ns of input slew) and lets a
+net gain only what stays within 12 ps, which leaves room for the 7.5 ps
+that sinks on untouched nets moved in run r21. A site hangs on a leaf net
+directly only where its flip-flops fit within 20 um of the leaf buffer and
+within that budget, which a clkbuf_16 leaf can take. Elsewhere the site
+gets a new leaf buffer beside a leaf, within 20 um, fed from that leaf's
+net: clkbuf_4 (2.1 fF) for a new leaf net of up to 100 um, clkbuf_8 (3.9 fF)
+beyond, which keeps the 150 ps clock slew limit at tt at the far end and
+the core_clk skew within 0.60 ns (run r21). The new leaf is one level
+below its feeder, so its spares see the clock later than the tree's other
+sinks. A new leaf fed from the feeder's parent net instead made the router
+lay the upper clock nets anew (run r21). Leaves that clock a register at a
+port take no site, and a new leaf only within 3 ps, since their arrival is
+the port's timing.
 
 The spare flip-flops join the scan chains without changing the stitching of
 1.1. Each site goes ahead of the nearest flip-flop of its clock in a chain
 that stays no longer than the longest chain of 1.1 (508), taking the place
-of a scan hop of its own, so that no logic net is routed again. The hop is
-looked for within 80 um first, and within 320 um at most. The core_clk
-trees are one tree for this purpose, since they are balanced together and
-1.0 already stitches across them. host_clk's flip-flops all lie in the
-longest chain, so the host_clk spares enter a core_clk chain as one run,
-ending on a lockup latch (scan_lockup_spare_0) beside the next flip-flop,
-which opens while host_clk is low, because host_clk arrives earlier than
-core_clk and the next flip-flop would otherwise miss hold. Scan enable of a
-spare is tied high. The spare then shifts in every mode and captures its
-scan input in functional mode, and no scan-enable net of 1.1 gains a pin.
-A change that puts a spare to use ties its data to the new logic, moves SCE
-to the scan enable of the flip-flop that follows it, and keeps the chain.
+of a scan hop of its own. The hop is looked for within 80 um first, and
+within 320 um at most, away from crowded wiring. The core_clk trees are one
+tree for this purpose, since they are balanced together and 1.0 already
+stitches across them. A flip-flop takes one site or run at most, and none
+goes ahead of a chain's first flip-flop, whose scan input is a port, or
+behind a synchroniser's first stage, which must feed its second stage
+alone. No logic net is cut: a site takes only a scan hop whose net feeds
+the next scan input and nothing else. Where no chain with room lies within
+320 um, the site takes a buffered hop to the nearest flip-flop of its clock
+in such a chain: each leg of more than 320 um gets a buf_4 10 um from its
+driver, so that a spare's output drives a short wire only, and one every
+250 um after that, and the hop runs only where the held wiring takes at
+most 80% of the tracks. host_clk's flip-flops all lie in the longest chain,
+so the host_clk spares enter a core_clk chain as one run, ending on a
+lockup latch (scan_lockup_spare_0) that opens while host_clk is low,
+because host_clk arrives earlier than core_clk and the next flip-flop
+would otherwise miss hold. Scan enable of a spare is tied high. The spare
+then shifts in every mode and captures its scan input in functional mode,
+and no scan-enable net of 1.1 gains a pin. A change that puts a spare to
+use ties its data to the new logic, moves SCE to the scan enable of the
+flip-flop that follows it, and keeps the chain.
 
-Only the nets that gain or lose a pin are routed: the tie nets, the cut scan
-hops, and the leaf nets that gain a spare or a new leaf. Every other net
-keeps its wiring, which the router takes as fixed metal. A spare therefore
-stands only where its own met1 (pins and obstructions) keeps met1 spacing
-from the held met1, and where every pin has a point on the routing grid
-whose via pad, grown to met1's minimum area, keeps that spacing too, with
-room for a via to met2. Spares stay out of places where the held wiring
-takes more than half of the signal tracks, round which the router could
-only detour. Long runs of held clock wiring keep one extra spacing from the
-new wires, which would otherwise add coupling to them.
+Only the nets that gain or lose a pin are routed: the tie nets, the cut
+scan hops and the new leaf and hop nets, and the leaf nets that gain a
+spare or a new leaf. The last keep their wiring. They are routed first, in
+a session of their own with every other net held as special wiring, in
+which the router adds the way to the new pins; the stage fails if any old
+shape of theirs is not covered afterwards. The other changed nets follow
+in a second session with those nets held too. Every other net keeps its
+wiring, which the router takes as fixed metal. A spare therefore stands
+only where its own met1 (pins and obstructions) keeps met1 spacing from
+the held met1, and where every pin has a point on the routing grid whose
+via pad, grown to met1's minimum area, keeps that spacing too, with room
+for a via to met2. Spares stay out of places where the held wiring takes
+more than half of the signal tracks, round which the router could only
+detour, and 2 um clear of the wiring between the ports and their
+registers. In the second session, long runs of held clock wiring keep one
+extra spacing from the new wires, and the port paths and the clock trunks
+above the leaves keep 0.8 um above met1, since new wires beside them added
+coupling that moved port timing (runs r19 and r21).
 
-Two kinds of flip-flop find no spare of their tree within 200 um. The
-readout and the result FIFO's host side are covered in met1 after release
-1.1, and no flip-flop fits there under the held wiring, which leaves 44
-flip-flops of gate 4 and 11 of host_clk without one. West of the code
-tables the chains with room are more than 320 um from some sites, which are
-not built. The figures stand in run r20.
+Some flip-flops find no spare of their tree within 200 um. The readout and
+the result FIFO's host side are covered in met1 after release 1.1, and no
+flip-flop fits there under the held wiring. ts_clk gets no site: its
+chains hold no place for a spare that cuts no logic net and follows no
+synchroniser stage, and its leaves clock port registers. The load budget
+leaves host_clk one site. The figures stand in run r22.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for
-the new leaf buffers, and ``scan_lockup_spare_<n>`` for the lockup latch.
+the new leaf buffers, ``scan_hop_spare_<n>`` for the buffers of long scan
+hops, and ``scan_lockup_spare_<n>`` for the lockup latch.

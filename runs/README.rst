@@ -202,3 +202,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 21,682 placed, 0.256 mm2
+   * - `r21 <r21_spares_clock_moves.rst>`_
+     - 1db40bf to c4e02a5
+     - release 1.2 spare stages with leaf nets kept and a load budget (trials)
+     - +0.632 (sign-off, partial run)
+     - 0
+     - +0.097 (sign-off, partial run)
+     - n/a (changed nets only)
+     - 0 on routed nets (router)
+     - 13,069 synthesized; 1,083 cells added, 0 moved
+   * - `r22 <r22_signoff_release_1_2.rst>`_
+     - c4e02a5, then 4a60836
+     - make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own check of spare reach fails, clock moves pass; release run
+     - +0.632 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 0.256 mm2

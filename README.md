@@ -15,47 +15,50 @@ times on the receiver die.
 ## Release 1.2
 
 Release 1.2 has the function of release 1.1 and adds spare cells for
-metal-only changes: 62 clusters of spare gates (inverters, NAND2, NOR2,
-AOI21, OAI21, MUX2, XOR2, a delay cell, a tie and three diodes) and 40 sites
+metal-only changes: 65 clusters of spare gates (inverters, NAND2, NOR2,
+AOI21, OAI21, MUX2, XOR2, a delay cell, a tie and three diodes) and 37 sites
 of spare flip-flops with reset and with set on the clock trees, in the scan
 chains. It is an ECO on the routed layout of 1.1: no cell of 1.1 moved or
-changed size, and only the 385 nets that gained or lost a pin were routed,
-with the wiring of every other net held (specification, Spare cells; run
-r20; the spares are shown in [runs/cdm_engine_spares.png](runs/cdm_engine_spares.png)).
-Release 1.2 is run r20, built by `make spares` and checked by `make ECO=2
-signoff SIGNOFF_ARGS=--record` on a clean clone at commit 7cfc24d (layout at
-63b5a75). Every figure below comes from that run unless another is named.
+changed size, only the 449 nets that gained or lost a pin were routed, and
+the 35 clock leaf nets among them kept their wiring and gained a stub, so
+that the clocks of 1.1 stay where they were (specification, Spare cells;
+runs r21 and r22; the spares are shown in
+[runs/cdm_engine_spares.png](runs/cdm_engine_spares.png)). Release 1.2 is
+run r22, built by `make spares` and checked by `make ECO=2 signoff
+SIGNOFF_ARGS=--record` on a clean clone at commit c4e02a5. Every figure
+below comes from that run unless another is named.
 
 The sign-off command ended SIGNOFF OPEN for the configuration of 1.2
 (`signoff/cdm_engine_spares.toml`): 29 of its checks passed, frozen, DRC
 and LVS among them, and the mutation score is open at 25 of 30 (26
 needed), with the draw and verdicts of 1.1. The release run
 (`signoff run signoff/cdm_engine_spares.toml --release`) on the same build
-at commit ade383a passed 30 checks, the record of r20's figures among them,
-and failed on the mutation score alone. Two own checks fail and are listed in `signoff/pending`: 254 flip-flops have no
-spare flip-flop of their tree within 200 um, and 113 existing clock sinks
-moved by more than 20 ps against 1.1 (up to 61.5 ps at ss), with port
-slacks moved by up to 34.7 ps. So **the block is not signed off**.
+at commit 4a60836 passed 30 checks, the record of r22's figures among them,
+and failed on the mutation score alone. One own check
+fails and is listed in `signoff/pending`: 638 flip-flops have no spare
+flip-flop of their tree within 200 um, ts_clk's among them, which has no
+site. The clock targets against 1.1 are met. So **the block is not signed
+off**.
 
-| Target | Specification | Result (r20) | Status |
+| Target | Specification | Result (r22) | Status |
 |---|---|---|---|
 | Zone of 512 photons, both passes, readout and clear | at most 1,600 core_clk cycles | 1,550 (testbench, workload run) | met |
 | Function of release 1.1 | unchanged | design, bench, equivalence and rtl checks pass on the 1.1 design | met |
-| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.633 ns, hold +0.099 ns | met |
-| core_clk insertion delay, through the regional gates | at most 3.5 ns | 2.860 to 3.433 ns at ss, 1.030 to 1.242 ns at ff | met |
-| core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.573 ns at ss, 0.212 ns at ff | met |
-| ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.712 ns and 0.421 ns at ss | met |
-| host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.586 ns and 0.455 ns at ss | met |
-| Idle standard-cell power | at most 15% of full load | 14.0% at ss (2.627 of 18.745 mW), 13.3% at ff | met |
-| Static IR drop | at most 3% per rail | VPWR 0.816 mV (0.05%), VGND 0.747 mV (0.04%) at 92.7 mW | met |
+| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.632 ns, hold +0.097 ns | met |
+| core_clk insertion delay, through the regional gates | at most 3.5 ns | 2.860 to 3.409 ns at ss, 1.030 to 1.242 ns at ff | met |
+| core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.549 ns at ss, 0.212 ns at ff | met |
+| ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.397 ns and 0.107 ns at ss | met |
+| host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.524 ns and 0.394 ns at ss | met |
+| Idle standard-cell power | at most 15% of full load | 13.4% at ss (2.518 of 18.795 mW), 12.8% at ff | met |
+| Static IR drop | at most 3% per rail | VPWR 0.816 mV (0.05%), VGND 0.747 mV (0.04%) at 92.8 mW | met |
 | DRC, LVS, antennas | clean | clean | met |
-| Outline, pins, pin order, placement, clock tree and logic of 1.1 | kept | frozen check passes: 0 cells moved or resized, 797 added (983 with diodes), 385 nets routed | met |
-| Nets routed again | only those that gain or lose a pin | 385 of 385; the other 21,134 keep their wiring byte for byte | met |
-| Spare gates | about 2%, every logic cell within 200 um of a cluster | 558 gates (2.7%), worst 194 um | met |
-| Spare flip-flops | every flip-flop within 200 um of a spare of its tree | 254 flip-flops beyond (gate 1 has no site) | open |
-| Clock arrival of existing sinks against 1.1 | within 20 ps at ss and ff | 113 sinks over at ss (61.5 ps), 6 at ff (27.2 ps) | open |
-| Port timing against 1.1 | within 5 ps | stamp_ready 34.7 ps, stamp_valid 23.3 ps, resets 10.2 ps, result port 7.8 ps | open |
-| Scan chains | the stitching of 1.1 kept, the longest not longer | order of 1.1 kept, 470 to 508 (508 before); scan shift passes | met |
+| Outline, pins, pin order, placement, clock tree and logic of 1.1 | kept | frozen check passes: 0 cells moved or resized, 888 added (1,083 with diodes), 449 nets routed | met |
+| Nets routed again | only those that gain or lose a pin | 449 of 449; the other 21,128 keep their wiring byte for byte, and the 35 leaf nets that gained a pin every old shape | met |
+| Spare gates | about 2%, every logic cell within 200 um of a cluster | 585 gates (2.9%), worst 191 um; one scan-hop buffer of the ECO at 212 um | open |
+| Spare flip-flops | every flip-flop within 200 um of a spare of its tree | 638 flip-flops beyond (ts_clk has no site) | open |
+| Clock arrival of existing sinks against 1.1 | within 20 ps at ss and ff | 11.7 ps at ss, 5.2 ps at ff | met |
+| Port timing against 1.1 | within 5 ps | 4.0 ps (the scan ports in shift mode; in func mode their budget follows the mean clock arrival and moved 20.5 ps) | met |
+| Scan chains | the stitching of 1.1 kept, the longest not longer | order of 1.1 kept, 468 to 508 (508 before); scan shift passes | met |
 | Testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs; 98.6% lines, 96.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20 | open |
 | Hand-off set | agrees with the block | `make handoff` check passes on the 1.2 set with its spare-cell list | met |
@@ -67,7 +70,7 @@ lives in `eco/`, and the spare stages of 1.2 in `flow/spare_*.tcl` and
 `scripts/spare_*.py`. `make ECO=1 handoff-set` and `make ECO=0
 handoff-set` give their hand-off sets. `make signoff` runs the sign-off of
 1.0, then that of 1.1, then that of 1.2. For this release only the part of
-1.2 was run (r20); it rebuilt the layouts of 1.0 and 1.1 as its inputs,
+1.2 was run (r22); it rebuilt the layouts of 1.0 and 1.1 as its inputs,
 whose sources did not change after r15 and r18, and the sign-off of 1.0
 and 1.1 was not run again.
 
@@ -86,8 +89,10 @@ are estimates.
 
 Release 1.2: spare cells (specification, Spare cells; integration notes,
 Release 1.2), with the spare-cell list `cdm_engine_spares.csv` in the
-hand-off set under `build/spares/handoff/`. Clock sinks on the leaf nets
-that took spares moved by up to 61.5 ps, and the ports by up to 34.7 ps.
+hand-off set under `build/spares/handoff/`. Existing clock sinks moved by
+at most 11.7 ps against 1.1 and the port slacks by at most 4.0 ps; the
+spare flip-flops on new leaf buffers are the latest sinks of core_clk and
+host_clk.
 
 Release 1.1: the PEAK_MIN register (specification, Registers and Readout;
 interface description, Registers), with the testbench's peak_min case and
@@ -180,13 +185,15 @@ routed, filled and repaired layout and its GDS, with scan chains, clustered
 clock trees balanced on global routes and storage gates; the ECO stages of
 1.1 on that layout, and the spare stages of 1.2 with every unchanged net
 held; every check of the sign-off command but the mutation score, for 1.0
-(r15), 1.1 (r18) and 1.2 (r20); the project's own checks of clock
+(r15), 1.1 (r18) and 1.2 (r22); in 1.2 the clock and port moves against
+1.1 (r22); the project's own checks of clock
 insertion and skew, scan shift, four-state reset, idle power, gate windows,
 floorplan rules and the hand-off set, run by `make signoff` on both
 layouts; the hand-off sets and the integration notes.
 
 Open: the mutation score, 25 of 30 against 26 in every release; in 1.2 the
-reach of the spare flip-flops and the clock and port moves against 1.1
-(see Release 1.2 and `signoff/pending`). The block is therefore not signed
+reach of the spare flip-flops, ts_clk's above all, and one scan-hop buffer
+212 um from the nearest gate cluster (see Release 1.2 and
+`signoff/pending`). The block is therefore not signed
 off. The design review
 table has the status of every review finding.
