@@ -21,7 +21,7 @@ of spare flip-flops with reset and with set on the clock trees, in the scan
 chains. It is an ECO on the routed layout of 1.1: no cell of 1.1 moved or
 changed size, only the 449 nets that gained or lost a pin were routed, and
 the 35 clock leaf nets among them kept their wiring and gained a stub, so
-that the clocks of 1.1 stay where they were (specification, Spare cells;
+that no clock sink of 1.1 moved by more than 11.7 ps (specification, Spare cells;
 runs r21 and r22; the spares are shown in
 [runs/cdm_engine_spares.png](runs/cdm_engine_spares.png)). Release 1.2 is
 run r22, built by `make spares` and checked by `make ECO=2 signoff
