@@ -123,7 +123,10 @@ foreach entry $spare_sites {
   if {$leaf eq "NULL"} {
     error "$site: no leaf buffer $leaf_name"
   }
-  if {$sibling ne ""} {
+  if {$sibling ne "" && [$block findInst $sibling] ne "NULL"} {
+    set clock [[[$block findInst $sibling] findITerm X] getNet]
+    puts $report "$site: on the new leaf $sibling of an earlier site"
+  } elseif {$sibling ne ""} {
     set buffer [new_cell $sibling]
     set clock [new_net ${sibling}_net CLOCK]
     [$buffer findITerm A] connect [[$leaf findITerm X] getNet]

@@ -144,10 +144,14 @@ proc clock_net {net} {
   return 0
 }
 # Nets on the paths between the ports and their first registers keep new
-# wires 0.8 um off above met1 in the second pass, and one spacing on met1,
-# and the clock trunks above the leaves 0.8 um off on met3 and up: new
-# wires beside them added up to 1.2 fF to port paths and 0.9 fF to the
-# host_clk trunk, and moved port timing by up to 17 ps (run r21).
+# wires 0.8 um off on every layer in the second pass, and the clock trunks
+# above the leaves 0.8 um off on met3 and up: new wires beside them added
+# up to 1.2 fF to port paths and 0.9 fF to the host_clk trunk, and moved
+# port timing by up to 17 ps (run r21). The walk goes 16 buffer levels
+# deep, twice as far as the plan's, for the scan-enable tree, whose worst
+# path runs through 16: a scan hop along its ninth moved scan_en by 6 to
+# 8 ps in shift. Kept clear of new cells that deep, the tree left a third
+# of the sites without room.
 proc port_nets {} {
   set found [dict create]
   set frontier {}
@@ -156,7 +160,7 @@ proc port_nets {} {
       lappend frontier [$term getNet]
     }
   }
-  for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+  for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
     set next {}
     foreach net $frontier {
       if {[dict exists $found [$net getName]]} {
@@ -184,7 +188,99 @@ proc port_nets {} {
 set on_port_path [expr {$pass eq "kept" ? [dict create] : [port_nets]}]
 set port_keep_off [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
 
+# Held wires do not grow over the cells whose pins are routed in this pass:
+# a port path widened beside a logic cell on a cut scan net left its pin
+# no access point (DRT-0073)
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set margin [$block getDbUnitsPerMicron]
+set pin_cells [dict create]
+foreach name [dict keys $changed] {
+  foreach term [[$block findNet $name] getITerms] {
+    set box [[$term getInst] getBBox]
+    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set bx [expr {[lindex $cell 0] / $bin}]} {$bx <= [lindex $cell 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $cell 1] / $bin}]} {$by <= [lindex $cell 3] / $bin} {incr by} {
+        dict lappend pin_cells $bx,$by $cell
+      }
+    }
+  }
+}
+
+proc routed_cells_under {x1 y1 x2 y2} {
+  global bin pin_cells
+  set found {}
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $pin_cells $bx,$by]} {
+        continue
+      }
+      foreach cell [dict get $pin_cells $bx,$by] {
+        lassign $cell a1 b1 a2 b2
+        if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+          lappend found $cell
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc held_box {special layer x1 y1 x2 y2} {
+  if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+    incr x2
+  }
+  odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+}
+
+# A widened shape over such cells is held as it is, and widened only along
+# the stretches of its length clear of them
+proc held_widened {special layer x1 y1 x2 y2 widen} {
+  global kept_narrow
+  if {!$widen} {
+    held_box $special $layer $x1 $y1 $x2 $y2
+    return
+  }
+  set cells [routed_cells_under [expr {$x1 - $widen}] [expr {$y1 - $widen}] \
+                 [expr {$x2 + $widen}] [expr {$y2 + $widen}]]
+  if {![llength $cells]} {
+    held_box $special $layer [expr {$x1 - $widen}] [expr {$y1 - $widen}] \
+        [expr {$x2 + $widen}] [expr {$y2 + $widen}]
+    return
+  }
+  incr kept_narrow
+  held_box $special $layer $x1 $y1 $x2 $y2
+  set across [expr {$x2 - $x1 >= $y2 - $y1}]
+  set low [expr {($across ? $x1 : $y1) - $widen}]
+  set high [expr {($across ? $x2 : $y2) + $widen}]
+  set blocked {}
+  foreach cell $cells {
+    lassign $cell a1 b1 a2 b2
+    lappend blocked [expr {$across ? [list $a1 $a2] : [list $b1 $b2]}]
+  }
+  set start $low
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span from to
+    if {$from > $start} {
+      if {$across} {
+        held_box $special $layer $start [expr {$y1 - $widen}] [expr {min($from, $high)}] [expr {$y2 + $widen}]
+      } else {
+        held_box $special $layer [expr {$x1 - $widen}] $start [expr {$x2 + $widen}] [expr {min($from, $high)}]
+      }
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < $high} {
+    if {$across} {
+      held_box $special $layer $start [expr {$y1 - $widen}] $high [expr {$y2 + $widen}]
+    } else {
+      held_box $special $layer [expr {$x1 - $widen}] $start [expr {$x2 + $widen}] $high
+    }
+  }
+}
+
 set held 0
+set kept_narrow 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
     continue
@@ -213,32 +309,29 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
     } else {
       # On clock nets only long runs above met1 grow, so that pins keep
-      # their access. Port paths grow all over, since no new cell stands
-      # near them (scripts/spare_plan.py).
+      # their access. Port paths grow all over, met1 too, since no new
+      # cell stands near them (scripts/spare_plan.py) and none grows over
+      # a cell that is routed here: a scan hop beside the scan-enable tree
+      # on met1, one spacing off, added 1.3 fF to it and moved scan_en by
+      # 7.7 ps in shift.
       set widen 0
       set upper [expr {[[$shape getTechLayer] getName] ne "met1"}]
       if {$port_path} {
-        set widen [expr {$upper ? $port_keep_off : $keep_off}]
+        set widen $port_keep_off
       } elseif {$trunk && [[$shape getTechLayer] getName] ni {met1 met2}} {
         set widen $port_keep_off
       } elseif {$grow && $upper && [$shape getLength] > 10 * $keep_off} {
         set widen $grow
       }
-      set x1 [expr {[$shape xMin] - $widen}]
-      set y1 [expr {[$shape yMin] - $widen}]
-      set x2 [expr {[$shape xMax] + $widen}]
-      set y2 [expr {[$shape yMax] + $widen}]
-      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
-        incr x2
-      }
-      odb::dbSBox_create $special [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE
+      held_widened $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $widen
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }
-puts "held [$block getName]: $held nets as special wiring, [dict size $changed] nets to route in pass $pass"
+puts "held [$block getName]: $held nets as special wiring, [dict size $changed] nets to route in pass $pass,\
+  $kept_narrow widened shapes kept narrow over cells on them"
 
 # Violations that touch a routed net; the rest lie between held shapes,
 # whose own rules differ from those of the routed wires they stand for

@@ -35,6 +35,20 @@ SPARE_LONG_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
 # release 1.1, less what the port paths moved otherwise in run r21
 SPARE_PORT_BUDGET = 0.003
 
+# ts_clk and host_clk stand 0.4 and 0.1 ns inside their skew limit, where
+# the core_clk trees have none to spare, so a new leaf there keeps the
+# smaller buffer up to this length (um), which the clock slew limit allows
+SPARE_EARLY_TREES = ts host
+SPARE_EARLY_LONG_LEAF_NET = 200
+
+# Trees whose chains may give a spare a logic net's scan input: ts_clk's
+# scan inputs all share their nets with the FIFO's read multiplexers
+SPARE_CUT_TREES = ts
+
+# Delay cell ahead of a spare that takes a logic net's scan input, whose
+# later clock would miss hold at ff in shift
+SPARE_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+
 # Spare gates as a percentage of the placed logic cells, lower and upper bound
 SPARE_SHARE = 1.5 3.0
 

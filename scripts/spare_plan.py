@@ -8,6 +8,7 @@ none is left. The result is a Tcl edit list for flow/spare_place.tcl.
 
 import argparse
 import heapq
+import itertools
 import math
 import re
 import sys
@@ -44,6 +45,13 @@ HOP_BUFFER = "sky130_fd_sc_hd__buf_4"
 
 # Longest new leaf net from a sibling leaf buffer to its spare flip-flops (um)
 SIBLING_REACH = 400.0
+
+# Most sites on one new leaf, and the longest sum of the new leaf's
+# distances to them (um). Sites share new leaves only in ts_clk and
+# host_clk, whose trees have skew to spare. Three sites 590 um apart in all
+# on a clkbuf_8 reached 188 ps of clock slew at tt, over the 150 ps limit.
+SHARE_SITES = 3
+SHARE_LENGTH = 400.0
 
 # Where no leaf can take a site, a new leaf buffer beside a leaf is fed
 # from that leaf's net, one level further down. Fed from the leaf's parent
@@ -449,6 +457,10 @@ def main():
     long_leaf_net = float(settings["SPARE_LONG_LEAF_NET"])
     budget = 1000 * float(settings["SPARE_LEAF_BUDGET"])
     port_budget = 1000 * float(settings["SPARE_PORT_BUDGET"])
+    early_trees = settings["SPARE_EARLY_TREES"].split()
+    early_long_leaf_net = float(settings["SPARE_EARLY_LONG_LEAF_NET"])
+    cut_trees = settings["SPARE_CUT_TREES"].split()
+    hold_cell = settings["SPARE_HOLD_CELL"]
 
     layout = Layout(arguments.def_path, arguments.lef, wiring=True)
     macros = []
@@ -548,23 +560,24 @@ def main():
     sibling_names = []
     farthest = [0.0]
 
-    def place_site(name, tree, leaf, sibling, x, y):
+    def place_site(name, tree, leaf, sibling, x, y, shared=""):
         """Cells of a flip-flop site: the site's line, with the centre of its flip-flops.
-        sibling is the new leaf's cell, or empty for a site on the leaf's own net."""
+        sibling is the new leaf's cell, or empty for a site on the leaf's own net;
+        shared names a new leaf of another site that this one hangs on too."""
         lx, ly = layout.centre(leaf)
-        sibling_name = ""
-        if sibling:
+        sibling_name = shared
+        if sibling and not shared:
             sibling_name = f"eco2_clock_leaf_{len(sibling_names)}"
             sibling_names.append(sibling_name)
             put(sibling_name, sibling, lx, ly)
-        else:
+        elif not shared:
             x, y = lx, ly
         centres = []
         for role, master in site:
             cx, cy = put(f"{name}_{role}", master, x, y)
             put(f"{name}_{role}_tie", tie_master, cx, cy)
             centres.append((cx, cy))
-            if not sibling:
+            if not sibling and not shared:
                 farthest[0] = max(farthest[0], abs(cx - lx) + abs(cy - ly))
         return [name, tree, leaf.name, sibling_name, sum(c[0] for c in centres) / len(centres),
                 sum(c[1] for c in centres) / len(centres)]
@@ -641,19 +654,21 @@ def main():
         # the stub runs to the new pins and between them, about twice their distance
         return added + WIRE_CAP * 2 * distance
 
-    def leaf_change(leaf, added):
+    def leaf_change(leaf, added, planned=None):
         net = leaf.pins.get("X")
-        return delay_slope(liberty[leaf.master], net_load(net)) * (gained[net] + added)
+        already = gained[net] + (planned or {}).get(net, 0.0)
+        return delay_slope(liberty[leaf.master], net_load(net)) * (already + added)
 
     def site_change(leaf):
         distance = sites_free.room_for(site_masters, *layout.centre(leaf), leaf_distance)
         return None if distance is None else leaf_change(leaf, gain(site_load, distance))
 
-    def child_cell(leaf, x, y):
+    def child_cell(leaf, x, y, tree=None):
         # a new leaf net longer than SPARE_LONG_LEAF_NET takes the larger
         # buffer, which keeps the clock slew limit at its far end
         lx, ly = layout.centre(leaf)
-        return long_leaf_cell if abs(lx - x) + abs(ly - y) > long_leaf_net else leaf_cell
+        longest = early_long_leaf_net if tree in early_trees else long_leaf_net
+        return long_leaf_cell if abs(lx - x) + abs(ly - y) > longest else leaf_cell
 
     def child_distance(leaf, master):
         x, y = layout.centre(leaf)
@@ -663,10 +678,12 @@ def main():
         width, height = layout.masters[master]["size"]
         return abs(place[0] + width / 2 - x) + abs(place[1] + height / 2 - y)
 
-    def child_change(leaf, master=None):
+    def child_change(leaf, master=None, planned=None):
         master = master or leaf_cell
         distance = child_distance(leaf, master)
-        return None if distance is None else leaf_change(leaf, gain(liberty[master]["pins"]["A"], distance))
+        if distance is None:
+            return None
+        return leaf_change(leaf, gain(liberty[master]["pins"]["A"], distance), planned)
 
     gained = defaultdict(float)
     site_area = area_of(site)
@@ -717,33 +734,104 @@ def main():
         sites_free.limit = limit
         if left:
             report.append(f"tree {tree}: {len(left)} flip-flops have no place for a spare within reach")
-        for number, (x, y, relax) in enumerate(sorted(siblings), len(chosen) + 1):
-            sites_free.limit = limit * relax
-            # The new leaf goes beside the leaf that feeds it, away from
-            # crowded wiring, where that leaf can take its load. A leaf
-            # that clocks a port register takes one only within the port
-            # budget, since its arrival is the port's timing.
-            parents = [leaf for leaf in leaves[tree].values()
-                       if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
-                       and (child_change(leaf, child_cell(leaf, x, y)) or budget + 1) <= budget]
-            parents += [leaf for leaf in port_leaf_cells[tree].values()
+        # A site on a new leaf: the new leaf goes beside the leaf that
+        # feeds it, away from crowded wiring, where that leaf can take its
+        # load. A leaf that clocks a port register takes one only within
+        # the port budget, since its arrival is the port's timing. In
+        # ts_clk and host_clk a new leaf is the larger buffer where its
+        # leaf can take it, and a later site within SHARE_LENGTH hangs on
+        # it too, which leaves the leaves' load to sites farther off.
+        early = tree in early_trees
+
+        def choose(x, y, planned, shared):
+            """('share', new leaf) or ('leaf', leaf, master) for a site at (x, y), or None."""
+            if early:
+                near = [(abs(sx - x) + abs(sy - y), sibling_name)
+                        for sibling_name, (sx, sy, leaf, count, length) in shared.items()
+                        if count < SHARE_SITES and length + abs(sx - x) + abs(sy - y) <= SHARE_LENGTH]
+                if near:
+                    return ("share", min(near)[1])
+            options = []
+            for leaf in leaves[tree].values():
+                if sites_free.crowded(*layout.centre(leaf)) > sites_free.limit:
+                    continue
+                for master in ([long_leaf_cell] if early else []) + [child_cell(leaf, x, y, tree)]:
+                    if (child_change(leaf, master, planned) or budget + 1) <= budget:
+                        options.append((leaf, master))
+                        break
+            options += [(leaf, child_cell(leaf, x, y, tree)) for leaf in port_leaf_cells[tree].values()
                         if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
-                        and (child_change(leaf, child_cell(leaf, x, y)) or port_budget + 1) <= port_budget]
-            if not parents:
-                report.append(f"{tree}: no leaf away from crowded wiring, with load to spare, for a new leaf"
-                              f" near ({x:.0f}, {y:.0f})")
+                        and (child_change(leaf, child_cell(leaf, x, y, tree), planned)
+                             or port_budget + 1) <= port_budget]
+            options = [(leaf, master) for leaf, master in options
+                       if abs(layout.centre(leaf)[0] - x) + abs(layout.centre(leaf)[1] - y) <= SIBLING_REACH]
+            if not options:
+                return None
+            leaf, master = min(options, key=lambda option: abs(layout.centre(option[0])[0] - x)
+                               + abs(layout.centre(option[0])[1] - y))
+            return ("leaf", leaf, master)
+
+        # With only one to three leaves to feed them, the order in which
+        # the sites of ts_clk and host_clk take the leaves decides how many
+        # are built: every order is tried, and the one whose sites reach
+        # the most flip-flops is kept
+        order = sorted(siblings)
+        if early and 1 < len(siblings) <= 6:
+            best = None
+            for trial in itertools.permutations(order):
+                planned, shared, placed = defaultdict(float), {}, []
+                for x, y, relax in trial:
+                    choice = choose(x, y, planned, shared)
+                    if choice is None:
+                        continue
+                    placed.append((x, y))
+                    if choice[0] == "share":
+                        sx, sy, leaf, count, length = shared[choice[1]]
+                        shared[choice[1]] = (sx, sy, leaf, count + 1, length + abs(sx - x) + abs(sy - y))
+                    else:
+                        _, leaf, master = choice
+                        planned[leaf.pins.get("X")] += gain(liberty[master]["pins"]["A"],
+                                                            child_distance(leaf, master))
+                        if master == long_leaf_cell:
+                            lx, ly = layout.centre(leaf)
+                            shared[f"trial_{len(shared)}"] = (lx, ly, leaf, 1, abs(lx - x) + abs(ly - y))
+                reached = sum(1 for fx, fy in points
+                              if any(abs(fx - x) + abs(fy - y) <= reach for x, y in placed))
+                if best is None or reached > best[0]:
+                    best = (reached, list(trial))
+            order = best[1]
+
+        shared_leaves = {}
+        built = 0
+        for number, (x, y, relax) in enumerate(order, len(chosen) + 1):
+            sites_free.limit = limit * relax
+            name = f"spare_{tree}_{number}"
+            choice = choose(x, y, None, shared_leaves)
+            if choice is None:
+                report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um,"
+                              f" with load to spare, for a new leaf near ({x:.0f}, {y:.0f})")
+                sites_free.limit = limit
                 continue
-            parent = min(parents, key=lambda leaf: abs(layout.centre(leaf)[0] - x) + abs(layout.centre(leaf)[1] - y))
-            if abs(layout.centre(parent)[0] - x) + abs(layout.centre(parent)[1] - y) > SIBLING_REACH:
-                report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um of"
-                              f" ({x:.0f}, {y:.0f}) to take a sibling")
+            built += 1
+            if choice[0] == "share":
+                sibling_name = choice[1]
+                sx, sy, leaf, count, length = shared_leaves[sibling_name]
+                shared_leaves[sibling_name] = (sx, sy, leaf, count + 1, length + abs(sx - x) + abs(sy - y))
+                site_lines.append(place_site(name, tree, leaf, "", x, y, shared=sibling_name))
+                report.append(f"{name}: shares the new leaf {sibling_name}")
+                sites_free.limit = limit
                 continue
-            master = child_cell(parent, x, y)
+            _, parent, master = choice
             gained[parent.pins.get("X")] += gain(liberty[master]["pins"]["A"], child_distance(parent, master))
-            site_lines.append(place_site(f"spare_{tree}_{number}", tree, parent, master, x, y))
+            line = place_site(name, tree, parent, master, x, y)
+            site_lines.append(line)
+            if early and master == long_leaf_cell:
+                sx, sy = next((px + layout.masters[m]["size"][0] / 2, py + layout.masters[m]["size"][1] / 2)
+                              for n, m, px, py, _ in places if n == line[3])
+                shared_leaves[line[3]] = (sx, sy, parent, 1, abs(sx - x) + abs(sy - y))
             sites_free.limit = limit
         report.append(f"tree {tree}: {len(tree_flops[tree])} flip-flops, {len(leaves[tree])} free-running leaves,"
-                      f" {len(chosen)} sites on leaves, {len(siblings)} on new sibling leaves")
+                      f" {len(chosen)} sites on leaves, {built} on new sibling leaves")
 
     # Scan: each site's flip-flops go ahead of the nearest flip-flop of their
     # clock in a chain that stays no longer than the longest of 1.1. The
@@ -765,11 +853,13 @@ def main():
             flop_tree[cell.name] = tree
     per_site = len(site)
 
-    def nearest_place(x, y, size, usable):
+    def nearest_place(x, y, size, usable, cut=False):
         # the shortest hop, always away from crowded wiring, where the
         # router found no way for the new wires (run r21)
         for hop, strict in ((HOP_REACH, True), (2 * HOP_REACH, True), (4 * HOP_REACH, True)):
             best = nearest_within(x, y, size, usable, hop, strict)
+            if best is None and cut:
+                best = nearest_within(x, y, size, usable, hop, strict, cut=True)
             if best:
                 return best
         return None
@@ -785,7 +875,7 @@ def main():
                 return True
         return False
 
-    def nearest_within(x, y, size, usable, hop_reach, strict):
+    def nearest_within(x, y, size, usable, hop_reach, strict, cut=False):
         best = None
         for cell in flops:
             # one site or run ahead of a flip-flop, so that every new scan
@@ -815,12 +905,22 @@ def main():
             if source not in (None, "PIN") and ".meta" in source.name:
                 continue
             dx, dy = layout.centre(driver)
-            # A logic net that also feeds the next scan input is never cut:
-            # routed again under the logic's own load, such nets ran along
-            # the scan-enable tree and a scan input's port net and moved
-            # their timing by up to 7 ps (run r21)
+            # A logic net that also feeds the next scan input is cut only in
+            # the trees of SPARE_CUT_TREES: routed again under the logic's
+            # own load, such nets ran along the scan-enable tree and a scan
+            # input's port net and moved their timing by up to 7 ps (run
+            # r21). ts_clk's chains hold no other place, since every scan
+            # input there shares its net with the FIFO's read multiplexers.
+            # The net must come straight from a register, off the port
+            # paths, whose wiring is now held with room beside it.
             if len(layout.nets[cell.pins["SCD"]]) > 2:
-                continue
+                if not cut or not layout.is_flop(driver) or cell.pins["SCD"] in port_nets:
+                    continue
+                # every pin of the cut net is routed again, so none may sit
+                # in crowded wiring
+                if any(sites_free.crowded(*layout.centre(load)) > sites_free.limit
+                       for load, _ in layout.loads(cell.pins["SCD"])):
+                    continue
             if strict and (sites_free.crowded(cx, cy) > sites_free.limit
                            or sites_free.crowded(dx, dy) > sites_free.limit):
                 continue
@@ -854,6 +954,7 @@ def main():
         return len(found)
 
     hop_names = []
+    hold_names = []
     taken_ahead = set()
 
     def hop_buffers(x, y, ahead):
@@ -887,7 +988,8 @@ def main():
     unchained = []
     for line in sorted(site_lines, key=chains_in_reach):
         name, tree, leaf, sibling, x, y = line
-        best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree])
+        best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
+                             tree in cut_trees)
         hops = ([], [])
         if best is None:
             # No flip-flop of its clock within a short hop in a chain with
@@ -906,8 +1008,18 @@ def main():
         cost, ahead, chain = best
         added[chain] += per_site
         taken_ahead.add(ahead)
+        # A site that takes a logic net's scan input is clocked a buffer
+        # later than the register that drives that net (ts_clk's storage,
+        # under its gate), so its scan input takes a delay cell beside it
+        # against hold at ff in shift
+        if len(layout.nets[layout.cells[ahead].pins["SCD"]]) > 2:
+            hold_name = f"scan_hold_spare_{len(hold_names)}"
+            hold_names.append(hold_name)
+            put(hold_name, hold_cell, x, y)
+            hops = (hops[0] + [hold_name], hops[1])
         line += [ahead, 0, *hops]
         report.append(f"{name}: {sibling + ' beside ' if sibling else ''}leaf {leaf}, chain {chain} ahead of {ahead}"
+                      + (" on a cut logic net" if len(layout.nets[layout.cells[ahead].pins["SCD"]]) > 2 else "")
                       + (f", {len(hops[0]) + len(hops[1])} scan buffers" if hops[0] or hops[1] else ""))
     # A tree's sites go as one run where one hop reaches them all, else
     # each site as a run of its own with its own lockup latch
@@ -957,7 +1069,7 @@ def main():
         for role, master in site:
             for name in (f"{line[0]}_{role}", f"{line[0]}_{role}_tie"):
                 places[:] = [place for place in places if place[0] != name]
-        if line[3]:
+        if line[3] and not any(other[3] == line[3] for other in site_lines):
             places[:] = [place for place in places if place[0] != line[3]]
     in_runs = {id(line) for lines, _ in groups for line in lines}
     ordered = [line for line in site_lines if id(line) not in in_runs]
@@ -976,6 +1088,34 @@ def main():
         site_entries.append((name, tree, leaf, sibling_name, ahead, lockup_name, hops_in, hops_out))
     report.append(f"spare flip-flops on existing leaves: farthest {farthest[0]:.1f} um from their leaf buffer")
 
+    # New logic of the sites (scan-hop buffers, delay cells, lockup latches)
+    # that no cluster reaches gets a cluster of its own
+    cluster_points = [(x, y) for _, x, y in cluster_lines]
+    far = [(x + layout.masters[master]["size"][0] / 2, y + layout.masters[master]["size"][1] / 2)
+           for name, master, x, y, _ in places if name.startswith(("scan_hop_", "scan_hold_", "scan_lockup_"))]
+    far = [(x, y) for x, y in far
+           if min(abs(x - cx) + abs(y - cy) for cx, cy in cluster_points) > reach - 20]
+    if far:
+        # a cluster for one or two cells spreads little, so it may stand
+        # nearer the limit than the first ones
+        more, left = greedy_cover(far, candidates + channel, reach - 5)
+        # then in somewhat denser wiring, as the cells of a crowded place do
+        if left:
+            spots = {((int(px // BIN) + dx + 0.5) * BIN, (int(py // BIN) + dy + 0.5) * BIN)
+                     for px, py in left for dx in range(-19, 20) for dy in range(-19, 20)}
+            denser = [(x, y, None) for x, y in sorted(spots)
+                      if not inside_macro(x, y, macros, 12) and room_near(used, x, y, 3 * cluster_area)
+                      and sites_free.crowded(x, y) <= 1.3 * sites_free.limit]
+            extra, left = greedy_cover(left, denser, reach - 5)
+            more += extra
+        for x, y in left:
+            report.append(f"scan cell of a site at ({x:.0f}, {y:.0f}): no place with room for a cluster within reach")
+        for x, y, _ in sorted(more, key=lambda item: (item[0], item[1])):
+            region = region_of(x, y)
+            numbered[region] += 1
+            cluster_lines.append((f"spare_{region}_{numbered[region]}", x, y))
+        report.append(f"gate clusters added for scan cells of the sites: {len(more)}")
+
     largest = 0.0
     for name, x, y in cluster_lines:
         for role, master in sorted(cluster, key=lambda item: -layout.masters[item[1]]["size"][0]):
@@ -984,8 +1124,8 @@ def main():
     report.append(f"gate cluster cells: farthest {largest:.1f} um from their cluster's point")
     report.append(f"cells placed in denser wiring for want of room: {len(relaxed)} {' '.join(relaxed)}".rstrip())
 
-    gates = len(clusters) * len([role for role, master in cluster if not re.search(r"conb|diode", master)])
-    report.insert(0, f"gate clusters: {len(clusters)}, {gates} spare gates,"
+    gates = len(cluster_lines) * len([role for role, master in cluster if not re.search(r"conb|diode", master)])
+    report.insert(0, f"gate clusters: {len(cluster_lines)}, {gates} spare gates,"
                      f" {100.0 * gates / len(logic):.2f}% of {len(logic)} logic cells")
     report.insert(1, f"flip-flop sites: {len(site_lines)}")
 
