@@ -48,6 +48,8 @@ except = [
   "u_config.half_record[1][29]",
   "u_config.last_bin[1]",
   "u_intake.u_parser.register_data[13]",
+  "u_intake.u_stamp_fifo.memory[13][10]",
+  "u_intake.u_stamp_fifo.memory[8][24]",
   "u_readout.best_raw[3][13]",
   "u_readout.read_bin[2]",
   "u_reassign.digit6[2][0][3]",
@@ -64,8 +66,8 @@ except = [
 ]
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
-# their leaf buffers, scan-hop buffers and lockup latch (the plan's 1,083
-# cells with the clusters' diodes)
+# their leaf buffers, scan-hop buffers, delay cells and lockup latch (the
+# plan's 1,108 cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -76,13 +78,14 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1083
+max = 1108
 
-# only the nets that gain or lose a pin: ties, scan hops and clock leaves
-# (449, of which the 35 leaf nets keep their wiring and gain a stub)
+# only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
+# storage outputs that a spare's scan input cuts, and clock leaves (470, of
+# which the 37 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 449
+max = 470
 
 [[mode]]
 name = "func"
