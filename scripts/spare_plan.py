@@ -864,14 +864,14 @@ def main():
                 return best
         return None
 
-    def crowded_path(x1, y1, x2, y2):
-        """Whether the path across, then up, from (x1, y1) to (x2, y2) meets crowded wiring."""
+    def crowded_path(x1, y1, x2, y2, limit=HOP_PATH_LIMIT):
+        """Whether the path across, then up, from (x1, y1) to (x2, y2) meets wiring over limit."""
         length = abs(x2 - x1) + abs(y2 - y1)
         for step in range(int(length // 10) + 1):
             run = min(length, 10.0 * step)
             across = min(run, abs(x2 - x1))
             if sites_free.crowded(x1 + math.copysign(across, x2 - x1),
-                                  y1 + math.copysign(run - across, y2 - y1)) > HOP_PATH_LIMIT:
+                                  y1 + math.copysign(run - across, y2 - y1)) > limit:
                 return True
         return False
 
@@ -962,7 +962,7 @@ def main():
         cell = layout.cells[ahead]
         driver, _ = layout.driver(cell.pins["SCD"])
         legs = []
-        for (x1, y1), (x2, y2) in ((layout.centre(driver), (x, y)), ((x, y), layout.centre(cell))):
+        for leg, ((x1, y1), (x2, y2)) in enumerate(((layout.centre(driver), (x, y)), ((x, y), layout.centre(cell)))):
             length = abs(x2 - x1) + abs(y2 - y1)
             # a leg that a spare's output reaches takes none; a longer one
             # takes the first beside its driver and then one every HOP_STEP
@@ -971,6 +971,12 @@ def main():
                 runs = [HOP_START]
                 while runs[-1] + HOP_STEP < length - HOP_START:
                     runs.append(runs[-1] + HOP_STEP)
+            # The spare's own output on half that length through crowded
+            # wiring takes the first alone: the router's detours there made
+            # 297 um into 558 um, at 0.84 ns of slew against 0.75, and a
+            # second buffer near the far end shorted (run r23)
+            elif leg == 1 and length > 2 * HOP_REACH and crowded_path(x1, y1, x2, y2, sites_free.limit):
+                runs = [HOP_START]
             names = []
             for run in runs:
                 # along the leg, first across, then up
@@ -990,7 +996,6 @@ def main():
         name, tree, leaf, sibling, x, y = line
         best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
                              tree in cut_trees)
-        hops = ([], [])
         if best is None:
             # No flip-flop of its clock within a short hop in a chain with
             # room: the site goes ahead of the nearest one at any distance,
@@ -1000,11 +1005,10 @@ def main():
             if best is None and CLOCK_OF[tree] == "core_clk":
                 unchained.append(line)
                 continue
-            if best is not None:
-                hops = hop_buffers(x, y, best[1])
         if best is None:
             runs[tree].append(line)
             continue
+        hops = hop_buffers(x, y, best[1])
         cost, ahead, chain = best
         added[chain] += per_site
         taken_ahead.add(ahead)

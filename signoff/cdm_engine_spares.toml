@@ -67,7 +67,7 @@ except = [
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
 # their leaf buffers, scan-hop buffers, delay cells and lockup latch (the
-# plan's 1,108 cells with the clusters' diodes)
+# plan's 1,113 cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -78,14 +78,14 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1108
+max = 1113
 
 # only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
-# storage outputs that a spare's scan input cuts, and clock leaves (470, of
+# storage outputs that a spare's scan input cuts, and clock leaves (475, of
 # which the 37 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 470
+max = 475
 
 [[mode]]
 name = "func"
