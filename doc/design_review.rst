@@ -375,13 +375,15 @@ is named. The status column says what has run on the design as it stands.
        takes only the load that its buffer's slow delay table turns into
        12 ps or less. A site stands within 20 um of its leaf buffer; where
        no leaf can take it, a new leaf buffer (clkbuf_4, clkbuf_8 past
-       100 um) beside a leaf and fed from its net takes the site. Fed from
-       the parent net, new leaves had the upper clock nets laid anew (Spare
-       cells; runs r19 and r21).
+       100 um, or up to 200 um in ts_clk and host_clk) beside a leaf and
+       fed from its net takes the site. Fed from the parent net, new leaves
+       had the upper clock nets laid anew, and a second buffer level put
+       ts_clk and host_clk past their skew limit (Spare cells; runs r19,
+       r21 and r23).
      - Clock comparison by region against 1.1 at ss and ff, every sink of
        1.1 within 20 ps (check-clock-moves); spare check, leaf distance;
        the stage's own check that every old shape of those nets stays.
-     - met: every sink of 1.1 within 11.7 ps at ss and 5.2 ps at ff (r22)
+     - met: every sink of 1.1 within 11.9 ps at ss and 5.3 ps at ff (r24)
    * - 28
      - Release 1.2: the router moves unchanged neighbours and clock trunks.
        r18 routed 2,332 unchanged nets again, and host_clk's latest sink
@@ -391,12 +393,14 @@ is named. The status column says what has run on the design as it stands.
        in the routing sessions, and only the changed nets' wiring is
        spliced into the placed layout. Spares stand only where their met1
        and pin access keep clear of the held wiring, and 2 um clear of the
-       port paths, which with the clock trunks keep new wires 0.8 um off.
+       port paths, which with the clock trunks keep new wires 0.8 um off;
+       the port paths on every layer and 16 buffer levels deep, as far as
+       the scan-enable tree's worst path (r23).
      - Frozen figures (nets rerouted equal to the changed nets); clock
        arrival comparison; port slack within 5 ps of 1.1, the scan ports in
        shift mode.
-     - met: 449 nets routed, exactly the changed ones, the others byte for
-       byte; port slack within 4.0 ps (r22)
+     - met: 475 nets routed, exactly the changed ones, the others byte for
+       byte; port slack within 3.8 ps (r24)
    * - 29
      - Release 1.2: balancing the chains to within one flip-flop would move
        flip-flops of 1.1 between chains, with long scan hops, new lockup
@@ -407,9 +411,11 @@ is named. The status column says what has run on the design as it stands.
        a scan hop of its own, buffered where no such chain lies within
        320 um; host_clk's spares enter a core_clk chain as one run behind
        one lockup latch. No spare follows a synchroniser's first stage.
+       ts_clk's spares take a storage register's scan hop, which is also a
+       logic net, behind a delay cell against hold at ff (r23).
      - Scan-shift simulation of every chain on the 1.2 netlist; shift hold
        at ff in sign-off; spare check, chain order and longest chain.
-     - passes: order of 1.1 kept, chains 468 to 508, scan shift (r22)
+     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r24)
    * - 30
      - Release 1.2: two spare flip-flops per cluster cannot cover seven
        clock trees. A later state bit of ungated readout control would take
@@ -421,15 +427,15 @@ is named. The status column says what has run on the design as it stands.
        own tree within 200 um; the free-running ones count in the idle
        budget.
      - Spare check, reach per tree; idle power on the 1.2 layout.
-     - not met: 638 flip-flops beyond 200 um, ts_clk without a site;
-       idle power 13.4% at ss (r22)
+     - not met: 119 flip-flops beyond 200 um (r22: 638), 59 of them in
+       the readout; idle power 13.6% at ss (r24)
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.
      - medium
      - Three unconnected diodes in each gate cluster.
      - Spare check, cluster cells and free diodes.
-     - passes: 195 free diodes in 65 clusters (r22)
+     - passes: 198 free diodes in 66 clusters (r24)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

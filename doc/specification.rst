@@ -941,8 +941,10 @@ a greedy cover of the logic cells (tie, fill, tap and diode cells count as
 no logic) within 180 um of a cluster's point, since a cluster's cells
 spread up to 46 um round it where the wiring of the port paths keeps them
 off. The channels between macros take a cluster only for cells that nothing
-else reaches. On the layout of 1.1 this gives 65 clusters with 585 gates,
-2.9% of the 20,341 logic cells.
+else reaches. A scan-hop buffer or delay cell of the flip-flop sites that
+no cluster reaches then gets a cluster of its own, in somewhat denser wiring
+if need be. On the layout of 1.1 this gives 65 clusters, and one more for a
+scan-hop buffer, with 594 gates, 2.9% of the 20,341 logic cells.
 
 Each clock tree gets spare flip-flops: the ungated core_clk tree, the trees
 of gates 1 to 4, ts_clk and host_clk. A site holds a scan flip-flop with
@@ -975,6 +977,21 @@ lay the upper clock nets anew (run r21). Leaves that clock a register at a
 port take no site, and a new leaf only within 3 ps, since their arrival is
 the port's timing.
 
+ts_clk and host_clk have few free-running leaves that can feed a new leaf
+(two and one of them on the layout of 1.1), and they stand 0.39 and 0.11 ns
+inside their 0.5 ns skew limit, where the core_clk trees have 0.05 ns left.
+There a new leaf net keeps clkbuf_4 up to 200 um, a new leaf is clkbuf_8
+wherever its feeder can take it, and a later site hangs on such a clkbuf_8
+too, up to three sites on one new leaf and 400 um of wire, counted as the
+sum of the new leaf's distances to its sites. Three sites with 590 um on
+one clkbuf_8 reached 188 ps of clock slew at tt, over the 150 ps limit.
+Since the order in which the sites take the few feeders decides how many
+are built, every order is tried and the one whose sites reach the most
+flip-flops is kept. A second buffer level, a clkbuf_4 beside the leaf that
+feeds several new leaves, costs the leaf only 2.1 fF, but each level adds
+about 0.28 ns at ss, and it put ts_clk's skew at 0.64 ns and host_clk's at
+0.73 ns (run r23).
+
 The spare flip-flops join the scan chains without changing the stitching of
 1.1. Each site goes ahead of the nearest flip-flop of its clock in a chain
 that stays no longer than the longest chain of 1.1 (508), taking the place
@@ -984,8 +1001,16 @@ tree for this purpose, since they are balanced together and 1.0 already
 stitches across them. A flip-flop takes one site or run at most, and none
 goes ahead of a chain's first flip-flop, whose scan input is a port, or
 behind a synchroniser's first stage, which must feed its second stage
-alone. No logic net is cut: a site takes only a scan hop whose net feeds
-the next scan input and nothing else. Where no chain with room lies within
+alone. Outside ts_clk no logic net is cut: a site takes only a scan hop
+whose net feeds the next scan input and nothing else, since logic nets
+routed again under the logic's load ran along the scan-enable tree and
+moved scan_en by 7 ps (run r21). Every scan input in ts_clk's chains shares
+its net with the FIFO's read multiplexers, so a ts_clk site takes the scan
+input's place on such a net: the net must come straight from a register,
+lie on no port path, and have no pin in crowded wiring. The spare's scan
+input then takes a delay cell (dlygate4sd3_1) beside it, because the spare
+is clocked a buffer later than the storage register that drives the net
+and would otherwise miss hold at ff in shift. Where no chain with room lies within
 320 um, the site takes a buffered hop to the nearest flip-flop of its clock
 in such a chain: each leg of more than 320 um gets a buf_4 10 um from its
 driver, so that a spare's output drives a short wire only, and one every
@@ -1017,16 +1042,24 @@ detour, and 2 um clear of the wiring between the ports and their
 registers. In the second session, long runs of held clock wiring keep one
 extra spacing from the new wires, and the port paths and the clock trunks
 above the leaves keep 0.8 um above met1, since new wires beside them added
-coupling that moved port timing (runs r19 and r21).
+coupling that moved port timing (runs r19 and r21). The port paths keep
+0.8 um on met1 as well, and are followed 16 buffer levels from the port,
+as deep as the scan-enable tree's worst path: a scan hop on met1 along its
+ninth level added 1.3 fF and moved scan_en by 7.7 ps in shift (run r23).
+Held wiring does not grow over a cell whose pin is routed in that session,
+since the router then found no access point to a logic pin of a cut net.
+New cells keep 2 um only from the first 8 levels, because 16 levels of the
+scan-enable tree left a third of the sites without room.
 
 Some flip-flops find no spare of their tree within 200 um. The readout and
 the result FIFO's host side are covered in met1 after release 1.1, and no
-flip-flop fits there under the held wiring. ts_clk gets no site: its
-chains hold no place for a spare that cuts no logic net and follows no
-synchroniser stage, and its leaves clock port registers. The load budget
-leaves host_clk one site. The figures stand in run r22.
+flip-flop fits there under the held wiring, nor does any leaf there have
+load to spare. host_clk's one feeder takes one site. ts_clk's status
+synchroniser near the clock root has no site within reach whose new leaf
+its feeders can take. The figures stand in run r24.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for
 the new leaf buffers, ``scan_hop_spare_<n>`` for the buffers of long scan
-hops, and ``scan_lockup_spare_<n>`` for the lockup latch.
+hops, ``scan_hold_spare_<n>`` for the delay cells ahead of ts_clk spares,
+and ``scan_lockup_spare_<n>`` for the lockup latch.

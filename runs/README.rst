@@ -220,3 +220,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 0.256 mm2
+   * - `r23 <r23_spares_ts_clk.rst>`_
+     - 742da53 to b550951
+     - release 1.2 spare stages with ts_clk sites (trials); make ECO=2 signoff at 15c9cd8: SIGNOFF FAIL (electrical, one scan net's slew)
+     - +0.630 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized; 1,108 cells added, 0 moved
+   * - `r24 <r24_signoff_release_1_2.rst>`_
+     - b550951
+     - make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own check of spare reach fails (119 beyond), clock moves pass
+     - +0.631 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 0.256 mm2
