@@ -978,8 +978,9 @@ port take no site, and a new leaf only within 3 ps, since their arrival is
 the port's timing.
 
 ts_clk and host_clk have few free-running leaves that can feed a new leaf
-(two and one of them on the layout of 1.1), and they stand 0.39 and 0.11 ns
-inside their 0.5 ns skew limit, where the core_clk trees have 0.05 ns left.
+away from crowded wiring (two and one on the layout of 1.1), and they
+stand 0.39 and 0.11 ns inside their 0.5 ns skew limit, where the core_clk
+trees have 0.05 ns left.
 There a new leaf net keeps clkbuf_4 up to 200 um, a new leaf is clkbuf_8
 wherever its feeder can take it, and a later site hangs on such a clkbuf_8
 too, up to three sites on one new leaf and 400 um of wire, counted as the

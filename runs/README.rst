@@ -230,8 +230,8 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - 0 (DRC deck and router)
      - 13,069 synthesized; 1,108 cells added, 0 moved
    * - `r24 <r24_signoff_release_1_2.rst>`_
-     - b550951
-     - make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own check of spare reach fails (119 beyond), clock moves pass
+     - b550951, then e596803
+     - make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own check of spare reach fails (119 beyond), clock moves pass; release run
      - +0.631 (sign-off)
      - 0
      - +0.096 (sign-off)

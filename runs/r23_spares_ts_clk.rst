@@ -99,4 +99,10 @@ FIFO and were dropped. Four sites take such a buffer. ``signoff run
 --only electrical`` then passed on the main build, and ``--only
 frozen,slack,clocks`` too (setup +0.631 ns, hold +0.096 ns).
 
+After that, on the main build at b550951: letting a new leaf's feeder
+stand in wiring up to 1.3 times as dense gave the readout one more ungated
+site and left 27 ungated flip-flops beyond 200 um instead of 59, but that
+spare's clock edge took 0.198 ns at tt (limit 0.150) and put the core_clk
+skew at 0.624 ns (limit 0.60). Not kept.
+
 Not run: the own checks on the layout of 15c9cd8. They ran on that of b550951 (r24).

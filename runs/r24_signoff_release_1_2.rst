@@ -19,6 +19,16 @@ sign-off run 27.
             hold_slack_ns=0.095966 cell_area_um2=2.5647e+05 wire_length_um=1.9272e+06
    SIGNOFF OPEN cdm_engine_spares (not signed off): 29 passed; open: mutants
 
+The release run (``signoff run signoff/cdm_engine_spares.toml --release``)
+ran on the same build after the figures were recorded at e596803. It
+applies the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 499 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL cdm_engine_spares (not signed off): 30 passed; failed: mutants
+
 Frozen
 ------
 

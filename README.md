@@ -31,9 +31,10 @@ below comes from that run unless another is named.
 The sign-off command ended SIGNOFF OPEN for the configuration of 1.2
 (`signoff/cdm_engine_spares.toml`): 29 of its checks passed, frozen, DRC
 and LVS among them, and the mutation score is open at 25 of 30 (26
-needed), with the draw and verdicts of 1.1. The release run was not
-repeated on this layout; r22's (commit 4a60836, on the layout of c4e02a5)
-failed on the mutation score alone. One own check fails and is listed in
+needed), with the draw and verdicts of 1.1. The release run
+(`signoff run signoff/cdm_engine_spares.toml --release`) on the same build
+at commit e596803 passed 30 checks, the record of r24's figures among them,
+and failed on the mutation score alone. One own check fails and is listed in
 `signoff/pending`: 119 flip-flops have no spare flip-flop of their tree
 within 200 um (638 in r22), 59 of them in the readout. The clock targets
 against 1.1 are met. So **the block is not signed off**.
