@@ -103,6 +103,10 @@ After that, on the main build at b550951: letting a new leaf's feeder
 stand in wiring up to 1.3 times as dense gave the readout one more ungated
 site and left 27 ungated flip-flops beyond 200 um instead of 59, but that
 spare's clock edge took 0.198 ns at tt (limit 0.150) and put the core_clk
-skew at 0.624 ns (limit 0.60). Not kept.
+skew at 0.624 ns (limit 0.60). Not kept. Letting sites hang straight on
+leaves in such wiring changed nothing: the leaves of the flip-flops left
+out (the histogram banks' write masks in the outer strips, for one) are
+small leaves of one or two registers, mostly clkbuf_4, which cannot take a
+site's load within 12 ps or have no room beside them.
 
 Not run: the own checks on the layout of 15c9cd8. They ran on that of b550951 (r24).
