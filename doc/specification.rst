@@ -980,8 +980,8 @@ the port's timing.
 ts_clk and host_clk have few free-running leaves that can feed a new leaf
 away from crowded wiring (two and one on the layout of 1.1), and they
 stand 0.39 and 0.11 ns inside their 0.5 ns skew limit, where the core_clk
-trees have 0.05 ns left.
-There a new leaf net keeps clkbuf_4 up to 200 um, a new leaf is clkbuf_8
+trees have 0.05 ns left. There a new leaf net keeps clkbuf_4 up to 200 um,
+a new leaf is clkbuf_8
 wherever its feeder can take it, and a later site hangs on such a clkbuf_8
 too, up to three sites on one new leaf and 400 um of wire, counted as the
 sum of the new leaf's distances to its sites. Three sites with 590 um on
@@ -1011,12 +1011,17 @@ input's place on such a net: the net must come straight from a register,
 lie on no port path, and have no pin in crowded wiring. The spare's scan
 input then takes a delay cell (dlygate4sd3_1) beside it, because the spare
 is clocked a buffer later than the storage register that drives the net
-and would otherwise miss hold at ff in shift. Where no chain with room lies within
-320 um, the site takes a buffered hop to the nearest flip-flop of its clock
-in such a chain: each leg of more than 320 um gets a buf_4 10 um from its
-driver, so that a spare's output drives a short wire only, and one every
-250 um after that, and the hop runs only where the held wiring takes at
-most 80% of the tracks. host_clk's flip-flops all lie in the longest chain,
+and would otherwise miss hold at ff in shift.
+
+Where no chain with room lies within 320 um, the site takes a buffered hop
+to the nearest flip-flop of its clock in such a chain: each leg of more
+than 320 um gets a buf_4 10 um from its driver, so that a spare's output
+drives a short wire only, and one every 250 um after that, and the hop
+runs only where the held wiring takes at most 80% of the tracks. A spare's
+own output leg of more than 160 um through wiring that takes more than
+half the tracks gets the first buf_4 alone, since the router's detours
+there made 297 um into 558 um and 0.84 ns of slew against the 0.75 ns
+limit (run r23). host_clk's flip-flops all lie in the longest chain,
 so the host_clk spares enter a core_clk chain as one run, ending on a
 lockup latch (scan_lockup_spare_0) that opens while host_clk is low,
 because host_clk arrives earlier than core_clk and the next flip-flop
