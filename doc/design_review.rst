@@ -377,9 +377,10 @@ is named. The status column says what has run on the design as it stands.
        no leaf can take it, a new leaf buffer (clkbuf_4, clkbuf_8 past
        100 um, or up to 200 um in ts_clk and host_clk) beside a leaf and
        fed from its net takes the site. Fed from the parent net, new leaves
-       had the upper clock nets laid anew, and a second buffer level put
-       ts_clk and host_clk past their skew limit (Spare cells; runs r19,
-       r21 and r23).
+       had the upper clock nets laid anew, or with those nets held, moved
+       the sinks below them by twice the parent's own change, and a second
+       buffer level put ts_clk and host_clk past their skew limit (Spare
+       cells; runs r19, r21, r23 and r25).
      - Clock comparison by region against 1.1 at ss and ff, every sink of
        1.1 within 20 ps (check-clock-moves); spare check, leaf distance;
        the stage's own check that every old shape of those nets stays.

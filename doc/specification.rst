@@ -973,7 +973,10 @@ beyond, which keeps the 150 ps clock slew limit at tt at the far end and
 the core_clk skew within 0.60 ns (run r21). The new leaf is one level
 below its feeder, so its spares see the clock later than the tree's other
 sinks. A new leaf fed from the feeder's parent net instead made the router
-lay the upper clock nets anew (run r21). Leaves that clock a register at a
+lay the upper clock nets anew (run r21). With the parent net held and only
+a branch routed to the new leaf, its wiring stayed, but the leaves below
+that net slowed by as much again as the parent did, since their input slew
+grew with it, and their sinks moved by up to 25.4 ps (run r25). Leaves that clock a register at a
 port take no site, and a new leaf only within 3 ps, since their arrival is
 the port's timing.
 

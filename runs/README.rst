@@ -238,3 +238,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 0.256 mm2
+   * - `r25 <r25_spares_siblings.rst>`_
+     - df4a62e with trial changes, not landed
+     - release 1.2 spare stages with siblings on the parent nets (trials): routed clean, clock moves fail (ungated +25.4 ps); dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a (changed nets only)
+     - 0 (router, changed nets)
+     - n/a

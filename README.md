@@ -37,7 +37,9 @@ at commit e596803 passed 30 checks, the record of r24's figures among them,
 and failed on the mutation score alone. One own check fails and is listed in
 `signoff/pending`: 119 flip-flops have no spare flip-flop of their tree
 within 200 um (638 in r22), 59 of them in the readout. The clock targets
-against 1.1 are met. So **the block is not signed off**.
+against 1.1 are met. Siblings on the parent nets (run r25) moved the sinks
+below those nets past the 20 ps target and were dropped, so that seven
+attempts at the reach are now listed. So **the block is not signed off**.
 
 | Target | Specification | Result (r24) | Status |
 |---|---|---|---|
@@ -113,8 +115,8 @@ timing (the netlist runs of the bench, scan shift and reset have no
 delays).
 
 Open: the mutation score (above), and in release 1.2 the reach of the
-spare flip-flops and the clock and port moves against 1.1. The block is not
-signed off until a sign-off run passes it.
+spare flip-flops. The block is not signed off until a sign-off run passes
+it.
 
 ## RTL freeze
 
