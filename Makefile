@@ -548,14 +548,17 @@ spares-signoff: spares
 	$(MAKE) ECO=2 signoff
 
 ifeq ($(ECO),2)
+CLOCK_MOVES_DIR = $(SPARE_DIR)/clock-moves
 SPARE_PLAN_INPUTS = $(SPARE_START).def $(ECO_DIR)/reports/scan_chains.rpt scripts/spare_plan.py scripts/layout_def.py \
-  flow/spares.mk flow/config.mk $(CELL_LEF) $(SRAM_FLOW_LEFS) $(SLOW_LIB)
+  flow/spares.mk flow/config.mk $(CELL_LEF) $(SRAM_FLOW_LEFS) $(SLOW_LIB) $(CLOCK_MOVES_DIR)/eco/sinks.csv
 SPARE_PLACE_INPUTS = $(SPARE_DIR)/spare_edits.tcl $(SPARE_START).odb flow/spare_place.tcl flow/spare_session.tcl \
   flow/spares.mk flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 SPARE_KEPT_INPUTS = $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
-  flow/spare_route.tcl flow/spare_session.tcl flow/config.mk
-SPARE_ROUTE_INPUTS = $(SPARE_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
-SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/2_spare_kept_splice.def \
+  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt flow/spare_route.tcl flow/spare_session.tcl \
+  flow/config.mk
+SPARE_CLOCK_INPUTS = $(SPARE_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
+SPARE_ROUTE_INPUTS = $(SPARE_DIR)/2_spare_clock.def $(SPARE_CLOCK_INPUTS)
+SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/2_spare_clock_splice.def \
   $(SPARE_DIR)/spare_rest_nets.txt scripts/spare_splice.py \
   flow/spare_final.tcl flow/spare_session.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 SPARE_ENV = SPARE_DIR=$(SPARE_DIR) SPARE_START=$(SPARE_START).odb SPARE_EDITS=$(SPARE_DIR)/spare_edits.tcl \
@@ -567,6 +570,8 @@ $(STAMP_DIR)/spare_place: $(SPARE_PLACE_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_PLACE_INPUTS))
 $(STAMP_DIR)/spare_kept: $(SPARE_KEPT_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_KEPT_INPUTS))
+$(STAMP_DIR)/spare_clock: $(SPARE_CLOCK_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_CLOCK_INPUTS))
 $(STAMP_DIR)/spare_route: $(SPARE_ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_ROUTE_INPUTS))
 $(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
@@ -578,13 +583,14 @@ $(SPARE_DIR)/spare_edits.tcl: $(STAMP_DIR)/spare_plan
 	python3 scripts/spare_plan.py --def $(SPARE_START).def --settings flow/spares.mk --config flow/config.mk \
 	  --liberty $(SLOW_LIB) \
 	  $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef)) --tcl $@ --report $(REPORT_DIR)/spare_plan.rpt \
-	  --chains $(ECO_DIR)/reports/scan_chains.rpt --chain-report $(REPORT_DIR)/scan_chains.rpt
+	  --chains $(ECO_DIR)/reports/scan_chains.rpt --chain-report $(REPORT_DIR)/scan_chains.rpt \
+	  --arrivals $(CLOCK_MOVES_DIR)/eco/sinks.csv
 
 $(SPARE_DIR)/1_spare_place.odb: $(STAMP_DIR)/spare_place
 	$(SPARE_ENV) $(PNR) flow/spare_place.tcl 2>&1 | tee $(LOG_DIR)/1_spare_place.log
 
 $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
-  $(SPARE_DIR)/spare_rest_nets.txt: $(SPARE_DIR)/1_spare_place.odb
+  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt: $(SPARE_DIR)/1_spare_place.odb
 
 # The changed nets routed in scratch sessions from the DEF, with every
 # other net's wiring held as special wiring: first those that keep their
@@ -593,19 +599,28 @@ $(SPARE_DIR)/2_spare_kept.def: $(STAMP_DIR)/spare_kept
 	$(SPARE_ENV) SPARE_PASS=kept SPARE_ROUTE_IN=$(SPARE_DIR)/1_spare_place.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_kept.log
 
-$(SPARE_DIR)/2_spare_kept_splice.def: $(SPARE_DIR)/2_spare_route.def
+$(SPARE_DIR)/2_spare_kept_splice.def: $(SPARE_DIR)/2_spare_clock.def
 
-$(SPARE_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
+$(SPARE_DIR)/2_spare_clock.def: $(STAMP_DIR)/spare_clock
 	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/1_spare_place.def --routed $(SPARE_DIR)/2_spare_kept.def \
 	  --nets $(SPARE_DIR)/spare_kept_nets.txt -o $(SPARE_DIR)/2_spare_kept_splice.def \
 	  --report $(REPORT_DIR)/spare_splice_kept.rpt
-	$(SPARE_ENV) SPARE_PASS=rest SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_kept_splice.def SPARE_ROUTE_OUT=$@ \
+	$(SPARE_ENV) SPARE_PASS=clock SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_kept_splice.def SPARE_ROUTE_OUT=$@ \
+	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_clock.log
+
+$(SPARE_DIR)/2_spare_clock_splice.def: $(SPARE_DIR)/2_spare_route.def
+
+$(SPARE_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_kept_splice.def --routed $(SPARE_DIR)/2_spare_clock.def \
+	  --nets $(SPARE_DIR)/spare_clock_nets.txt -o $(SPARE_DIR)/2_spare_clock_splice.def \
+	  --report $(REPORT_DIR)/spare_splice_clock.rpt
+	$(SPARE_ENV) SPARE_PASS=rest SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_clock_splice.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_route.log
 
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
 $(SPARE_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_kept_splice.def --routed $(SPARE_DIR)/2_spare_route.def \
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_clock_splice.def --routed $(SPARE_DIR)/2_spare_route.def \
 	  --nets $(SPARE_DIR)/spare_rest_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
 	$(SPARE_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
 
@@ -616,7 +631,6 @@ endif
 # Release 1.2's own checks: the clock arrival of every sink of 1.1 and the
 # port slacks against those of 1.1, and the layout against the spare plan,
 # each also seen to fail on damaged input
-CLOCK_MOVES_DIR = $(SPARE_DIR)/clock-moves
 SPARE_SINK_LIMIT = 0.020
 SPARE_PORT_LIMIT = 0.005
 

@@ -216,6 +216,7 @@ check_placement -verbose
 # by up to 61 ps (run r20).
 set changed [open $::env(SPARE_DIR)/spare_nets.txt w]
 set kept [open $::env(SPARE_DIR)/spare_kept_nets.txt w]
+set new_clocks [open $::env(SPARE_DIR)/spare_clock_nets.txt w]
 set rest [open $::env(SPARE_DIR)/spare_rest_nets.txt w]
 set count 0
 set kept_count 0
@@ -242,12 +243,19 @@ foreach net [$block getNets] {
     incr kept_count
     continue
   }
-  puts $rest $name
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # New leaf nets are routed ahead of the scan and tie nets, which pushed
+  # one of 88 um round the held wiring to 421 um (run r26)
+  if {[$net getSigType] eq "CLOCK" && [llength $old] == 0} {
+    puts $new_clocks $name
+  } else {
+    puts $rest $name
+  }
 }
 close $kept
+close $new_clocks
 close $rest
 close $changed
 set added [open $::env(SPARE_DIR)/spare_cells.txt w]

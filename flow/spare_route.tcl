@@ -7,8 +7,9 @@
 # Nets that only gained pins (the clock leaf nets that take spares or new
 # leaves) keep their wiring, and the router adds the way to the new pins.
 # They go first, in a pass of their own, since the widened clock wires of
-# the second pass made the router move their old wiring (run r21). The
-# second pass routes the rest with those nets held.
+# the later passes made the router move their old wiring (run r21). The
+# new leaf nets follow in a pass of their own, then the rest, each pass
+# with the nets of the passes before it held.
 
 source flow/spare_session.tcl
 read_layout_def $::env(SPARE_ROUTE_IN)
@@ -16,23 +17,21 @@ spare_session
 
 set block [ord::get_db_block]
 set pass $::env(SPARE_PASS)
-set kept [dict create]
-set list [open $::env(SPARE_DIR)/spare_kept_nets.txt]
-while {[gets $list name] >= 0} {
-  dict set kept $name 1
-}
-close $list
+set passes {kept clock rest}
 set changed [dict create]
 set waiting [dict create]
-set list [open $::env(SPARE_DIR)/spare_nets.txt]
-while {[gets $list name] >= 0} {
-  if {($pass eq "kept") == [dict exists $kept $name]} {
-    dict set changed $name 1
-  } elseif {$pass eq "kept"} {
-    dict set waiting $name 1
+foreach each $passes {
+  set list [open $::env(SPARE_DIR)/spare_${each}_nets.txt]
+  while {[gets $list name] >= 0} {
+    if {$each eq $pass} {
+      dict set changed $name 1
+    } elseif {[lsearch $passes $each] > [lsearch $passes $pass]} {
+      dict set waiting $name 1
+    }
   }
+  close $list
 }
-close $list
+set kept [expr {$pass eq "kept" ? $changed : [dict create]}]
 
 proc wire_shapes {net} {
   set shapes {}

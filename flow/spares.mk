@@ -7,8 +7,11 @@ SPARE_CLUSTER = inv_a sky130_fd_sc_hd__inv_2 inv_b sky130_fd_sc_hd__inv_2 nand2 
 SPARE_FLOP_SITE = reset sky130_fd_sc_hd__sdfrtp_2 set sky130_fd_sc_hd__sdfstp_2
 SPARE_FLOP_TIE = sky130_fd_sc_hd__conb_1
 
-# Clock trees that get spare flip-flop sites
-SPARE_TREES = ungated gate1 gate2 gate3 gate4 ts host
+# Clock trees that get spare flip-flop sites, in the order in which they
+# take the free sites: gate 4 first, since the readout and the result FIFO
+# have the least room left, and a site of another tree there would leave
+# gate 4's flip-flops without one
+SPARE_TREES = gate4 ungated gate1 gate2 gate3 ts host
 
 # Farthest a logic cell or flip-flop may be from its spare (um, Manhattan)
 SPARE_REACH = 200
@@ -19,10 +22,17 @@ SPARE_LEAF_DISTANCE = 20
 
 # New leaf buffer, where a leaf can't take a site's flip-flops, and the
 # largest arrival change that a leaf's slow-corner delay table may give
-# for what its net gains (ns): 20 ps against release 1.1, less the 7.5 ps
-# that sinks on untouched nets moved in run r21
+# for what its net gains (ns). In run r24 the sinks of every leaf that
+# gained load moved at most 3.8 ps more than this estimate, so 14 ps
+# keeps them 2 ps inside the 20 ps allowed against release 1.1.
 SPARE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_4
-SPARE_LEAF_BUDGET = 0.012
+SPARE_LEAF_BUDGET = 0.014
+
+# A leaf may feed a new leaf where the held wiring takes up to this share
+# of the tracks around it, above SPARE_WIRE_LIMIT, since only the short
+# stub to the new leaf's input is routed there. The new leaf itself keeps
+# to SPARE_WIRE_LIMIT.
+SPARE_FEED_WIRE_LIMIT = 0.65
 
 # A new leaf net longer than this (um) takes the larger buffer: clkbuf_4
 # left 13 spare clock pins over the 150 ps slew limit at tt on nets of 250
@@ -30,6 +40,30 @@ SPARE_LEAF_BUDGET = 0.012
 # target at ss (run r21)
 SPARE_LONG_LEAF_NET = 100
 SPARE_LONG_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
+
+# Past this length (um) a new leaf in the core_clk trees takes clkbuf_16:
+# a clkbuf_8 on a 374 um net gave 198 ps of clock slew at tt (limit 150),
+# and one on 290 um stayed within 129 ps (r23, r24)
+SPARE_LONGEST_LEAF_NET = 300
+SPARE_LONGEST_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+
+# Clock delay of a new leaf at ss, from its feeder's sinks to its spares
+# (cell, ns, ns per um of new leaf net): the upper bound of the 36 new
+# leaves of run r24, 265 to 375 ps over nets of 24 to 331 um. clkbuf_16
+# has no figure of its own yet and takes clkbuf_8's.
+SPARE_NEW_LEAF_DELAY = sky130_fd_sc_hd__clkbuf_4 0.33 0.0005 sky130_fd_sc_hd__clkbuf_8 0.31 0.00027 sky130_fd_sc_hd__clkbuf_16 0.31 0.00027
+
+# The router's way round the held wiring stretches a new leaf net where it
+# crosses crowded wiring, so the delay above is taken with each um across
+# wiring over SPARE_WIRE_LIMIT counted this many times. With the new leaf
+# nets routed ahead of the others, the 34 spares of run r26 arrived at
+# most 6 ps later than this gives, inside SPARE_SKEW_MARGIN.
+SPARE_DETOUR = 2.0
+
+# The specification's skew limits (ns), which a spare's expected arrival at
+# ss keeps from the earliest sink of its clock in release 1.1, less a margin
+SPARE_SKEW = core_clk 0.60 ts_clk 0.50 host_clk 0.50
+SPARE_SKEW_MARGIN = 0.02
 
 # The same for a leaf that clocks a register at a port (ns): 5 ps against
 # release 1.1, less what the port paths moved otherwise in run r21

@@ -7,6 +7,7 @@ none is left. The result is a Tcl edit list for flow/spare_place.tcl.
 """
 
 import argparse
+import csv
 import heapq
 import itertools
 import math
@@ -43,15 +44,18 @@ HOP_PATH_LIMIT = 0.8
 HOP_STEP = 250.0
 HOP_BUFFER = "sky130_fd_sc_hd__buf_4"
 
-# Longest new leaf net from a sibling leaf buffer to its spare flip-flops (um)
+# Longest new leaf net from a sibling leaf buffer to its spare flip-flops
+# (um), as routed round the held wiring: a clkbuf_8 on 551 um through the
+# readout gave 218 ps of clock slew at tt, against the limit of 150 (run r26)
 SIBLING_REACH = 400.0
 
 # Most sites on one new leaf, and the longest sum of the new leaf's
 # distances to them (um). Sites share new leaves only in ts_clk and
 # host_clk, whose trees have skew to spare. Three sites 590 um apart in all
-# on a clkbuf_8 reached 188 ps of clock slew at tt, over the 150 ps limit.
+# on a clkbuf_8 reached 188 ps of clock slew at tt, over the 150 ps limit,
+# and three 420 um apart, routed in 611 um through the result FIFO, 221 ps.
 SHARE_SITES = 3
-SHARE_LENGTH = 400.0
+SHARE_LENGTH = 250.0
 
 # Where no leaf can take a site, a new leaf buffer beside a leaf is fed
 # from that leaf's net, one level further down. Fed from the leaf's parent
@@ -371,9 +375,10 @@ class Sites:
                         return True
         return False
 
-    def room_for(self, pairs, x, y, farthest):
+    def room_for(self, pairs, x, y, farthest, centres=None):
         """Farthest distance from (x, y) at which each (cell, its tie) pair fits, the tie beside
-        its cell, or None where they don't fit; nothing stays placed."""
+        its cell, or None where they don't fit; nothing stays placed. The cells' centres are
+        added to centres where given."""
         self.journal = []
         fits = 0.0
         for master, tie in pairs:
@@ -383,6 +388,8 @@ class Sites:
                 break
             width, height = self.layout.masters[master]["size"]
             fits = max(fits, abs(place[0] + width / 2 - x) + abs(place[1] + height / 2 - y))
+            if centres is not None:
+                centres.append((place[0] + width / 2, place[1] + height / 2))
             if self.place(tie, place[0] + width / 2, place[1] + height / 2, 1, farthest=farthest) is None:
                 fits = None
                 break
@@ -443,6 +450,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains", required=True, help="the chain report of the start layout")
     parser.add_argument("--chain-report", required=True, help="the chain report with the spares")
+    parser.add_argument("--arrivals", required=True,
+                        help="clock arrival at every sink of release 1.1 (CSV of the clock report)")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -455,6 +464,14 @@ def main():
     leaf_cell = settings["SPARE_LEAF_CELL"]
     long_leaf_cell = settings["SPARE_LONG_LEAF_CELL"]
     long_leaf_net = float(settings["SPARE_LONG_LEAF_NET"])
+    longest_leaf_cell = settings["SPARE_LONGEST_LEAF_CELL"]
+    longest_leaf_net = float(settings["SPARE_LONGEST_LEAF_NET"])
+    feed_limit = float(settings["SPARE_FEED_WIRE_LIMIT"])
+    new_leaf_delay = {cell: (float(base), float(slope)) for cell, base, slope in
+                      zip(*[iter(settings["SPARE_NEW_LEAF_DELAY"].split())] * 3)}
+    skew_limit = {clock: float(limit) for clock, limit in pairs(settings["SPARE_SKEW"])}
+    skew_margin = float(settings["SPARE_SKEW_MARGIN"])
+    detour = float(settings["SPARE_DETOUR"])
     budget = 1000 * float(settings["SPARE_LEAF_BUDGET"])
     port_budget = 1000 * float(settings["SPARE_PORT_BUDGET"])
     early_trees = settings["SPARE_EARLY_TREES"].split()
@@ -559,6 +576,7 @@ def main():
 
     sibling_names = []
     farthest = [0.0]
+    flop_centres = {}
 
     def place_site(name, tree, leaf, sibling, x, y, shared=""):
         """Cells of a flip-flop site: the site's line, with the centre of its flip-flops.
@@ -579,6 +597,7 @@ def main():
             centres.append((cx, cy))
             if not sibling and not shared:
                 farthest[0] = max(farthest[0], abs(cx - lx) + abs(cy - ly))
+        flop_centres[name] = centres
         return [name, tree, leaf.name, sibling_name, sum(c[0] for c in centres) / len(centres),
                 sum(c[1] for c in centres) / len(centres)]
 
@@ -638,7 +657,7 @@ def main():
     # than the budget for all of it.
     all_leaves = [leaf for tree in leaves for leaf in leaves[tree].values()] \
         + [leaf for tree in port_leaf_cells for leaf in port_leaf_cells[tree].values()]
-    clock_masters = {leaf.master for leaf in all_leaves} | {leaf_cell, long_leaf_cell}
+    clock_masters = {leaf.master for leaf in all_leaves} | {leaf_cell, long_leaf_cell, longest_leaf_cell}
     liberty = read_liberty(arguments.liberty, clock_masters | {master for _, master in site})
     site_load = sum(liberty[master]["pins"]["CLK"] for _, master in site)
 
@@ -661,14 +680,63 @@ def main():
 
     def site_change(leaf):
         distance = sites_free.room_for(site_masters, *layout.centre(leaf), leaf_distance)
-        return None if distance is None else leaf_change(leaf, gain(site_load, distance))
+        if distance is None or distance > leaf_distance:
+            return None
+        return leaf_change(leaf, gain(site_load, distance))
 
     def child_cell(leaf, x, y, tree=None):
         # a new leaf net longer than SPARE_LONG_LEAF_NET takes the larger
         # buffer, which keeps the clock slew limit at its far end
         lx, ly = layout.centre(leaf)
-        longest = early_long_leaf_net if tree in early_trees else long_leaf_net
-        return long_leaf_cell if abs(lx - x) + abs(ly - y) > longest else leaf_cell
+        length = abs(lx - x) + abs(ly - y)
+        if tree in early_trees:
+            return long_leaf_cell if length > early_long_leaf_net else leaf_cell
+        if length > longest_leaf_net:
+            return longest_leaf_cell
+        return long_leaf_cell if length > long_leaf_net else leaf_cell
+
+    # A spare on a new leaf is clocked one buffer later than its feeder's
+    # sinks, and later still at the end of a long new net. Its arrival at
+    # ss is taken as the latest of the feeder's sinks in release 1.1, plus
+    # the feeder's own change, plus the new buffer's delay for its net's
+    # length, and must stay inside its clock's skew limit from the
+    # earliest sink of 1.1.
+    arrival = {}
+    with open(arguments.arrivals) as table:
+        for row in csv.DictReader(table):
+            if row["corner"] == "ss":
+                arrival[row["pin"].replace("\\", "").rsplit("/", 1)[0]] = float(row["arrival_ns"])
+    earliest = defaultdict(lambda: math.inf)
+    for tree, cells in tree_flops.items():
+        for cell in cells:
+            if cell.name in arrival:
+                earliest[CLOCK_OF[tree]] = min(earliest[CLOCK_OF[tree]], arrival[cell.name])
+    leaf_arrival = {}
+    for leaf in all_leaves:
+        times = [arrival[cell.name] for cell, _ in layout.loads(leaf.pins.get("X")) if cell.name in arrival]
+        if times:
+            leaf_arrival[leaf.name] = max(times)
+
+    def spare_arrival(leaf, master, length):
+        base, slope = new_leaf_delay[master]
+        return leaf_arrival.get(leaf.name, math.inf) + budget / 1000 + base + slope * length
+
+    def routed_length(x1, y1, x2, y2):
+        """Expected length of a new net, across and then up, with its way through crowded wiring stretched."""
+        length = abs(x2 - x1) + abs(y2 - y1)
+        crowded = 0.0
+        for step in range(int(length // 10) + 1):
+            run = min(length, 10.0 * step)
+            across = min(run, abs(x2 - x1))
+            if sites_free.crowded(x1 + math.copysign(across, x2 - x1),
+                                  y1 + math.copysign(run - across, y2 - y1)) > sites_free.limit:
+                crowded += 10.0
+        return length + (detour - 1) * min(crowded, length)
+
+    def in_window(tree, leaf, master, x, y, length=0.0):
+        clock = CLOCK_OF[tree]
+        expected = spare_arrival(leaf, master, length + routed_length(*layout.centre(leaf), x, y))
+        return expected <= earliest[clock] + skew_limit[clock] - skew_margin
 
     def child_distance(leaf, master):
         x, y = layout.centre(leaf)
@@ -684,6 +752,27 @@ def main():
         if distance is None:
             return None
         return leaf_change(leaf, gain(liberty[master]["pins"]["A"], distance), planned)
+
+    def landed_cover(points, spots):
+        """Greedy cover of points by spots, each judged by where a site's flip-flops land there."""
+        reached = []
+        for x, y, note in spots:
+            centres = []
+            if sites_free.room_for(site_masters, x, y, leaf_distance, centres) is None:
+                continue
+            near = {point for point in points
+                    if any(abs(point[0] - cx) + abs(point[1] - cy) <= reach for cx, cy in centres)}
+            if near:
+                reached.append((x, y, note, near))
+        chosen = []
+        remaining = set(points)
+        while remaining:
+            best = max(reached, key=lambda item: len(item[3] & remaining), default=None)
+            if best is None or not best[3] & remaining:
+                break
+            chosen.append(best[:3])
+            remaining -= best[3]
+        return chosen, [point for point in points if point in remaining]
 
     gained = defaultdict(float)
     site_area = area_of(site)
@@ -712,124 +801,175 @@ def main():
         # Flip-flops that no free-running leaf reaches (those of a sub-gate
         # whose own leaves lie far from the root's) get sites of their own,
         # on a new leaf buffer beside the nearest free-running leaf and fed
-        # from its net, so that only a short stub joins that net
-        siblings = []
-        limit = sites_free.limit
-        for relax in ((1.0,) if NEW_LEAVES else ()):
-            if not left:
-                break
-            sites_free.limit = limit * relax
-            spots = {((int(px // BIN) + dx + 0.5) * BIN, (int(py // BIN) + dy + 0.5) * BIN)
-                     for px, py in left for dx in range(-15, 16, 2) for dy in range(-15, 16, 2)}
-            near = [(x, y, None) for x, y in sorted(spots)
-                    if room_near(used, x, y, 3 * site_area, 2) and sites_free.crowded(x, y) <= sites_free.limit
-                    and not inside_macro(x, y, macros, 12)
-                    and sites_free.room_for(site_masters, x, y, 20) is not None]
-            more, left = greedy_cover(left, near, reach - 15)
-            siblings += [(x, y, relax) for x, y, _ in more]
-        # Where the held wiring leaves no place for a flip-flop within reach
-        # (the readout's logic of 1.1 is covered in met1 and its clock
-        # trunks could not be routed again round a new leaf), the flip-flops
-        # go without, and the miss is reported
-        sites_free.limit = limit
-        if left:
-            report.append(f"tree {tree}: {len(left)} flip-flops have no place for a spare within reach")
-        # A site on a new leaf: the new leaf goes beside the leaf that
-        # feeds it, away from crowded wiring, where that leaf can take its
-        # load. A leaf that clocks a port register takes one only within
-        # the port budget, since its arrival is the port's timing. In
-        # ts_clk and host_clk a new leaf is the larger buffer where its
-        # leaf can take it, and a later site within SHARE_LENGTH hangs on
-        # it too, which leaves the leaves' load to sites farther off.
-        early = tree in early_trees
-
-        def choose(x, y, planned, shared):
-            """('share', new leaf) or ('leaf', leaf, master) for a site at (x, y), or None."""
-            if early:
-                near = [(abs(sx - x) + abs(sy - y), sibling_name)
-                        for sibling_name, (sx, sy, leaf, count, length) in shared.items()
-                        if count < SHARE_SITES and length + abs(sx - x) + abs(sy - y) <= SHARE_LENGTH]
-                if near:
-                    return ("share", min(near)[1])
-            options = []
-            for leaf in leaves[tree].values():
-                if sites_free.crowded(*layout.centre(leaf)) > sites_free.limit:
-                    continue
-                for master in ([long_leaf_cell] if early else []) + [child_cell(leaf, x, y, tree)]:
-                    if (child_change(leaf, master, planned) or budget + 1) <= budget:
-                        options.append((leaf, master))
-                        break
-            options += [(leaf, child_cell(leaf, x, y, tree)) for leaf in port_leaf_cells[tree].values()
-                        if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
-                        and (child_change(leaf, child_cell(leaf, x, y, tree), planned)
-                             or port_budget + 1) <= port_budget]
-            options = [(leaf, master) for leaf, master in options
-                       if abs(layout.centre(leaf)[0] - x) + abs(layout.centre(leaf)[1] - y) <= SIBLING_REACH]
-            if not options:
-                return None
-            leaf, master = min(options, key=lambda option: abs(layout.centre(option[0])[0] - x)
-                               + abs(layout.centre(option[0])[1] - y))
-            return ("leaf", leaf, master)
-
-        # With only one to three leaves to feed them, the order in which
-        # the sites of ts_clk and host_clk take the leaves decides how many
-        # are built: every order is tried, and the one whose sites reach
-        # the most flip-flops is kept
-        order = sorted(siblings)
-        if early and 1 < len(siblings) <= 6:
-            best = None
-            for trial in itertools.permutations(order):
-                planned, shared, placed = defaultdict(float), {}, []
-                for x, y, relax in trial:
-                    choice = choose(x, y, planned, shared)
-                    if choice is None:
-                        continue
-                    placed.append((x, y))
-                    if choice[0] == "share":
-                        sx, sy, leaf, count, length = shared[choice[1]]
-                        shared[choice[1]] = (sx, sy, leaf, count + 1, length + abs(sx - x) + abs(sy - y))
-                    else:
-                        _, leaf, master = choice
-                        planned[leaf.pins.get("X")] += gain(liberty[master]["pins"]["A"],
-                                                            child_distance(leaf, master))
-                        if master == long_leaf_cell:
-                            lx, ly = layout.centre(leaf)
-                            shared[f"trial_{len(shared)}"] = (lx, ly, leaf, 1, abs(lx - x) + abs(ly - y))
-                reached = sum(1 for fx, fy in points
-                              if any(abs(fx - x) + abs(fy - y) <= reach for x, y in placed))
-                if best is None or reached > best[0]:
-                    best = (reached, list(trial))
-            order = best[1]
-
-        shared_leaves = {}
+        # from its net, so that only a short stub joins that net. The cover
+        # keeps 15 um of reach for the flip-flops to land beside a site's
+        # point; those left beyond reach after all (one of gate 3 at 202 um,
+        # run r24) get a second round of sites on a finer grid, judged by
+        # where their flip-flops would land.
         built = 0
-        for number, (x, y, relax) in enumerate(order, len(chosen) + 1):
-            sites_free.limit = limit * relax
-            name = f"spare_{tree}_{number}"
-            choice = choose(x, y, None, shared_leaves)
-            if choice is None:
-                report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um,"
-                              f" with load to spare, for a new leaf near ({x:.0f}, {y:.0f})")
-                sites_free.limit = limit
-                continue
-            built += 1
-            if choice[0] == "share":
-                sibling_name = choice[1]
-                sx, sy, leaf, count, length = shared_leaves[sibling_name]
-                shared_leaves[sibling_name] = (sx, sy, leaf, count + 1, length + abs(sx - x) + abs(sy - y))
-                site_lines.append(place_site(name, tree, leaf, "", x, y, shared=sibling_name))
-                report.append(f"{name}: shares the new leaf {sibling_name}")
-                sites_free.limit = limit
-                continue
-            _, parent, master = choice
-            gained[parent.pins.get("X")] += gain(liberty[master]["pins"]["A"], child_distance(parent, master))
-            line = place_site(name, tree, parent, master, x, y)
-            site_lines.append(line)
-            if early and master == long_leaf_cell:
-                sx, sy = next((px + layout.masters[m]["size"][0] / 2, py + layout.masters[m]["size"][1] / 2)
-                              for n, m, px, py, _ in places if n == line[3])
-                shared_leaves[line[3]] = (sx, sy, parent, 1, abs(sx - x) + abs(sy - y))
+        next_number = len(chosen) + 1
+        for round_number in range(2):
+            if round_number:
+                centres = [centre for line in site_lines if line[1] == tree for centre in flop_centres[line[0]]]
+                left = [(fx, fy) for fx, fy in points
+                        if not any(abs(fx - cx) + abs(fy - cy) <= reach for cx, cy in centres)]
+                if not left:
+                    break
+            # A place counts for the cover only where some leaf could feed a
+            # new leaf there, within its load, reach and skew budgets
+            feeders = []
+            for leaf in list(leaves[tree].values()) + list(port_leaf_cells[tree].values()):
+                port = leaf.name in port_leaf_cells[tree]
+                if sites_free.crowded(*layout.centre(leaf)) > (sites_free.limit if port else feed_limit):
+                    continue
+                fits = {}
+                for master in (leaf_cell, long_leaf_cell, longest_leaf_cell):
+                    change = child_change(leaf, master)
+                    fits[master] = change is not None and change <= (port_budget if port else budget)
+                if any(fits.values()):
+                    feeders.append((leaf, fits))
+
+            def feedable(x, y):
+                for leaf, fits in feeders:
+                    lx, ly = layout.centre(leaf)
+                    if abs(lx - x) + abs(ly - y) > SIBLING_REACH:
+                        continue
+                    master = child_cell(leaf, x, y, tree)
+                    if (fits[master] or (tree in early_trees and fits[long_leaf_cell])) \
+                            and routed_length(lx, ly, x, y) <= SIBLING_REACH and in_window(tree, leaf, master, x, y):
+                        return True
+                return False
+
+            siblings = []
+            limit = sites_free.limit
+            for relax in ((1.0,) if NEW_LEAVES else ()):
+                if not left:
+                    break
+                sites_free.limit = limit * relax
+                step = 1 if round_number else 2
+                spots = {((int(px // BIN) + dx + 0.5) * BIN, (int(py // BIN) + dy + 0.5) * BIN)
+                         for px, py in left for dx in range(-15, 16, step) for dy in range(-15, 16, step)}
+                near = [(x, y, None) for x, y in sorted(spots)
+                        if room_near(used, x, y, 3 * site_area, 2) and sites_free.crowded(x, y) <= sites_free.limit
+                        and not inside_macro(x, y, macros, 12)
+                        and sites_free.room_for(site_masters, x, y, 20) is not None
+                        and feedable(x, y)]
+                if round_number:
+                    more, left = landed_cover(left, near)
+                else:
+                    more, left = greedy_cover(left, near, reach - 15)
+                siblings += [(x, y, relax) for x, y, _ in more]
+            # Where the held wiring leaves no place for a flip-flop within reach
+            # (the readout's logic of 1.1 is covered in met1 and its clock
+            # trunks could not be routed again round a new leaf), the flip-flops
+            # go without, and the miss is reported
             sites_free.limit = limit
+            if left:
+                report.append(f"tree {tree}: {len(left)} flip-flops have no place for a spare within reach")
+            # A site on a new leaf: the new leaf goes beside the leaf that
+            # feeds it, away from crowded wiring, where that leaf can take its
+            # load. A leaf that clocks a port register takes one only within
+            # the port budget, since its arrival is the port's timing. In
+            # ts_clk and host_clk a new leaf is the larger buffer where its
+            # leaf can take it, and a later site within SHARE_LENGTH hangs on
+            # it too, which leaves the leaves' load to sites farther off.
+            early = tree in early_trees
+
+            def choose(x, y, planned, shared):
+                """('share', new leaf) or ('leaf', leaf, master) for a site at (x, y), or None."""
+                if early:
+                    near = [(abs(sx - x) + abs(sy - y), sibling_name)
+                            for sibling_name, (sx, sy, leaf, count, length) in shared.items()
+                            if count < SHARE_SITES and length + abs(sx - x) + abs(sy - y) <= SHARE_LENGTH
+                            and in_window(tree, leaf, long_leaf_cell, x, y, length)]
+                    if near:
+                        return ("share", min(near)[1])
+                # The feeder may stand in denser wiring than a new cell, since
+                # only the short stub to the new leaf's input joins it there
+                options = []
+                for leaf in leaves[tree].values():
+                    if sites_free.crowded(*layout.centre(leaf)) > feed_limit:
+                        continue
+                    for master in ([long_leaf_cell] if early else []) + [child_cell(leaf, x, y, tree)]:
+                        if (child_change(leaf, master, planned) or budget + 1) <= budget:
+                            options.append((leaf, master))
+                            break
+                options += [(leaf, child_cell(leaf, x, y, tree)) for leaf in port_leaf_cells[tree].values()
+                            if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
+                            and (child_change(leaf, child_cell(leaf, x, y, tree), planned)
+                                 or port_budget + 1) <= port_budget]
+                options = [(leaf, master) for leaf, master in options
+                           if routed_length(*layout.centre(leaf), x, y) <= SIBLING_REACH
+                           and in_window(tree, leaf, master, x, y)]
+                if not options:
+                    return None
+                leaf, master = min(options, key=lambda option: abs(layout.centre(option[0])[0] - x)
+                                   + abs(layout.centre(option[0])[1] - y))
+                return ("leaf", leaf, master)
+
+            # The order in which the sites take the feeders decides how many
+            # are built, since a site may take the load that the only feeder
+            # of a later one had to spare: every order is tried, and the one
+            # whose sites reach the most flip-flops is kept
+            order = sorted(siblings)
+            if 1 < len(siblings) <= 6:
+                best = None
+                for trial in itertools.permutations(order):
+                    planned, shared, placed = defaultdict(float), {}, []
+                    for x, y, relax in trial:
+                        choice = choose(x, y, planned, shared)
+                        if choice is None:
+                            continue
+                        placed.append((x, y))
+                        if choice[0] == "share":
+                            sx, sy, leaf, count, length = shared[choice[1]]
+                            shared[choice[1]] = (sx, sy, leaf, count + 1, length + abs(sx - x) + abs(sy - y))
+                        else:
+                            _, leaf, master = choice
+                            planned[leaf.pins.get("X")] += gain(liberty[master]["pins"]["A"],
+                                                                child_distance(leaf, master))
+                            if master == long_leaf_cell:
+                                lx, ly = layout.centre(leaf)
+                                shared[f"trial_{len(shared)}"] = (lx, ly, leaf, 1, abs(lx - x) + abs(ly - y))
+                    reached = sum(1 for fx, fy in points
+                                  if any(abs(fx - x) + abs(fy - y) <= reach for x, y in placed))
+                    if best is None or reached > best[0]:
+                        best = (reached, list(trial))
+                order = best[1]
+
+            shared_leaves = {}
+            next_number += len(order)
+            for number, (x, y, relax) in enumerate(order, next_number - len(order)):
+                sites_free.limit = limit * relax
+                name = f"spare_{tree}_{number}"
+                choice = choose(x, y, None, shared_leaves)
+                if choice is None:
+                    report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um,"
+                                  f" with load to spare and a spare's clock inside the skew limit,"
+                                  f" for a new leaf near ({x:.0f}, {y:.0f})")
+                    sites_free.limit = limit
+                    continue
+                built += 1
+                if choice[0] == "share":
+                    sibling_name = choice[1]
+                    sx, sy, leaf, count, length = shared_leaves[sibling_name]
+                    shared_leaves[sibling_name] = (sx, sy, leaf, count + 1, length + abs(sx - x) + abs(sy - y))
+                    site_lines.append(place_site(name, tree, leaf, "", x, y, shared=sibling_name))
+                    report.append(f"{name}: shares the new leaf {sibling_name}")
+                    sites_free.limit = limit
+                    continue
+                _, parent, master = choice
+                gained[parent.pins.get("X")] += gain(liberty[master]["pins"]["A"], child_distance(parent, master))
+                line = place_site(name, tree, parent, master, x, y)
+                site_lines.append(line)
+                expected = spare_arrival(parent, master, routed_length(*layout.centre(parent), line[4], line[5]))
+                report.append(f"{name}: new leaf {master.split('__')[-1]} on {parent.name},"
+                              f" clock at about {expected:.3f} ns at ss")
+                if early and master == long_leaf_cell:
+                    sx, sy = next((px + layout.masters[m]["size"][0] / 2, py + layout.masters[m]["size"][1] / 2)
+                                  for n, m, px, py, _ in places if n == line[3])
+                    shared_leaves[line[3]] = (sx, sy, parent, 1, abs(sx - x) + abs(sy - y))
+                sites_free.limit = limit
         report.append(f"tree {tree}: {len(tree_flops[tree])} flip-flops, {len(leaves[tree])} free-running leaves,"
                       f" {len(chosen)} sites on leaves, {built} on new sibling leaves")
 
