@@ -1111,11 +1111,12 @@ def main():
                 runs = [HOP_START]
                 while runs[-1] + HOP_STEP < length - HOP_START:
                     runs.append(runs[-1] + HOP_STEP)
-            # The spare's own output on half that length through crowded
-            # wiring takes the first alone: the router's detours there made
-            # 297 um into 558 um, at 0.84 ns of slew against 0.75, and a
-            # second buffer near the far end shorted (run r23)
-            elif leg == 1 and length > 2 * HOP_REACH and crowded_path(x1, y1, x2, y2, sites_free.limit):
+            # A leg of half that length through crowded wiring takes the
+            # first alone: the router's detours there made a spare's output
+            # of 297 um into 558 um, at 0.84 ns of slew against 0.75, and a
+            # second buffer near the far end shorted (run r23); a hold
+            # buffer of 1.1 drove 296 um as 757 um and 2.5 ns (run r27)
+            elif length > 2 * HOP_REACH and crowded_path(x1, y1, x2, y2, sites_free.limit):
                 runs = [HOP_START]
             names = []
             for run in runs:

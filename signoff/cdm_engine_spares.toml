@@ -26,17 +26,19 @@ except = [
   "g_code[0].u_hist_bank.bin5[3]",
   "g_code[0].u_hist_bank.history_word[0][16]",
   "g_code[0].u_hist_bank.history_word[3][24]",
-  "g_code[0].u_hist_bank.history_word[3][27]",
-  "g_code[0].u_hist_bank.word5[19]",
-  "g_code[1].u_hist_bank.history_word[1][3]",
-  "g_code[1].u_hist_bank.history_word[2][0]",
   "g_code[1].u_hist_bank.hits[0]",
+  "g_code[1].u_hist_bank.read_data[9]",
+  "g_code[1].u_hist_bank.select6[3]",
   "g_code[1].u_hist_bank.write_mask[0]",
   "g_code[2].u_hist_bank.history_word[0][25]",
+  "g_code[2].u_hist_bank.history_word[1][7]",
   "g_code[2].u_hist_bank.word6[26]",
   "g_code[3].u_hist_bank.history_address[1][2]",
+  "g_code[3].u_hist_bank.history_address[2][0]",
+  "g_code[3].u_hist_bank.history_address[2][3]",
   "g_code[3].u_hist_bank.history_word[0][9]",
   "g_code[3].u_hist_bank.word5[8]",
+  "g_code[3].u_hist_bank.write_mask[1]",
   "u_code_table.front_offsets[11]",
   "u_code_table.front_offsets[14]",
   "u_code_table.front_offsets[9]",
@@ -50,24 +52,26 @@ except = [
   "u_intake.u_parser.register_data[13]",
   "u_intake.u_stamp_fifo.memory[13][10]",
   "u_intake.u_stamp_fifo.memory[8][24]",
-  "u_readout.best_raw[3][13]",
+  "u_readout.best_raw[1][14]",
+  "u_readout.best_weight[2][7]",
+  "u_readout.best_weight[3][0]",
   "u_readout.read_bin[2]",
   "u_reassign.digit6[2][0][3]",
   "u_reassign.digit6[3][2][1]",
-  "u_reassign.tripled6[2][0]",
+  "u_reassign.tripled6[1][2]",
   "u_reassign.tripled6[3][0]",
   "u_reassign.valid5[1]",
   "u_result_fifo.memory[12][30]",
+  "u_result_fifo.memory[14][14]",
   "u_result_fifo.memory[14][30]",
   "u_result_fifo.memory[8][18]",
   "u_result_fifo.memory[8][29]",
-  "u_result_fifo.memory[9][18]",
   # end of the registers
 ]
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
 # their leaf buffers, scan-hop buffers, delay cells and lockup latch (the
-# plan's 1,113 cells with the clusters' diodes)
+# plan's 1,144 cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -78,14 +82,14 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1113
+max = 1144
 
 # only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
-# storage outputs that a spare's scan input cuts, and clock leaves (475, of
-# which the 37 leaf nets keep their wiring and gain a stub)
+# storage outputs that a spare's scan input cuts, and clock leaves (525, of
+# which the 42 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 475
+max = 525
 
 [[mode]]
 name = "func"
@@ -150,7 +154,7 @@ reason = "reserved bits of every stream word type, ignored by the parser"
 scheme = "other"
 from = [
   # registers of 1.1 ahead of a run of host_clk spares, written by scripts/spare_frozen_except.py
-  "u_result_fifo.memory[9][18]",
+  "g_code[2].u_hist_bank.history_word[3][23]",
   # end of the crossing registers
 ]
 to = ["spare_host_*"]
