@@ -373,18 +373,21 @@ is named. The status column says what has run on the design as it stands.
      - high
      - A leaf net that gains pins keeps its wiring and gains a stub, and
        takes only the load that its buffer's slow delay table turns into
-       12 ps or less. A site stands within 20 um of its leaf buffer; where
+       14 ps or less. A site stands within 20 um of its leaf buffer; where
        no leaf can take it, a new leaf buffer (clkbuf_4, clkbuf_8 past
        100 um, or up to 200 um in ts_clk and host_clk) beside a leaf and
-       fed from its net takes the site. Fed from the parent net, new leaves
+       fed from its net takes the site, only where the spares' expected
+       arrival stays 20 ps inside the skew limit and the new net's expected
+       routed length within 400 um, and the new leaf nets are routed ahead
+       of the other new nets. Fed from the parent net, new leaves
        had the upper clock nets laid anew, or with those nets held, moved
        the sinks below them by twice the parent's own change, and a second
        buffer level put ts_clk and host_clk past their skew limit (Spare
-       cells; runs r19, r21, r23 and r25).
+       cells; runs r19, r21, r23, r25 and r26).
      - Clock comparison by region against 1.1 at ss and ff, every sink of
        1.1 within 20 ps (check-clock-moves); spare check, leaf distance;
        the stage's own check that every old shape of those nets stays.
-     - met: every sink of 1.1 within 11.9 ps at ss and 5.3 ps at ff (r24)
+     - met: every sink of 1.1 within 12.8 ps at ss and 5.6 ps at ff (r27)
    * - 28
      - Release 1.2: the router moves unchanged neighbours and clock trunks.
        r18 routed 2,332 unchanged nets again, and host_clk's latest sink
@@ -400,8 +403,8 @@ is named. The status column says what has run on the design as it stands.
      - Frozen figures (nets rerouted equal to the changed nets); clock
        arrival comparison; port slack within 5 ps of 1.1, the scan ports in
        shift mode.
-     - met: 475 nets routed, exactly the changed ones, the others byte for
-       byte; port slack within 3.8 ps (r24)
+     - met: 525 nets routed, exactly the changed ones, the others byte for
+       byte; port slack within 3.7 ps (r27)
    * - 29
      - Release 1.2: balancing the chains to within one flip-flop would move
        flip-flops of 1.1 between chains, with long scan hops, new lockup
@@ -416,7 +419,7 @@ is named. The status column says what has run on the design as it stands.
        logic net, behind a delay cell against hold at ff (r23).
      - Scan-shift simulation of every chain on the 1.2 netlist; shift hold
        at ff in sign-off; spare check, chain order and longest chain.
-     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r24)
+     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r27)
    * - 30
      - Release 1.2: two spare flip-flops per cluster cannot cover seven
        clock trees. A later state bit of ungated readout control would take
@@ -428,15 +431,16 @@ is named. The status column says what has run on the design as it stands.
        own tree within 200 um; the free-running ones count in the idle
        budget.
      - Spare check, reach per tree; idle power on the 1.2 layout.
-     - not met: 119 flip-flops beyond 200 um (r22: 638), 59 of them in
-       the readout; idle power 13.6% at ss (r24)
+     - not met: 47 flip-flops beyond 200 um (r24: 119, r22: 638), most
+       of them host_clk result registers and the hist banks' write masks
+       in the outer strips; idle power 13.8% at ss (r27)
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.
      - medium
      - Three unconnected diodes in each gate cluster.
      - Spare check, cluster cells and free diodes.
-     - passes: 198 free diodes in 66 clusters (r24)
+     - passes: 198 free diodes in 66 clusters (r27)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

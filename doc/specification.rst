@@ -963,16 +963,33 @@ as long as the new cells stand from the leaf buffer, at 0.2 fF per um. The
 plan reads the slow corner's rise-delay table of the leaf's buffer at the
 net's present load (1.1 to 1.4 ps per fF for clkbuf_16, 1.9 to 2.3 for
 clkbuf_8, 3.2 to 3.9 for clkbuf_4 near 0.2 ns of input slew) and lets a
-net gain only what stays within 12 ps, which leaves room for the 7.5 ps
-that sinks on untouched nets moved in run r21. A site hangs on a leaf net
-directly only where its flip-flops fit within 20 um of the leaf buffer and
-within that budget, which a clkbuf_16 leaf can take. Elsewhere the site
-gets a new leaf buffer beside a leaf, within 20 um, fed from that leaf's
-net: clkbuf_4 (2.1 fF) for a new leaf net of up to 100 um, clkbuf_8 (3.9 fF)
-beyond, which keeps the 150 ps clock slew limit at tt at the far end and
-the core_clk skew within 0.60 ns (run r21). The new leaf is one level
-below its feeder, so its spares see the clock later than the tree's other
-sinks. A new leaf fed from the feeder's parent net instead made the router
+net gain only what stays within 14 ps. In run r24 the sinks of every leaf
+that gained load moved at most 3.8 ps more than this estimate, so 14 ps
+keeps them 2 ps inside the 20 ps. A site hangs on a leaf net directly only
+where its flip-flops fit within 20 um of the leaf buffer and within that
+budget, which a clkbuf_16 leaf can take. Elsewhere the site gets a new leaf
+buffer beside a leaf, within 20 um, fed from that leaf's net: clkbuf_4
+(2.1 fF) for a new leaf net of up to 100 um, clkbuf_8 (3.9 fF) beyond and
+clkbuf_16 (7.5 fF) past 300 um, which keeps the 150 ps clock slew limit at
+tt at the far end (run r21). A leaf may feed a new leaf where the held
+wiring takes up to 65% of the tracks round it, since only the stub to the
+new leaf's input is routed there; the new leaf keeps to 50%.
+
+The new leaf is one level below its feeder, so its spares see the clock
+later than the tree's other sinks, and they count in the skew. The plan
+reads the clock arrival of every sink of 1.1 at ss from the clock report
+and expects a spare's arrival to be the latest arrival among its feeder's
+sinks, plus the 14 ps, plus the new leaf's delay: 0.33 ns and 0.5 ps per um
+of new leaf net for clkbuf_4, 0.31 ns and 0.27 ps per um for clkbuf_8 (and
+clkbuf_16, which has no figure of its own yet), the upper bound of the 36
+new leaves of r24. The length is the way across and then up from the
+feeder to the site, with each um through wiring that takes more than half
+the tracks counted twice, since the router's way round the held wiring
+made such nets up to twice as long. A site is kept only where that arrival
+is at least 20 ps inside its clock's skew limit from the earliest sink of
+1.1, and where the expected length is at most 400 um: a clkbuf_8 on a net
+routed in 551 um through the readout arrived 65 ps later than expected and
+gave 218 ps of clock slew at tt (run r26). A new leaf fed from the feeder's parent net instead made the router
 lay the upper clock nets anew (run r21). With the parent net held and only
 a branch routed to the new leaf, its wiring stayed, but the leaves below
 that net slowed by as much again as the parent did, since their input slew
@@ -980,18 +997,29 @@ grew with it, and their sinks moved by up to 25.4 ps (run r25). Leaves that cloc
 port take no site, and a new leaf only within 3 ps, since their arrival is
 the port's timing.
 
+The places for new leaves' sites come from a greedy cover of the
+flip-flops that no leaf's own site reaches, among places with room where
+some leaf could feed a new leaf within these budgets. The cover keeps 15 um
+of reach for the flip-flops to land beside a site's point, and the
+flip-flops left just beyond reach after all get a second round, on a finer
+grid and judged by where a site's flip-flops would land. Gate 4 takes its
+sites first, since the readout and the result FIFO have the least room,
+then the ungated tree, gates 1 to 3, ts_clk and host_clk. The order in
+which a tree's sites take the feeders decides how many are built, so for
+up to six sites every order is tried and the one whose sites reach the most
+flip-flops is kept.
+
 ts_clk and host_clk have few free-running leaves that can feed a new leaf
 away from crowded wiring (two and one on the layout of 1.1), and they
 stand 0.39 and 0.11 ns inside their 0.5 ns skew limit, where the core_clk
 trees have 0.05 ns left. There a new leaf net keeps clkbuf_4 up to 200 um,
 a new leaf is clkbuf_8
 wherever its feeder can take it, and a later site hangs on such a clkbuf_8
-too, up to three sites on one new leaf and 400 um of wire, counted as the
+too, up to three sites on one new leaf and 250 um of wire, counted as the
 sum of the new leaf's distances to its sites. Three sites with 590 um on
-one clkbuf_8 reached 188 ps of clock slew at tt, over the 150 ps limit.
-Since the order in which the sites take the few feeders decides how many
-are built, every order is tried and the one whose sites reach the most
-flip-flops is kept. A second buffer level, a clkbuf_4 beside the leaf that
+one clkbuf_8 reached 188 ps of clock slew at tt, over the 150 ps limit, and
+three with 420 um, routed in 611 um through the result FIFO, 221 ps (run
+r26). A second buffer level, a clkbuf_4 beside the leaf that
 feeds several new leaves, costs the leaf only 2.1 fF, but each level adds
 about 0.28 ns at ss, and it put ts_clk's skew at 0.64 ns and host_clk's at
 0.73 ns (run r23).
@@ -1039,8 +1067,11 @@ scan hops and the new leaf and hop nets, and the leaf nets that gain a
 spare or a new leaf. The last keep their wiring. They are routed first, in
 a session of their own with every other net held as special wiring, in
 which the router adds the way to the new pins; the stage fails if any old
-shape of theirs is not covered afterwards. The other changed nets follow
-in a second session with those nets held too. Every other net keeps its
+shape of theirs is not covered afterwards. The new leaf nets follow in a
+second session, and the other changed nets in a third, each with the nets
+of the sessions before it held. Routed together with the scan and tie
+nets, a new leaf net 88 um long was pushed round them to 421 um and put the
+core_clk skew at 0.686 ns (run r26). Every other net keeps its
 wiring, which the router takes as fixed metal. A spare therefore stands
 only where its own met1 (pins and obstructions) keeps met1 spacing from
 the held met1, and where every pin has a point on the routing grid whose
@@ -1060,12 +1091,15 @@ since the router then found no access point to a logic pin of a cut net.
 New cells keep 2 um only from the first 8 levels, because 16 levels of the
 scan-enable tree left a third of the sites without room.
 
-Some flip-flops find no spare of their tree within 200 um. The readout and
-the result FIFO's host side are covered in met1 after release 1.1, and no
-flip-flop fits there under the held wiring, nor does any leaf there have
-load to spare. host_clk's one feeder takes one site. ts_clk's status
-synchroniser near the clock root has no site within reach whose new leaf
-its feeders can take. The figures stand in run r24.
+Some flip-flops find no spare of their tree within 200 um. The write-mask
+registers of the hist banks in the outer strips sit on clkbuf_4 leaves of
+one or two registers, whose tables give 29 to 50 ps for a new leaf.
+ts_clk's status synchroniser near the clock root has only leaves of port
+registers near it. The host_clk result registers and the last gate 4
+storage of the result FIFO stand in wiring over 50% up to the east side of
+the readout, where the nearest places with room lie just over 200 um away
+and no host_clk feeder lies within 400 um of them. The figures stand in
+run r27.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for

@@ -247,3 +247,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (router, changed nets)
      - n/a
+   * - `r26 <r26_spares_arrival.rst>`_
+     - 63476a9 to 7cc0fd4, main build
+     - release 1.2 spare stages with feeders chosen by the spares' expected arrival and new leaf nets routed first: 47 beyond 200 um (119 before), clock moves pass, core_clk skew 0.559 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a (changed nets only)
+     - 0 (router, changed nets)
+     - n/a
+   * - `r27 <r27_signoff_release_1_2.rst>`_
+     - 614df15, then 1465ec9
+     - make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own check of spare reach fails (47 beyond), clock moves pass; release run
+     - +0.635 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 0.257 mm2
