@@ -56,8 +56,10 @@ SPARE_NEW_LEAF_DELAY = sky130_fd_sc_hd__clkbuf_4 0.33 0.0005 sky130_fd_sc_hd__cl
 # The router's way round the held wiring stretches a new leaf net where it
 # crosses crowded wiring, so the delay above is taken with each um across
 # wiring over SPARE_WIRE_LIMIT counted this many times. With the new leaf
-# nets routed ahead of the others, the 34 spares of run r26 arrived at
-# most 6 ps later than this gives, inside SPARE_SKEW_MARGIN.
+# nets routed ahead of the others, 34 new leaves of run r26 arrived at
+# most 6 ps later than this gives, inside SPARE_SKEW_MARGIN; one more,
+# routed in 551 um through the readout, 65 ps later, and the plan's limit
+# of 400 um on the length so counted now keeps such a net out.
 SPARE_DETOUR = 2.0
 
 # The specification's skew limits (ns), which a spare's expected arrival at
