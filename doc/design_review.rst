@@ -433,7 +433,8 @@ is named. The status column says what has run on the design as it stands.
      - Spare check, reach per tree; idle power on the 1.2 layout.
      - not met: 47 flip-flops beyond 200 um (r24: 119, r22: 638), most
        of them host_clk result registers and the hist banks' write masks
-       in the outer strips; idle power 13.8% at ss (r27)
+       in the outer strips; idle power 13.8% at ss (r27). The result
+       FIFO's free rows lie under held wiring (r28).
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.

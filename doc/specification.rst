@@ -1093,13 +1093,16 @@ scan-enable tree left a third of the sites without room.
 
 Some flip-flops find no spare of their tree within 200 um. The write-mask
 registers of the hist banks in the outer strips sit on clkbuf_4 leaves of
-one or two registers, whose tables give 29 to 50 ps for a new leaf.
-ts_clk's status synchroniser near the clock root has only leaves of port
-registers near it. The host_clk result registers and the last gate 4
-storage of the result FIFO stand in wiring over 50% up to the east side of
-the readout, where the nearest places with room lie just over 200 um away
-and no host_clk feeder lies within 400 um of them. The figures stand in
-run r27.
+one or two registers, whose tables give 17 to 20 ps for a new clkbuf_4
+leaf, over the 14 ps budget. ts_clk's status synchroniser near the clock
+root has only clkbuf_4 leaves of two or three registers near it, with 17
+to 25 ps, and the lockup latch's leaf beside them gives 28 ps. The
+host_clk result registers and the last gate 4 storage of the result FIFO
+stand in wiring over 50% up to the east side of the readout, where the
+nearest places with room lie just over 200 um away and no host_clk feeder
+lies within 400 um of them. Nearer, the free rows lie under the held met1
+and met2 of 1.1, so a flip-flop there would short to held metal or leave a
+pin without access. The figures stand in runs r27 and r28.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for

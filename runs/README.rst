@@ -265,3 +265,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 0.257 mm2
+   * - `r28 <r28_spares_crowded.rst>`_
+     - d41c629 with trial changes, not landed
+     - release 1.2 spare plan with a last round fed from leaves in crowded wiring and from latch and SRAM clock leaves: one more gate 4 site (47 to 43 beyond by the plan's count); the router's rest pass left one short between two new nets; dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a (changed nets only)
+     - 5 (router, changed nets)
+     - n/a

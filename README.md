@@ -41,8 +41,11 @@ FIFO and the hist banks' write masks in the outer strips. New leaves are now
 chosen by their spares' expected clock arrival and routed length, and
 their nets are routed ahead of the other new nets (run r26), which brought
 every ungated register within reach. The clock targets against 1.1 are
-met. Eight attempts at the reach are listed. So **the block is not signed
-off**.
+met. Nine attempts at the reach are listed. In the ninth (run r28, not
+landed) the plan found no place within reach of the result FIFO's 32
+flip-flops, whose free rows lie under the held wiring of 1.1, that a leaf of
+their tree could clock within the clock targets. So **the block is not
+signed off**.
 
 | Target | Specification | Result (r27) | Status |
 |---|---|---|---|
