@@ -34,6 +34,13 @@ SPARE_LEAF_BUDGET = 0.014
 # to SPARE_WIRE_LIMIT.
 SPARE_FEED_WIRE_LIMIT = 0.65
 
+# Flip-flops still beyond reach after that get a last round, in which a leaf
+# in wiring up to this share, or one that clocks scan lockup latches or SRAM
+# macros alone, may feed a new leaf beside it, wherever the new leaf's own
+# metal and pins keep clear of the held wiring. Its sites keep to
+# SPARE_WIRE_LIMIT.
+SPARE_CROWDED_FEED_LIMIT = 0.95
+
 # A new leaf net longer than this (um) takes the larger buffer: clkbuf_4
 # left 13 spare clock pins over the 150 ps slew limit at tt on nets of 250
 # to 360 um, and a spare on a 139 um net 22 ps past the core_clk skew

@@ -467,6 +467,7 @@ def main():
     longest_leaf_cell = settings["SPARE_LONGEST_LEAF_CELL"]
     longest_leaf_net = float(settings["SPARE_LONGEST_LEAF_NET"])
     feed_limit = float(settings["SPARE_FEED_WIRE_LIMIT"])
+    crowded_limit = float(settings["SPARE_CROWDED_FEED_LIMIT"])
     new_leaf_delay = {cell: (float(base), float(slope)) for cell, base, slope in
                       zip(*[iter(settings["SPARE_NEW_LEAF_DELAY"].split())] * 3)}
     skew_limit = {clock: float(limit) for clock, limit in pairs(settings["SPARE_SKEW"])}
@@ -490,7 +491,8 @@ def main():
     used = free_area(layout, macros)
     report = []
     config = read_settings(arguments.config)
-    sites_free = Sites(layout, float(config["MACRO_HALO"]), float(settings["SPARE_WIRE_LIMIT"]))
+    wire_limit = float(settings["SPARE_WIRE_LIMIT"])
+    sites_free = Sites(layout, float(config["MACRO_HALO"]), wire_limit)
 
     def area_of(kinds):
         return sum(layout.masters[master]["size"][0] * layout.masters[master]["size"][1] for _, master in kinds)
@@ -590,6 +592,10 @@ def main():
             put(sibling_name, sibling, lx, ly)
         elif not shared:
             x, y = lx, ly
+        # a new leaf may stand in crowded wiring in the last round, but
+        # the flip-flops keep away from it
+        sibling_limit = sites_free.limit
+        sites_free.limit = min(sibling_limit, wire_limit)
         centres = []
         for role, master in site:
             cx, cy = put(f"{name}_{role}", master, x, y)
@@ -598,6 +604,7 @@ def main():
             if not sibling and not shared:
                 farthest[0] = max(farthest[0], abs(cx - lx) + abs(cy - ly))
         flop_centres[name] = centres
+        sites_free.limit = sibling_limit
         return [name, tree, leaf.name, sibling_name, sum(c[0] for c in centres) / len(centres),
                 sum(c[1] for c in centres) / len(centres)]
 
@@ -650,13 +657,32 @@ def main():
             if name in leaves[tree]:
                 port_leaf_cells[tree][name] = leaves[tree].pop(name)
 
+    # Leaves that clock scan lockup latches or SRAM macros alone feed new
+    # leaves in the last round only, where no other feeder is left
+    def clocks_no_flop(cell):
+        return "__dlxtn_" in cell.master or layout.masters[cell.master]["block"]
+
+    no_flop_leaves = defaultdict(dict)
+    for cell in layout.cells.values():
+        if not clocks_no_flop(cell):
+            continue
+        for pin in ("GATE_N", "clk0", "clk1"):
+            if not cell.pins.get(pin):
+                continue
+            leaf, tree, sub_gate = layout.clock_path(cell.pins[pin])
+            if leaf is None or tree is None or sub_gate is not None:
+                continue
+            if all(clocks_no_flop(load) for load, _ in layout.loads(leaf.pins.get("X"))):
+                no_flop_leaves[tree][leaf.name] = leaf
+
     # Every leaf net that gains a pin keeps its wiring, so its sinks move
     # only by the load that it gains: the pins, and a stub about as long as
     # the new cells lie from the leaf buffer. A leaf net takes what it gains
     # only where the slow corner's delay table of its buffer gives no more
     # than the budget for all of it.
     all_leaves = [leaf for tree in leaves for leaf in leaves[tree].values()] \
-        + [leaf for tree in port_leaf_cells for leaf in port_leaf_cells[tree].values()]
+        + [leaf for tree in port_leaf_cells for leaf in port_leaf_cells[tree].values()] \
+        + [leaf for tree in no_flop_leaves for leaf in no_flop_leaves[tree].values()]
     clock_masters = {leaf.master for leaf in all_leaves} | {leaf_cell, long_leaf_cell, longest_leaf_cell}
     liberty = read_liberty(arguments.liberty, clock_masters | {master for _, master in site})
     site_load = sum(liberty[master]["pins"]["CLK"] for _, master in site)
@@ -729,7 +755,7 @@ def main():
             run = min(length, 10.0 * step)
             across = min(run, abs(x2 - x1))
             if sites_free.crowded(x1 + math.copysign(across, x2 - x1),
-                                  y1 + math.copysign(run - across, y2 - y1)) > sites_free.limit:
+                                  y1 + math.copysign(run - across, y2 - y1)) > wire_limit:
                 crowded += 10.0
         return length + (detour - 1) * min(crowded, length)
 
@@ -774,6 +800,15 @@ def main():
             remaining -= best[3]
         return chosen, [point for point in points if point in remaining]
 
+    def feeding_leaves(tree, crowded_round):
+        found = list(leaves[tree].values()) + list(port_leaf_cells[tree].values())
+        return found + list(no_flop_leaves[tree].values()) if crowded_round else found
+
+    def feeding_limit(port, crowded_round):
+        if crowded_round:
+            return crowded_limit
+        return wire_limit if port else feed_limit
+
     gained = defaultdict(float)
     site_area = area_of(site)
     site_masters = [(master, tie_master) for _, master in site]
@@ -808,7 +843,7 @@ def main():
         # where their flip-flops would land.
         built = 0
         next_number = len(chosen) + 1
-        for round_number in range(2):
+        for round_number in range(3):
             if round_number:
                 centres = [centre for line in site_lines if line[1] == tree for centre in flop_centres[line[0]]]
                 left = [(fx, fy) for fx, fy in points
@@ -817,15 +852,22 @@ def main():
                     break
             # A place counts for the cover only where some leaf could feed a
             # new leaf there, within its load, reach and skew budgets
+            # The last round lets a leaf in crowded wiring feed a new leaf
+            # beside it, where the new leaf's pins can still be reached, for
+            # sites that are themselves away from crowded wiring
+            crowded_round = round_number == 2
+            relax = crowded_limit / wire_limit if crowded_round else 1.0
             feeders = []
-            for leaf in list(leaves[tree].values()) + list(port_leaf_cells[tree].values()):
+            for leaf in feeding_leaves(tree, crowded_round):
                 port = leaf.name in port_leaf_cells[tree]
-                if sites_free.crowded(*layout.centre(leaf)) > (sites_free.limit if port else feed_limit):
+                if sites_free.crowded(*layout.centre(leaf)) > feeding_limit(port, crowded_round):
                     continue
                 fits = {}
+                sites_free.limit = wire_limit * relax
                 for master in (leaf_cell, long_leaf_cell, longest_leaf_cell):
                     change = child_change(leaf, master)
                     fits[master] = change is not None and change <= (port_budget if port else budget)
+                sites_free.limit = wire_limit
                 if any(fits.values()):
                     feeders.append((leaf, fits))
 
@@ -842,10 +884,9 @@ def main():
 
             siblings = []
             limit = sites_free.limit
-            for relax in ((1.0,) if NEW_LEAVES else ()):
+            for _ in ((1.0,) if NEW_LEAVES else ()):
                 if not left:
                     break
-                sites_free.limit = limit * relax
                 step = 1 if round_number else 2
                 spots = {((int(px // BIN) + dx + 0.5) * BIN, (int(py // BIN) + dy + 0.5) * BIN)
                          for px, py in left for dx in range(-15, 16, step) for dy in range(-15, 16, step)}
@@ -875,8 +916,15 @@ def main():
             # it too, which leaves the leaves' load to sites farther off.
             early = tree in early_trees
 
-            def choose(x, y, planned, shared):
+            def choose(x, y, planned, shared, relax=1.0):
                 """('share', new leaf) or ('leaf', leaf, master) for a site at (x, y), or None."""
+                sites_free.limit = wire_limit * relax
+                try:
+                    return choose_feeder(x, y, planned, shared, relax > 1.0)
+                finally:
+                    sites_free.limit = wire_limit
+
+            def choose_feeder(x, y, planned, shared, crowded_site):
                 if early:
                     near = [(abs(sx - x) + abs(sy - y), sibling_name)
                             for sibling_name, (sx, sy, leaf, count, length) in shared.items()
@@ -887,15 +935,17 @@ def main():
                 # The feeder may stand in denser wiring than a new cell, since
                 # only the short stub to the new leaf's input joins it there
                 options = []
-                for leaf in leaves[tree].values():
-                    if sites_free.crowded(*layout.centre(leaf)) > feed_limit:
+                for leaf in feeding_leaves(tree, crowded_site):
+                    if leaf.name in port_leaf_cells[tree]:
+                        continue
+                    if sites_free.crowded(*layout.centre(leaf)) > feeding_limit(False, crowded_site):
                         continue
                     for master in ([long_leaf_cell] if early else []) + [child_cell(leaf, x, y, tree)]:
                         if (child_change(leaf, master, planned) or budget + 1) <= budget:
                             options.append((leaf, master))
                             break
                 options += [(leaf, child_cell(leaf, x, y, tree)) for leaf in port_leaf_cells[tree].values()
-                            if sites_free.crowded(*layout.centre(leaf)) <= sites_free.limit
+                            if sites_free.crowded(*layout.centre(leaf)) <= feeding_limit(True, crowded_site)
                             and (child_change(leaf, child_cell(leaf, x, y, tree), planned)
                                  or port_budget + 1) <= port_budget]
                 options = [(leaf, master) for leaf, master in options
@@ -917,7 +967,7 @@ def main():
                 for trial in itertools.permutations(order):
                     planned, shared, placed = defaultdict(float), {}, []
                     for x, y, relax in trial:
-                        choice = choose(x, y, planned, shared)
+                        choice = choose(x, y, planned, shared, relax)
                         if choice is None:
                             continue
                         placed.append((x, y))
@@ -940,9 +990,9 @@ def main():
             shared_leaves = {}
             next_number += len(order)
             for number, (x, y, relax) in enumerate(order, next_number - len(order)):
-                sites_free.limit = limit * relax
                 name = f"spare_{tree}_{number}"
-                choice = choose(x, y, None, shared_leaves)
+                choice = choose(x, y, None, shared_leaves, relax)
+                sites_free.limit = limit * relax
                 if choice is None:
                     report.append(f"{tree}: no leaf away from crowded wiring within {SIBLING_REACH:g} um,"
                                   f" with load to spare and a spare's clock inside the skew limit,"
