@@ -558,8 +558,9 @@ SPARE_KEPT_INPUTS = $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $
   flow/config.mk
 SPARE_CLOCK_INPUTS = $(SPARE_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
 SPARE_ROUTE_INPUTS = $(SPARE_DIR)/2_spare_clock.def $(SPARE_CLOCK_INPUTS)
-SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/2_spare_clock_splice.def \
-  $(SPARE_DIR)/spare_rest_nets.txt scripts/spare_splice.py \
+SPARE_REPAIR_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/spare_repair_nets.txt $(SPARE_ROUTE_INPUTS)
+SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_repair.def $(SPARE_DIR)/2_spare_route_splice.def \
+  $(SPARE_DIR)/spare_repair_nets.txt scripts/spare_splice.py \
   flow/spare_final.tcl flow/spare_session.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 SPARE_ENV = SPARE_DIR=$(SPARE_DIR) SPARE_START=$(SPARE_START).odb SPARE_EDITS=$(SPARE_DIR)/spare_edits.tcl \
   SPARE_REPORT_DIR=$(REPORT_DIR)
@@ -574,6 +575,8 @@ $(STAMP_DIR)/spare_clock: $(SPARE_CLOCK_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_CLOCK_INPUTS))
 $(STAMP_DIR)/spare_route: $(SPARE_ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_ROUTE_INPUTS))
+$(STAMP_DIR)/spare_repair: $(SPARE_REPAIR_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_REPAIR_INPUTS))
 $(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_FINAL_INPUTS))
 
@@ -617,11 +620,26 @@ $(SPARE_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
 	$(SPARE_ENV) SPARE_PASS=rest SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_clock_splice.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_route.log
 
+$(SPARE_DIR)/spare_repair_nets.txt: $(SPARE_DIR)/2_spare_route.def
+
+# Nets that the rest pass left in violation, routed again in a session of
+# their own with the rest pass's wiring held too
+$(SPARE_DIR)/2_spare_route_splice.def: $(SPARE_DIR)/2_spare_repair.def
+
+$(SPARE_DIR)/2_spare_repair.def: $(STAMP_DIR)/spare_repair
+	grep -vxF -f $(SPARE_DIR)/spare_repair_nets.txt $(SPARE_DIR)/spare_rest_nets.txt > $(SPARE_DIR)/spare_rest_routed_nets.txt \
+	  || [ $$? -eq 1 ]
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_clock_splice.def --routed $(SPARE_DIR)/2_spare_route.def \
+	  --nets $(SPARE_DIR)/spare_rest_routed_nets.txt -o $(SPARE_DIR)/2_spare_route_splice.def \
+	  --report $(REPORT_DIR)/spare_splice_rest.rpt
+	$(SPARE_ENV) SPARE_PASS=repair SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_route_splice.def SPARE_ROUTE_OUT=$@ \
+	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_repair.log
+
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
 $(SPARE_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_clock_splice.def --routed $(SPARE_DIR)/2_spare_route.def \
-	  --nets $(SPARE_DIR)/spare_rest_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
+	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_route_splice.def --routed $(SPARE_DIR)/2_spare_repair.def \
+	  --nets $(SPARE_DIR)/spare_repair_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
 	$(SPARE_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
 
 $(SPARE_DIR)/8_route.def $(SPARE_DIR)/8_route.v $(SPARE_DIR)/8_route_ss.spef $(SPARE_DIR)/8_route_ff.spef \

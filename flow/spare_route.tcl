@@ -17,10 +17,14 @@ spare_session
 
 set block [ord::get_db_block]
 set pass $::env(SPARE_PASS)
-set passes {kept clock rest}
+set passes {kept clock rest repair}
 set changed [dict create]
 set waiting [dict create]
 foreach each $passes {
+  # the repair pass takes the nets that the rest pass left in violation
+  if {$each eq "repair" && $pass ne "repair"} {
+    continue
+  }
   set list [open $::env(SPARE_DIR)/spare_${each}_nets.txt]
   while {[gets $list name] >= 0} {
     if {$each eq $pass} {
@@ -32,6 +36,12 @@ foreach each $passes {
   close $list
 }
 set kept [expr {$pass eq "kept" ? $changed : [dict create]}]
+
+if {![dict size $changed]} {
+  puts "no nets to route in pass $pass"
+  write_def $::env(SPARE_ROUTE_OUT)
+  exit
+}
 
 proc wire_shapes {net} {
   set shapes {}
@@ -127,7 +137,11 @@ set shape [odb::new_dbShape]
 # keep that distance from them: a scan hop that ran beside the core_clk
 # input net added 22 fF to it and moved every core_clk sink by 20 ps at ss
 # (run r19).
-set keep_off [expr {$pass eq "kept" ? 0 : round(0.14 * [$block getDbUnitsPerMicron])}]
+#
+# The repair pass holds the wiring as it is: its few nets found no way
+# through the widened wires (run r29), and the clock and port comparisons
+# measure what they add.
+set keep_off [expr {$pass in {kept repair} ? 0 : round(0.14 * [$block getDbUnitsPerMicron])}]
 
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK" || [string match clock_* [$net getName]]} {
@@ -185,7 +199,7 @@ proc port_nets {} {
   return $found
 }
 set on_port_path [expr {$pass eq "kept" ? [dict create] : [port_nets]}]
-set port_keep_off [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
+set port_keep_off [expr {$pass eq "repair" ? 0 : round(0.8 * [$block getDbUnitsPerMicron])}]
 
 # Held wires do not grow over the cells whose pins are routed in this pass:
 # a port path widened beside a logic cell on a cut scan net left its pin
@@ -352,7 +366,31 @@ proc own_violations {report} {
   return $count
 }
 
+# Nets of this pass named in the violations of a report
+proc violating_nets {report} {
+  global changed
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found [dict create]
+  foreach name [regexp -all -inline {net:\S+} $text] {
+    set name [string map {\\ {}} [string range $name 4 end]]
+    if {[dict exists $changed $name]} {
+      dict set found $name 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# The rest pass leaves a few nets in violation to a repair pass of their
+# own, with every other net held. Repair calls on the same guides ended
+# as they began (a short between a scan hop and a tie net, run r29), and
+# global routing in the repair session gives those nets new guides.
+set repair [dict create]
+set repair_limit 20
+
 proc route_until_clean {report} {
+  global pass repair repair_limit
   for {set call 1} {$call <= 2} {incr call} {
     detailed_route -output_drc $report -verbose 1
     check_kept
@@ -362,7 +400,20 @@ proc route_until_clean {report} {
       return
     }
   }
-  error "routing of the changed nets ends with $violations violations"
+  set nets [violating_nets $report]
+  if {$pass ne "rest" || [llength $nets] > $repair_limit} {
+    error "routing of the changed nets ends with $violations violations"
+  }
+  # out of this pass's later calls, like the nets that wait for a later pass
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial
+    dict set repair $name 1
+  }
+  puts "nets left for the repair pass: [join $nets { }]"
 }
 
 # Every cell placed so far, spares too, stays where it is while diodes are
@@ -423,4 +474,11 @@ for {set round 1} {$round <= 3} {incr round} {
   route_until_clean $::env(SPARE_REPORT_DIR)/spare_route_drc_${pass}_$round.rpt
 }
 
+if {$pass eq "rest"} {
+  set list [open $::env(SPARE_DIR)/spare_repair_nets.txt w]
+  foreach name [dict keys $repair] {
+    puts $list $name
+  }
+  close $list
+}
 write_def $::env(SPARE_ROUTE_OUT)
