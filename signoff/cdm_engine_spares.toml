@@ -66,12 +66,13 @@ except = [
   "u_result_fifo.memory[14][30]",
   "u_result_fifo.memory[8][18]",
   "u_result_fifo.memory[8][29]",
+  "u_result_fifo.memory[9][18]",
   # end of the registers
 ]
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
 # their leaf buffers, scan-hop buffers, delay cells and lockup latch (the
-# plan's 1,144 cells with the clusters' diodes)
+# plan's 1,150 cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -82,14 +83,14 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1144
+max = 1150
 
 # only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
-# storage outputs that a spare's scan input cuts, and clock leaves (525, of
-# which the 42 leaf nets keep their wiring and gain a stub)
+# storage outputs that a spare's scan input cuts, and clock leaves (535, of
+# which the 43 leaf nets keep their wiring and gain a stub)
 [[goal]]
 figure = "nets_rerouted"
-max = 525
+max = 535
 
 [[mode]]
 name = "func"
