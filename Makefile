@@ -638,8 +638,14 @@ $(SPARE_DIR)/2_spare_repair.def: $(STAMP_DIR)/spare_repair
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
 $(SPARE_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_route_splice.def --routed $(SPARE_DIR)/2_spare_repair.def \
-	  --nets $(SPARE_DIR)/spare_repair_nets.txt -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt
+	if [ -s $(SPARE_DIR)/spare_repair_nets.txt ]; then \
+	  python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_route_splice.def \
+	    --routed $(SPARE_DIR)/2_spare_repair.def --nets $(SPARE_DIR)/spare_repair_nets.txt \
+	    -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt; \
+	else \
+	  cp $(SPARE_DIR)/2_spare_route_splice.def $(SPARE_DIR)/3_spare_splice.def; \
+	  echo "no nets left for the repair pass" > $(REPORT_DIR)/spare_splice.rpt; \
+	fi
 	$(SPARE_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
 
 $(SPARE_DIR)/8_route.def $(SPARE_DIR)/8_route.v $(SPARE_DIR)/8_route_ss.spef $(SPARE_DIR)/8_route_ff.spef \
