@@ -387,7 +387,7 @@ is named. The status column says what has run on the design as it stands.
      - Clock comparison by region against 1.1 at ss and ff, every sink of
        1.1 within 20 ps (check-clock-moves); spare check, leaf distance;
        the stage's own check that every old shape of those nets stays.
-     - met: every sink of 1.1 within 12.8 ps at ss and 5.6 ps at ff (r27)
+     - met: every sink of 1.1 within 12.9 ps at ss and 5.7 ps at ff (r29)
    * - 28
      - Release 1.2: the router moves unchanged neighbours and clock trunks.
        r18 routed 2,332 unchanged nets again, and host_clk's latest sink
@@ -399,12 +399,14 @@ is named. The status column says what has run on the design as it stands.
        and pin access keep clear of the held wiring, and 2 um clear of the
        port paths, which with the clock trunks keep new wires 0.8 um off;
        the port paths on every layer and 16 buffer levels deep, as far as
-       the scan-enable tree's worst path (r23).
+       the scan-enable tree's worst path (r23). Nets that the last session
+       leaves in violation are routed again in a session of their own, with
+       the held wiring not widened (r29).
      - Frozen figures (nets rerouted equal to the changed nets); clock
        arrival comparison; port slack within 5 ps of 1.1, the scan ports in
        shift mode.
-     - met: 525 nets routed, exactly the changed ones, the others byte for
-       byte; port slack within 3.7 ps (r27)
+     - met: 535 nets routed, exactly the changed ones, the others byte for
+       byte; port slack within 3.6 ps (r29)
    * - 29
      - Release 1.2: balancing the chains to within one flip-flop would move
        flip-flops of 1.1 between chains, with long scan hops, new lockup
@@ -419,7 +421,7 @@ is named. The status column says what has run on the design as it stands.
        logic net, behind a delay cell against hold at ff (r23).
      - Scan-shift simulation of every chain on the 1.2 netlist; shift hold
        at ff in sign-off; spare check, chain order and longest chain.
-     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r27)
+     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r29)
    * - 30
      - Release 1.2: two spare flip-flops per cluster cannot cover seven
        clock trees. A later state bit of ungated readout control would take
@@ -431,17 +433,17 @@ is named. The status column says what has run on the design as it stands.
        own tree within 200 um; the free-running ones count in the idle
        budget.
      - Spare check, reach per tree; idle power on the 1.2 layout.
-     - not met: 47 flip-flops beyond 200 um (r24: 119, r22: 638), most
-       of them host_clk result registers and the hist banks' write masks
-       in the outer strips; idle power 13.8% at ss (r27). The result
-       FIFO's free rows lie under held wiring (r28).
+     - not met: 43 flip-flops beyond 200 um (r27: 47, r24: 119, r22:
+       638), most of them host_clk result registers and the hist banks'
+       write masks in the outer strips; idle power 13.8% at ss (r29). The
+       result FIFO's free rows lie under held wiring (r28).
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.
      - medium
      - Three unconnected diodes in each gate cluster.
      - Spare check, cluster cells and free diodes.
-     - passes: 198 free diodes in 66 clusters (r27)
+     - passes: 198 free diodes in 66 clusters (r29)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

@@ -1002,7 +1002,13 @@ flip-flops that no leaf's own site reaches, among places with room where
 some leaf could feed a new leaf within these budgets. The cover keeps 15 um
 of reach for the flip-flops to land beside a site's point, and the
 flip-flops left just beyond reach after all get a second round, on a finer
-grid and judged by where a site's flip-flops would land. Gate 4 takes its
+grid and judged by where a site's flip-flops would land. Those still beyond
+reach get a third round, in which a leaf in wiring that takes up to 95% of
+the tracks, or a leaf that clocks only lockup latches or SRAM macros, may
+feed a new leaf beside it, wherever the new leaf's own metal and pins keep
+clear of the held wiring. The sites of that round keep to 50% like the
+others. On the layout of 1.1 it adds one gate 4 site in the result FIFO,
+fed from a leaf in wiring at 58% (runs r28 and r29). Gate 4 takes its
 sites first, since the readout and the result FIFO have the least room,
 then the ungated tree, gates 1 to 3, ts_clk and host_clk. The order in
 which a tree's sites take the feeders decides how many are built, so for
@@ -1088,6 +1094,16 @@ as deep as the scan-enable tree's worst path: a scan hop on met1 along its
 ninth level added 1.3 fF and moved scan_en by 7.7 ps in shift (run r23).
 Held wiring does not grow over a cell whose pin is routed in that session,
 since the router then found no access point to a logic pin of a cut net.
+
+The third session may leave a few nets in violation, up to 20, after two
+router calls. They lose their wiring there and are routed in a fourth
+session of their own, from new global routes, with every other net held as
+it is and nothing widened. In run r29 a scan hop and a cluster's tie net
+in the readout shorted in both calls of the third session, and again in
+the fourth while the widened wiring was held, though the same two nets had
+routed clean in r27 among the same cells. Held without the widening, they
+routed clean, and the clock and port comparison against 1.1 shows what
+they add.
 New cells keep 2 um only from the first 8 levels, because 16 levels of the
 scan-enable tree left a third of the sites without room.
 
@@ -1097,12 +1113,12 @@ one or two registers, whose tables give 17 to 20 ps for a new clkbuf_4
 leaf, over the 14 ps budget. ts_clk's status synchroniser near the clock
 root has only clkbuf_4 leaves of two or three registers near it, with 17
 to 25 ps, and the lockup latch's leaf beside them gives 28 ps. The
-host_clk result registers and the last gate 4 storage of the result FIFO
-stand in wiring over 50% up to the east side of the readout, where the
+host_clk result registers and the last six gate 4 storage registers of the
+result FIFO stand in wiring over 50% up to the east side of the readout, where the
 nearest places with room lie just over 200 um away and no host_clk feeder
 lies within 400 um of them. Nearer, the free rows lie under the held met1
 and met2 of 1.1, so a flip-flop there would short to held metal or leave a
-pin without access. The figures stand in runs r27 and r28.
+pin without access. The figures stand in runs r27 to r29.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for

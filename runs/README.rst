@@ -274,3 +274,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 5 (router, changed nets)
      - n/a
+   * - `r29 <r29_signoff_release_1_2.rst>`_
+     - 7c6890e
+     - release 1.2 with r28's third round and a repair pass for the two nets that the rest pass left shorted; make spares, make ECO=2 signoff: SIGNOFF OPEN (mutants), own check of spare reach fails (43 beyond), clock moves pass; release run
+     - +0.634 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 0.257 mm2

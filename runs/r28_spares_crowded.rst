@@ -114,3 +114,6 @@ The other 15 would need a sibling leaf on a parent net (r25), which moved
 sinks by 25 ps in the readout, or longer scan hops. Not run here: the
 sign-off command and the clock comparison on the trial layout, which did
 not route.
+
+The third round landed afterwards with a repair pass for the short, in run
+r29.
