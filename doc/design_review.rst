@@ -436,7 +436,9 @@ is named. The status column says what has run on the design as it stands.
      - not met: 43 flip-flops beyond 200 um (r27: 47, r24: 119, r22:
        638), most of them host_clk result registers and the hist banks'
        write masks in the outer strips; idle power 13.8% at ss (r29). The
-       result FIFO's free rows lie under held wiring (r28).
+       result FIFO's free rows lie under held wiring (r28). A sibling leaf
+       on a parent net reached bank 2's masks, but its branch's join broke
+       mcon and metal spacing (r30, not landed).
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.

@@ -1118,7 +1118,12 @@ result FIFO stand in wiring over 50% up to the east side of the readout, where t
 nearest places with room lie just over 200 um away and no host_clk feeder
 lies within 400 um of them. Nearer, the free rows lie under the held met1
 and met2 of 1.1, so a flip-flop there would short to held metal or leave a
-pin without access. The figures stand in runs r27 to r29.
+pin without access. A site on a sibling of a leaf, a new leaf fed from
+the leaf's parent net, reached bank 2's write masks within the clock
+budgets, at 7.4 to 7.8 ps on the parent's sinks, but the branch that joins
+it to the parent net entered the leaf's input pin by a via stack of its
+own, 0.34 um from the parent's, which breaks the mcon and metal spacing
+rules. The figures stand in runs r27 to r30.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for

@@ -283,3 +283,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 0.257 mm2
+   * - `r30 <r30_spares_siblings.rst>`_
+     - 732965f with trial changes (c7ad590 on a branch), not landed
+     - release 1.2 spare plan with a last round of sites on siblings of leaves, fed from the parent nets: bank 2's write masks reached (39 beyond), clock moves pass; make ECO=2 signoff on a clean clone: SIGNOFF FAIL on routing and DRC at the one place where the sibling's branch joins the parent net (two via stacks 0.34 um apart on the leaf's input pin); dropped
+     - +0.634 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - n/a (changed nets only)
+     - 3 (DRC deck: ct.2, m1.2, m2.2 at one join)
+     - 13,069 synthesized, 0.257 mm2

@@ -42,8 +42,11 @@ chosen by their spares' expected clock arrival and routed length, and
 their nets are routed ahead of the other new nets (run r26), which brought
 every ungated register within reach. A last round of the plan, fed from
 leaves in crowded wiring, added one gate 4 site in the result FIFO (runs
-r28 and r29). The clock targets against 1.1 are met. Ten attempts at the
-reach are listed. Within the rules of the ECO, where every unchanged net
+r28 and r29). The clock targets against 1.1 are met. Eleven attempts at
+the reach are listed. The eleventh (run r30, not landed) reached bank 2's
+write masks with a site on a sibling leaf fed from a parent net, but the
+sibling's branch met the parent's wiring at the leaf's input pin by a via
+stack of its own, which broke mcon and metal spacing. Within the rules of the ECO, where every unchanged net
 keeps its wiring, the plan finds no place within reach of the result
 FIFO's last 28 flip-flops, whose free rows lie under the held wiring of
 1.1, that a leaf of their tree could clock within the clock targets (run
