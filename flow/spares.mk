@@ -41,6 +41,14 @@ SPARE_FEED_WIRE_LIMIT = 0.65
 # SPARE_WIRE_LIMIT.
 SPARE_CROWDED_FEED_LIMIT = 0.95
 
+# Flip-flops beyond reach after that get sites on siblings of leaves, new
+# leaves fed from a leaf's parent net. A sibling and its site keep this far
+# (um) from the clock input nets, between the clock pins and the clock
+# muxes: one beside a leaf 18 um from the ts_clk input net, with its branch
+# and new leaf net crossing the input nets, moved every ts_clk sink by
+# 3.7 ps and stamp_ready's slack by 5.1 ps (run r30)
+SPARE_ROOT_KEEP_OFF = 50
+
 # A new leaf net longer than this (um) takes the larger buffer: clkbuf_4
 # left 13 spare clock pins over the 150 ps slew limit at tt on nets of 250
 # to 360 um, and a spare on a 139 um net 22 ps past the core_clk skew

@@ -81,6 +81,12 @@ PORT_KEEP_OFF = 2.0
 # Capacitance of a new stub on met1 and met2 beside other wires (fF per um)
 WIRE_CAP = 0.2
 
+# How much more the sinks of a leaf move than its parent net's driver does,
+# when that net gains a sibling leaf: a parent net's 11.3 ps moved the sinks
+# of a leaf below it that gained nothing by 20.4 ps, since the leaf's input
+# slew grew with it (run r25)
+PARENT_FACTOR = 2.0
+
 
 def read_liberty(path, masters):
     """Input pin capacitances (fF) and the rise delay table of the named cells."""
@@ -468,6 +474,7 @@ def main():
     longest_leaf_net = float(settings["SPARE_LONGEST_LEAF_NET"])
     feed_limit = float(settings["SPARE_FEED_WIRE_LIMIT"])
     crowded_limit = float(settings["SPARE_CROWDED_FEED_LIMIT"])
+    root_keep_off = float(settings["SPARE_ROOT_KEEP_OFF"])
     new_leaf_delay = {cell: (float(base), float(slope)) for cell, base, slope in
                       zip(*[iter(settings["SPARE_NEW_LEAF_DELAY"].split())] * 3)}
     skew_limit = {clock: float(limit) for clock, limit in pairs(settings["SPARE_SKEW"])}
@@ -1023,6 +1030,122 @@ def main():
         report.append(f"tree {tree}: {len(tree_flops[tree])} flip-flops, {len(leaves[tree])} free-running leaves,"
                       f" {len(chosen)} sites on leaves, {built} on new sibling leaves")
 
+    # Flip-flops still beyond reach get a site on a sibling of a leaf: a new
+    # leaf beside the leaf, fed from the leaf's parent net, at the tree's own
+    # depth. The parent net keeps its wiring and gains a branch from the
+    # leaf's input pin (flow/spare_route.tcl). Every leaf on that net then
+    # moves by its own gain through its table and by PARENT_FACTOR times the
+    # parent's gain through the parent's table, within the same budgets.
+    # This round comes after every tree's other sites, which it leaves as
+    # they are.
+    def parent_change(net, added=0.0):
+        driver, _ = layout.driver(net)
+        if driver in (None, "PIN") or driver.master not in liberty:
+            return None
+        return PARENT_FACTOR * delay_slope(liberty[driver.master], net_load(net)) * (gained[net] + added)
+
+    def sibling_fits(tree, leaf, master):
+        """The distance of a sibling of master beside leaf, where every leaf on the
+        parent net stays within its budget, else None."""
+        distance = child_distance(leaf, master)
+        if distance is None:
+            return None
+        net = leaf.pins.get("A")
+        moved = parent_change(net, gain(liberty[master]["pins"]["A"], distance))
+        if moved is None:
+            return None
+        for other, _ in layout.loads(net):
+            # a sink on the parent net itself moves with the parent alone
+            own = leaf_change(other, 0.0) if "X" in other.pins and other.master in liberty else 0.0
+            port = other.name in port_leaves or other.name in port_flops
+            if own + moved > (port_budget if port else budget):
+                return None
+        return distance
+
+    def sibling_arrival(leaf, master, length):
+        # at the tree's own depth: the leaf's sinks, moved with the parent,
+        # and the new leaf net's length
+        _, slope = new_leaf_delay[master]
+        moved = parent_change(leaf.pins.get("A"), gain(liberty[master]["pins"]["A"], child_distance(leaf, master)))
+        return leaf_arrival.get(leaf.name, math.inf) + moved / 1000 + slope * length
+
+    # Siblings keep off the clock input nets, from the clock pins to the
+    # clock muxes, and so do their sites
+    root_boxes = []
+    for port in ("core_clk", "ts_clk", "host_clk", "scan_clk"):
+        net = layout.ports.get(port)
+        if net is None:
+            sys.exit(f"no net on the clock port {port}")
+        root_nets = [net] + [cell.pins[pin] for cell, _ in layout.loads(net) if cell.name.startswith("clock_")
+                             for pin in cell.pins if layout.direction(cell, pin) == "OUTPUT"]
+        for each in root_nets:
+            root_boxes += [box for _, box in wire_boxes(layout.net_wiring.get(each, ""), layout.scale)]
+
+    def near_clock_input(x, y):
+        return any(x1 - root_keep_off <= x <= x2 + root_keep_off and y1 - root_keep_off <= y <= y2 + root_keep_off
+                   for x1, y1, x2, y2 in root_boxes)
+
+    parent_fed = []
+    for tree in trees:
+        centres = [centre for line in site_lines if line[1] == tree for centre in flop_centres[line[0]]]
+        points = [layout.centre(cell) for cell in tree_flops[tree]]
+        left = [(fx, fy) for fx, fy in points
+                if not any(abs(fx - cx) + abs(fy - cy) <= reach for cx, cy in centres)]
+        if not left:
+            continue
+        clock = CLOCK_OF[tree]
+        window = earliest[clock] + skew_limit[clock] - skew_margin
+        feeders = []
+        for leaf in list(leaves[tree].values()) + list(port_leaf_cells[tree].values()) \
+                + list(no_flop_leaves[tree].values()):
+            if sites_free.crowded(*layout.centre(leaf)) > feed_limit or near_clock_input(*layout.centre(leaf)):
+                continue
+            driver, _ = layout.driver(leaf.pins.get("A"))
+            if driver in (None, "PIN") or "__clkbuf_" not in driver.master:
+                continue
+            feeders.append(leaf)
+
+        def sibling_options(x, y):
+            options = []
+            for leaf in feeders:
+                lx, ly = layout.centre(leaf)
+                length = routed_length(lx, ly, x, y)
+                if abs(lx - x) + abs(ly - y) > SIBLING_REACH or length > SIBLING_REACH:
+                    continue
+                master = child_cell(leaf, x, y, tree)
+                if sibling_fits(tree, leaf, master) is None:
+                    continue
+                if sibling_arrival(leaf, master, length) > window:
+                    continue
+                options.append((abs(lx - x) + abs(ly - y), leaf.name, leaf, master))
+            return options
+
+        spots = {((int(px // BIN) + dx + 0.5) * BIN, (int(py // BIN) + dy + 0.5) * BIN)
+                 for px, py in left for dx in range(-15, 16) for dy in range(-15, 16)}
+        near = [(x, y, None) for x, y in sorted(spots)
+                if room_near(used, x, y, 3 * site_area, 2) and sites_free.crowded(x, y) <= sites_free.limit
+                and not inside_macro(x, y, macros, 12)
+                and sites_free.room_for(site_masters, x, y, 20) is not None
+                and not near_clock_input(x, y) and sibling_options(x, y)]
+        more, still = landed_cover(left, near)
+        next_number = 1 + max((int(line[0].rsplit("_", 1)[1]) for line in site_lines if line[1] == tree), default=0)
+        for x, y, _ in more:
+            options = sibling_options(x, y)
+            if not options:
+                report.append(f"{tree}: no sibling leaf left for a site near ({x:.0f}, {y:.0f})")
+                continue
+            _, _, leaf, master = min(options)
+            gained[leaf.pins.get("A")] += gain(liberty[master]["pins"]["A"], child_distance(leaf, master))
+            name = f"spare_{tree}_{next_number}"
+            next_number += 1
+            line = place_site(name, tree, leaf, master, x, y)
+            site_lines.append(line)
+            parent_fed.append(line[3])
+            expected = sibling_arrival(leaf, master, routed_length(*layout.centre(leaf), line[4], line[5]))
+            report.append(f"{name}: new leaf {master.split('__')[-1]} beside {leaf.name}, a sibling on its parent"
+                          f" net, clock at about {expected:.3f} ns at ss")
+        report.append(f"tree {tree}: {len(more)} sites on siblings of leaves, {len(still)} flip-flops still beyond reach")
+
     # Scan: each site's flip-flops go ahead of the nearest flip-flop of their
     # clock in a chain that stays no longer than the longest of 1.1. The
     # core_clk trees are balanced together and 1.0 stitched across them
@@ -1065,7 +1188,7 @@ def main():
                 return True
         return False
 
-    def nearest_within(x, y, size, usable, hop_reach, strict, cut=False):
+    def nearest_within(x, y, size, usable, hop_reach, strict, cut=False, off_macros=False):
         best = None
         for cell in flops:
             # one site or run ahead of a flip-flop, so that every new scan
@@ -1120,6 +1243,11 @@ def main():
             # its buffers found no room for their wires (run r21)
             if hop_reach > 4 * HOP_REACH and (crowded_path(dx, dy, x, y) or crowded_path(x, y, cx, cy)):
                 continue
+            # and for a sibling's site its buffers keep off the macros: the
+            # way across and then up from a strip crossed a macro row (r30)
+            if off_macros and hop_reach > 4 * HOP_REACH and any(inside_macro(px, py, macros, 0)
+                                                 for px, py in hop_points(dx, dy, x, y) + hop_points(x, y, cx, cy)):
+                continue
             cost = abs(cx - x) + abs(cy - y) + abs(dx - x) + abs(dy - y)
             cost += TREE_PENALTY if flop_tree[cell.name] != tree else 0
             if best is None or cost < best[0]:
@@ -1146,6 +1274,20 @@ def main():
     hop_names = []
     hold_names = []
     taken_ahead = set()
+
+    def hop_points(x1, y1, x2, y2):
+        """Places of the buffers on a scan leg of more than 4 * HOP_REACH, first across, then up."""
+        length = abs(x2 - x1) + abs(y2 - y1)
+        if length <= 4 * HOP_REACH:
+            return []
+        runs = [HOP_START]
+        while runs[-1] + HOP_STEP < length - HOP_START:
+            runs.append(runs[-1] + HOP_STEP)
+        points = []
+        for run in runs:
+            across = min(run, abs(x2 - x1))
+            points.append((x1 + math.copysign(across, x2 - x1), y1 + math.copysign(run - across, y2 - y1)))
+        return points
 
     def hop_buffers(x, y, ahead):
         """Buffers on the scan wires from the driver of ahead's scan input to the site, and on to ahead."""
@@ -1183,7 +1325,12 @@ def main():
 
     runs = defaultdict(list)
     unchained = []
-    for line in sorted(site_lines, key=chains_in_reach):
+    # Sites on siblings of leaves come last, so that they take no chain's
+    # room from the sites of the earlier rounds: two in the outer strips
+    # took the last places of chains 3 and 5, and three central sites went
+    # without (run r30)
+    sibling_sites = set(parent_fed)
+    for line in sorted(site_lines, key=lambda line: (line[3] in sibling_sites, chains_in_reach(line))):
         name, tree, leaf, sibling, x, y = line
         best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
                              tree in cut_trees)
@@ -1192,7 +1339,7 @@ def main():
             # room: the site goes ahead of the nearest one at any distance,
             # with buffers on the new scan wires at most HOP_STEP apart
             best = nearest_within(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
-                                  math.inf, True)
+                                  math.inf, True, off_macros=line[3] in sibling_sites)
             if best is None and CLOCK_OF[tree] == "core_clk":
                 unchained.append(line)
                 continue
@@ -1337,6 +1484,11 @@ def main():
         for name, tree, leaf, sibling_name, ahead, lockup_name, hops_in, hops_out in site_entries:
             tcl.write(f"  {{{name} {tree} {{{escape(leaf)}}} {{{sibling_name}}} {{{escape(ahead)}}} {{{lockup_name}}}"
                       f" {{{' '.join(hops_in)}}} {{{' '.join(hops_out)}}}}}\n")
+        tcl.write("}\n")
+        tcl.write("set spare_sibling_leaves {\n")
+        for name in parent_fed:
+            if any(place[0] == name for place in places):
+                tcl.write(f"  {name}\n")
         tcl.write("}\n")
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
