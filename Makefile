@@ -554,7 +554,8 @@ SPARE_PLAN_INPUTS = $(SPARE_START).def $(ECO_DIR)/reports/scan_chains.rpt script
 SPARE_PLACE_INPUTS = $(SPARE_DIR)/spare_edits.tcl $(SPARE_START).odb flow/spare_place.tcl flow/spare_session.tcl \
   flow/spares.mk flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 SPARE_KEPT_INPUTS = $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
-  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt flow/spare_route.tcl flow/spare_session.tcl \
+  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt $(SPARE_DIR)/spare_tap_nets.txt \
+  flow/spare_route.tcl flow/spare_session.tcl \
   flow/config.mk
 SPARE_CLOCK_INPUTS = $(SPARE_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
 SPARE_ROUTE_INPUTS = $(SPARE_DIR)/2_spare_clock.def $(SPARE_CLOCK_INPUTS)
@@ -593,7 +594,8 @@ $(SPARE_DIR)/1_spare_place.odb: $(STAMP_DIR)/spare_place
 	$(SPARE_ENV) $(PNR) flow/spare_place.tcl 2>&1 | tee $(LOG_DIR)/1_spare_place.log
 
 $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
-  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt: $(SPARE_DIR)/1_spare_place.odb
+  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt $(SPARE_DIR)/spare_tap_nets.txt: \
+  $(SPARE_DIR)/1_spare_place.odb
 
 # The changed nets routed in scratch sessions from the DEF, with every
 # other net's wiring held as special wiring: first those that keep their
@@ -606,7 +608,8 @@ $(SPARE_DIR)/2_spare_kept_splice.def: $(SPARE_DIR)/2_spare_clock.def
 
 $(SPARE_DIR)/2_spare_clock.def: $(STAMP_DIR)/spare_clock
 	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/1_spare_place.def --routed $(SPARE_DIR)/2_spare_kept.def \
-	  --nets $(SPARE_DIR)/spare_kept_nets.txt -o $(SPARE_DIR)/2_spare_kept_splice.def \
+	  --nets $(SPARE_DIR)/spare_kept_nets.txt --taps $(SPARE_DIR)/spare_tap_nets.txt \
+	  -o $(SPARE_DIR)/2_spare_kept_splice.def \
 	  --report $(REPORT_DIR)/spare_splice_kept.rpt
 	$(SPARE_ENV) SPARE_PASS=clock SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_kept_splice.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_clock.log

@@ -116,6 +116,11 @@ puts $report "gate clusters: [llength $spare_clusters], [llength $spares] cells"
 # are long buffered nets through crowded logic, has to be routed again. A
 # later change that puts a spare to use moves its SCE to the scan enable of
 # a neighbour.
+# A new leaf that is a sibling of a leaf, on the leaf's parent net, joins
+# that net by a branch from the leaf's input pin, routed as a net of its
+# own while the parent net's wiring is held (flow/spare_route.tcl)
+set taps [open $::env(SPARE_DIR)/spare_tap_nets.txt w]
+set tap_nets [dict create]
 set sites {}
 foreach entry $spare_sites {
   lassign $entry site tree leaf_name sibling ahead lockup hops_in hops_out
@@ -129,10 +134,16 @@ foreach entry $spare_sites {
   } elseif {$sibling ne ""} {
     set buffer [new_cell $sibling]
     set clock [new_net ${sibling}_net CLOCK]
-    [$buffer findITerm A] connect [[$leaf findITerm X] getNet]
+    set feed [expr {$sibling in $spare_sibling_leaves ? "A" : "X"}]
+    set feed_net [[$leaf findITerm $feed] getNet]
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm X] connect $clock
     lappend spares $buffer
-    puts $report "$site: new leaf $sibling beside $leaf_name, fed from [[[$leaf findITerm X] getNet] getName]"
+    if {$feed eq "A"} {
+      puts $taps "[$feed_net getName] $leaf_name $sibling"
+      dict set tap_nets [$feed_net getName] 1
+    }
+    puts $report "$site: new leaf $sibling beside $leaf_name, fed from [$feed_net getName]"
   } else {
     set clock [[$leaf findITerm X] getNet]
   }
@@ -238,6 +249,14 @@ foreach net [$block getNets] {
       incr lost
     }
   }
+  # a parent net that feeds a sibling keeps its wiring whole, and only the
+  # branch to the sibling is routed
+  if {[dict exists $tap_nets $name]} {
+    if {$lost || [$net getWire] eq "NULL"} {
+      error "$name: a parent net that feeds a sibling lost a pin or has no wiring"
+    }
+    continue
+  }
   if {[llength $old] > 0 && $lost == 0 && [$net getWire] ne "NULL"} {
     puts $kept $name
     incr kept_count
@@ -254,6 +273,7 @@ foreach net [$block getNets] {
     puts $rest $name
   }
 }
+close $taps
 close $kept
 close $new_clocks
 close $rest

@@ -37,6 +37,21 @@ foreach each $passes {
 }
 set kept [expr {$pass eq "kept" ? $changed : [dict create]}]
 
+# A sibling leaf on a parent net joins that net by a branch from the input
+# pin of the leaf beside it. The branch is routed in the first pass as a
+# net of its own, with the two pins, while the parent net is held: routed
+# whole, even as a net that keeps its wiring, parent nets were laid anew
+# (run r21). The parent's shapes at that pin are left out of the held
+# wiring, since they would wall the pin in (run r25).
+set taps {}
+if {$pass eq "kept"} {
+  set list [open $::env(SPARE_DIR)/spare_tap_nets.txt]
+  while {[gets $list line] >= 0} {
+    lappend taps $line
+  }
+  close $list
+}
+
 if {![dict size $changed]} {
   puts "no nets to route in pass $pass"
   write_def $::env(SPARE_ROUTE_OUT)
@@ -58,6 +73,54 @@ proc wire_shapes {net} {
     }
   }
   return $shapes
+}
+
+set tap_boxes [dict create]
+set grow [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+foreach tap $taps {
+  lassign $tap parent leaf_name sibling
+  # one branch net for the siblings beside one leaf
+  set branch [$block findNet eco2_tap_$leaf_name]
+  set names [list $sibling]
+  if {$branch eq "NULL"} {
+    set branch [odb::dbNet_create $block eco2_tap_$leaf_name]
+    $branch setSigType CLOCK
+    lappend names $leaf_name
+  }
+  foreach name $names {
+    set term [[$block findInst $name] findITerm A]
+    if {[[$term getNet] getName] ne $parent} {
+      error "$name/A is not on $parent"
+    }
+    $term disconnect
+    $term connect $branch
+  }
+  dict set changed eco2_tap_$leaf_name 1
+  set box [[$block findInst $leaf_name] getBBox]
+  dict lappend tap_boxes $parent [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                                     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+
+proc at_tap {boxes shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set layer [[$via getBottomLayer] getName]
+  } else {
+    set layer [[$shape getTechLayer] getName]
+  }
+  if {$layer ni {li1 met1 met2}} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set old_shapes [dict create]
@@ -294,6 +357,7 @@ proc held_widened {special layer x1 y1 x2 y2 widen} {
 
 set held 0
 set kept_narrow 0
+set left_at_taps 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
     continue
@@ -312,8 +376,13 @@ foreach net [$block getNets] {
   set trunk [expr {$pass ne "kept" && $clock && ![string match clknet_leaf_* [$net getName]]}]
   set grow [expr {$clock || $port_path ? $keep_off : 0}]
   set special [odb::dbSWire_create $net ROUTED]
+  set boxes [expr {[dict exists $tap_boxes [$net getName]] ? [dict get $tap_boxes [$net getName]] : {}}]
   $shape_iterator begin $wire
   while {[$shape_iterator next $shape]} {
+    if {[llength $boxes] && [at_tap $boxes $shape]} {
+      incr left_at_taps
+      continue
+    }
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
@@ -344,7 +413,8 @@ foreach net [$block getNets] {
   incr held
 }
 puts "held [$block getName]: $held nets as special wiring, [dict size $changed] nets to route in pass $pass,\
-  $kept_narrow widened shapes kept narrow over cells on them"
+  $kept_narrow widened shapes kept narrow over cells on them, [llength $taps] branches to sibling leaves\
+  with $left_at_taps shapes of their parent nets left out at the leaves' pins"
 
 # Violations that touch a routed net; the rest lie between held shapes,
 # whose own rules differ from those of the routed wires they stand for

@@ -8,6 +8,7 @@ byte. The cells come from the routed DEF, which may add antenna diodes.
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 
@@ -38,11 +39,41 @@ def entries(body):
     return result
 
 
+def join_branch(parent, branch, name):
+    """The parent net's entry with the branch net's wiring, and any pin that the
+    branch gained besides the leaf's and the sibling's (an antenna diode), added."""
+    if "+ ROUTED" not in branch:
+        sys.exit(f"branch to {name} has no wiring")
+    wiring = branch.split("+ ROUTED", 1)[1]
+    wiring = re.split(r"\n\s*\+ |;\s*$", wiring)[0].strip()
+    pins = re.findall(r"\( (\S+) (\S+) \)", branch.split("+")[0])
+    heading = parent.split("+")[0]
+    extra = [f"( {inst} {pin} )" for inst, pin in pins if f"( {inst} {pin} )" not in heading]
+    if "+ ROUTED" not in parent:
+        sys.exit(f"parent net {name} has no wiring")
+    body = parent.rstrip()
+    if not body.endswith(";"):
+        sys.exit(f"parent net {name} has no end")
+    body = body[:-1].rstrip() + f"\n      NEW {wiring} ;\n"
+    if extra:
+        first = body.index("\n") if "\n" in body else len(body)
+        head, rest = body[:first], body[first:]
+        if "+" in head:
+            cut = head.index("+")
+            head = head[:cut] + " ".join(extra) + " " + head[cut:]
+        else:
+            head = head + " " + " ".join(extra)
+        body = head + rest
+    return body
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True, help="names of the nets to take from the routed DEF, one a line")
+    parser.add_argument("--taps", help="parent net, leaf and sibling leaf a line: each leaf's branch net"
+                        " (eco2_tap_<leaf>) is joined to the parent net's entry")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -55,12 +86,25 @@ def main():
         sys.exit("no changed nets")
 
     routed_nets = dict(entries(split_section(routed, "NETS")[2]))
+    branches = defaultdict(set)
+    if arguments.taps:
+        for line in Path(arguments.taps).read_text().splitlines():
+            parent, leaf, _ = line.split()
+            branches[parent.replace("\\", "")].add(f"eco2_tap_{leaf}")
     placed_match = split_section(placed, "NETS")
     spliced = []
     replaced = 0
+    joined = 0
     for name, text in entries(placed_match[2]):
         plain = name.replace("\\", "")
-        if plain in changed:
+        if plain in branches:
+            for branch in sorted(branches.pop(plain)):
+                if branch not in routed_nets:
+                    sys.exit(f"branch net {branch} is not in the routed DEF")
+                text = join_branch(text, routed_nets[branch], plain)
+                joined += 1
+            spliced.append(text)
+        elif plain in changed:
             if name not in routed_nets:
                 sys.exit(f"net {plain} is not in the routed DEF")
             new = routed_nets[name]
@@ -70,6 +114,8 @@ def main():
             replaced += 1
         else:
             spliced.append(text)
+    if branches:
+        sys.exit(f"parent nets missing from the placed DEF: {' '.join(sorted(branches))}")
     if replaced != len(changed):
         sys.exit(f"{len(changed) - replaced} changed nets are missing from the placed DEF")
 
@@ -91,6 +137,7 @@ def main():
 
     report = [f"nets spliced from the routed DEF: {replaced}",
               f"nets kept from the placed DEF: {len(spliced) - replaced}",
+              f"branches joined to their parent nets: {joined}",
               f"cells added by the routing session: {len(added)} {' '.join(sorted(added))}".rstrip()]
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
