@@ -253,13 +253,18 @@ def run(args, checks):
             if leaf is None:
                 faults["leaf"].append(f"{cell.name} has no leaf buffer")
             elif leaf.name.startswith("eco2_clock_leaf_"):
-                # a new leaf sits beside the leaf buffer of 1.1 that feeds it
+                # a new leaf sits beside the leaf buffer of 1.1 that feeds
+                # it, or beside a leaf of 1.1 on the same net, its sibling
                 feeder, _ = layout.driver(leaf.pins.get("A"))
                 if feeder is None or feeder == "PIN" or feeder.name.startswith("eco2_"):
-                    faults["leaf"].append(f"{leaf.name} is fed by no leaf buffer of 1.1")
-                elif distance(layout.centre(leaf), layout.centre(feeder)) > leaf_distance:
-                    faults["leaf"].append(f"{leaf.name} {distance(layout.centre(leaf), layout.centre(feeder)):.1f} um"
-                                          f" from {feeder.name}, which feeds it")
+                    faults["leaf"].append(f"{leaf.name} is fed by no clock buffer of 1.1")
+                else:
+                    beside = [feeder] + [other for other, _ in layout.loads(leaf.pins.get("A"))
+                                         if other.name.startswith("clkbuf_leaf_")]
+                    near = min(beside, key=lambda other: distance(layout.centre(leaf), layout.centre(other)))
+                    if distance(layout.centre(leaf), layout.centre(near)) > leaf_distance:
+                        faults["leaf"].append(f"{leaf.name} {distance(layout.centre(leaf), layout.centre(near)):.1f}"
+                                              f" um from {near.name}, the nearest leaf on its net")
             else:
                 gap = distance(layout.centre(cell), layout.centre(leaf))
                 leaf_worst = max(leaf_worst, gap)

@@ -126,6 +126,16 @@ def damage(text, dont_touch, folder):
     layout.move(on_leaf[0], 300000 if at + 300000 < die_x else -300000)
     save("spare_flop_far_from_leaf", layout, "site near leaf")
 
+    # a sibling leaf on a parent net, away from every leaf on that net
+    layout = Layout(text)
+    sibling = [name for name in re.findall(r"^\s*- (eco2_clock_leaf_\d+) ", layout.head, re.M)
+               if not (layout.net_of(name, "A") or "").startswith("clknet_leaf_")]
+    if not sibling:
+        raise LookupError("no new leaf hangs on a parent net")
+    at = int(re.search(rf"^\s*- {sibling[0]} \S+ .*?\( (-?\d+) ", layout.head, re.M)[1])
+    layout.move(sibling[0], 300000 if at + 300000 < die_x else -300000)
+    save("sibling_leaf_far_from_leaves", layout, "site near leaf")
+
     layout = Layout(text)
     if not layout.detach(flop, "SCE"):
         raise LookupError(f"{flop}/SCE is on no net")
