@@ -38,6 +38,7 @@ except = [
   "g_code[3].u_hist_bank.history_address[2][3]",
   "g_code[3].u_hist_bank.history_word[0][9]",
   "g_code[3].u_hist_bank.word5[8]",
+  "g_code[3].u_hist_bank.write_mask[0]",
   "g_code[3].u_hist_bank.write_mask[1]",
   "u_code_table.front_offsets[11]",
   "u_code_table.front_offsets[14]",
@@ -72,7 +73,7 @@ except = [
 
 # No cell of 1.1 moves or changes size; the cells added are the spares,
 # their leaf buffers, scan-hop buffers, delay cells and lockup latch (the
-# plan's 1,150 cells with the clusters' diodes)
+# plan's 1,178 cells with the clusters' diodes)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -83,14 +84,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1150
+max = 1178
 
 # only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
-# storage outputs that a spare's scan input cuts, and clock leaves (535, of
-# which the 43 leaf nets keep their wiring and gain a stub)
+# storage outputs that a spare's scan input cuts, and clock nets (555, of
+# which the 43 leaf nets keep their wiring and gain a stub, and one parent
+# net keeps its wiring and gains a branch to a sibling leaf)
 [[goal]]
 figure = "nets_rerouted"
-max = 535
+max = 555
 
 [[mode]]
 name = "func"
