@@ -39,6 +39,45 @@ def entries(body):
     return result
 
 
+def via_points(wiring, via):
+    return {(int(x), int(y)) for x, y in re.findall(rf"\( (\d+) (\d+) \) {via}\b", wiring)}
+
+
+def land_on_parent(wiring, parent, name):
+    """The branch's wiring with its via stack at the leaf's pin replaced by its
+    met2 run on to the parent's own stack there.
+
+    Two stacks on one pin a few tenths of a micron apart break the mcon and
+    metal spacing rules, so the branch must end on the parent's met2."""
+    parent_stacks = via_points(parent, "L1M1_PR") & via_points(parent, "M1M2_PR")
+    branch_stacks = via_points(wiring, "L1M1_PR") & via_points(wiring, "M1M2_PR")
+    near = [(own, other) for own in branch_stacks for other in parent_stacks
+            if own[0] == other[0] and 0 < abs(own[1] - other[1]) <= 1000]
+    if not near:
+        if any(abs(own[0] - other[0]) + abs(own[1] - other[1]) <= 1000
+               for own in branch_stacks for other in parent_stacks):
+            sys.exit(f"branch to {name} ends beside the parent's via stack off its column")
+        return wiring
+    if len(near) > 1:
+        sys.exit(f"branch to {name} has {len(near)} via stacks beside the parent's")
+    (x, y), (_, target) = near[0]
+    segment = re.compile(rf"met2 \( {x} (\d+) \) \( \* {y} \)|met2 \( {x} {y} \) \( \* (\d+) \)")
+    runs = segment.findall(wiring)
+    if len(runs) != 1:
+        sys.exit(f"branch to {name} has {len(runs)} met2 runs to its stack at ({x} {y})")
+    start = int(runs[0][0] or runs[0][1])
+    wiring = segment.sub(f"met2 ( {x} {start} ) ( * {target} )", wiring, count=1)
+    for via, layer in (("M1M2_PR", "met1"), ("L1M1_PR", "li1")):
+        stack = f"\n      NEW {layer} ( {x} {y} ) {via}"
+        if stack in wiring:
+            wiring = wiring.replace(stack, "", 1)
+        elif wiring.startswith(f"{layer} ( {x} {y} ) {via}"):
+            sys.exit(f"branch to {name} begins with its stack at the leaf's pin")
+        else:
+            sys.exit(f"branch to {name} has no {via} at ({x} {y})")
+    return wiring
+
+
 def join_branch(parent, branch, name):
     """The parent net's entry with the branch net's wiring, and any pin that the
     branch gained besides the leaf's and the sibling's (an antenna diode), added."""
@@ -51,6 +90,7 @@ def join_branch(parent, branch, name):
     extra = [f"( {inst} {pin} )" for inst, pin in pins if f"( {inst} {pin} )" not in heading]
     if "+ ROUTED" not in parent:
         sys.exit(f"parent net {name} has no wiring")
+    wiring = land_on_parent(wiring, parent, name)
     body = parent.rstrip()
     if not body.endswith(";"):
         sys.exit(f"parent net {name} has no end")
