@@ -1240,15 +1240,17 @@ def main():
             if abs(cx - x) + abs(cy - y) > hop_reach or abs(dx - x) + abs(dy - y) > hop_reach:
                 continue
             # a buffered hop keeps out of crowded wiring all along, where
-            # its buffers found no room for their wires (run r21)
-            if hop_reach > 4 * HOP_REACH and (crowded_path(dx, dy, x, y) or crowded_path(x, y, cx, cy)):
-                continue
-            # and for a sibling's site its buffers keep off the macros: the
-            # way across and then up from a strip crossed a macro row (r30)
-            if off_macros and hop_reach > 4 * HOP_REACH and any(inside_macro(px, py, macros, 0)
-                                                 for px, py in hop_points(dx, dy, x, y) + hop_points(x, y, cx, cy)):
-                continue
+            # its buffers found no room for their wires (run r21), and for a
+            # sibling's site off the macros too, where the way across and
+            # then up from a strip crossed a macro row (r30)
             cost = abs(cx - x) + abs(cy - y) + abs(dx - x) + abs(dy - y)
+            if off_macros and hop_reach > 4 * HOP_REACH:
+                paths = (leg_path(dx, dy, x, y), leg_path(x, y, cx, cy))
+                if None in paths:
+                    continue
+                cost = sum(path_length(path) for path in paths)
+            elif hop_reach > 4 * HOP_REACH and (crowded_path(dx, dy, x, y) or crowded_path(x, y, cx, cy)):
+                continue
             cost += TREE_PENALTY if flop_tree[cell.name] != tree else 0
             if best is None or cost < best[0]:
                 best = (cost, cell.name, chain)
@@ -1275,34 +1277,71 @@ def main():
     hold_names = []
     taken_ahead = set()
 
-    def hop_points(x1, y1, x2, y2):
-        """Places of the buffers on a scan leg of more than 4 * HOP_REACH, first across, then up."""
-        length = abs(x2 - x1) + abs(y2 - y1)
-        if length <= 4 * HOP_REACH:
-            return []
+    # Gaps between neighbouring macros of a row, where a scan leg from an
+    # outer strip can pass to the trunk
+    channels = sorted({(right + left) / 2 for lx1, ly1, right, ly2 in macros for left, ry1, rx2, ry2 in macros
+                       if 0 < left - right <= 200 and min(ly2, ry2) > max(ly1, ry1)})
+
+    def path_length(path):
+        return sum(abs(bx - ax) + abs(by - ay) for (ax, ay), (bx, by) in zip(path, path[1:]))
+
+    def path_points(path, runs):
+        """Points at the given distances along a path of corners."""
+        points = []
+        for run in runs:
+            for (ax, ay), (bx, by) in zip(path, path[1:]):
+                step = abs(bx - ax) + abs(by - ay)
+                if run <= step:
+                    points.append((ax + math.copysign(min(run, abs(bx - ax)), bx - ax),
+                                   ay + math.copysign(max(0.0, run - abs(bx - ax)), by - ay)))
+                    break
+                run -= step
+        return points
+
+    def hop_runs(length):
         runs = [HOP_START]
         while runs[-1] + HOP_STEP < length - HOP_START:
             runs.append(runs[-1] + HOP_STEP)
-        points = []
-        for run in runs:
-            across = min(run, abs(x2 - x1))
-            points.append((x1 + math.copysign(across, x2 - x1), y1 + math.copysign(run - across, y2 - y1)))
-        return points
+        return runs
 
-    def hop_buffers(x, y, ahead):
+    def leg_path(x1, y1, x2, y2):
+        """The shortest way for a buffered scan leg, across then up, up then
+        across, or across to a channel between macros, along it and across
+        again, whose buffers keep off the macros and out of crowded wiring;
+        None where there is none."""
+        options = [[(x1, y1), (x2, y1), (x2, y2)], [(x1, y1), (x1, y2), (x2, y2)]]
+        options += [[(x1, y1), (channel, y1), (channel, y2), (x2, y2)] for channel in channels]
+        best = None
+        for path in options:
+            length = path_length(path)
+            if best is not None and length >= path_length(best):
+                continue
+            if length <= 4 * HOP_REACH:
+                return path
+            probes = path_points(path, [10.0 * step for step in range(int(length // 10) + 1)])
+            if any(sites_free.crowded(px, py) > HOP_PATH_LIMIT for px, py in probes):
+                continue
+            if any(inside_macro(px, py, macros, 0) for px, py in path_points(path, hop_runs(length))):
+                continue
+            best = path
+        return best
+
+    def hop_buffers(x, y, ahead, off_macros=False):
         """Buffers on the scan wires from the driver of ahead's scan input to the site, and on to ahead."""
         cell = layout.cells[ahead]
         driver, _ = layout.driver(cell.pins["SCD"])
         legs = []
         for leg, ((x1, y1), (x2, y2)) in enumerate(((layout.centre(driver), (x, y)), ((x, y), layout.centre(cell)))):
             length = abs(x2 - x1) + abs(y2 - y1)
+            path = [(x1, y1), (x2, y1), (x2, y2)]
+            if off_macros and length > 4 * HOP_REACH:
+                path = leg_path(x1, y1, x2, y2)
+                length = path_length(path)
             # a leg that a spare's output reaches takes none; a longer one
             # takes the first beside its driver and then one every HOP_STEP
             runs = []
             if length > 4 * HOP_REACH:
-                runs = [HOP_START]
-                while runs[-1] + HOP_STEP < length - HOP_START:
-                    runs.append(runs[-1] + HOP_STEP)
+                runs = hop_runs(length)
             # A leg of half that length through crowded wiring takes the
             # first alone: the router's detours there made a spare's output
             # of 297 um into 558 um, at 0.84 ns of slew against 0.75, and a
@@ -1311,11 +1350,7 @@ def main():
             elif length > 2 * HOP_REACH and crowded_path(x1, y1, x2, y2, sites_free.limit):
                 runs = [HOP_START]
             names = []
-            for run in runs:
-                # along the leg, first across, then up
-                across = min(run, abs(x2 - x1))
-                px = x1 + math.copysign(across, x2 - x1)
-                py = y1 + math.copysign(run - across, y2 - y1)
+            for px, py in path_points(path, runs):
                 name = f"scan_hop_spare_{len(hop_names)}"
                 hop_names.append(name)
                 put(name, HOP_BUFFER, px, py)
@@ -1346,7 +1381,7 @@ def main():
         if best is None:
             runs[tree].append(line)
             continue
-        hops = hop_buffers(x, y, best[1])
+        hops = hop_buffers(x, y, best[1], line[3] in sibling_sites)
         cost, ahead, chain = best
         added[chain] += per_site
         taken_ahead.add(ahead)
