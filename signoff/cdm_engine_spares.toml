@@ -30,15 +30,16 @@ except = [
   "g_code[1].u_hist_bank.read_data[9]",
   "g_code[1].u_hist_bank.select6[3]",
   "g_code[1].u_hist_bank.write_mask[0]",
+  "g_code[1].u_hist_bank.write_mask[1]",
   "g_code[2].u_hist_bank.history_word[0][25]",
   "g_code[2].u_hist_bank.history_word[1][7]",
   "g_code[2].u_hist_bank.word6[26]",
+  "g_code[2].u_hist_bank.word6[28]",
   "g_code[3].u_hist_bank.history_address[1][2]",
   "g_code[3].u_hist_bank.history_address[2][0]",
   "g_code[3].u_hist_bank.history_address[2][3]",
   "g_code[3].u_hist_bank.history_word[0][9]",
   "g_code[3].u_hist_bank.word5[8]",
-  "g_code[3].u_hist_bank.write_mask[0]",
   "g_code[3].u_hist_bank.write_mask[1]",
   "u_code_table.front_offsets[11]",
   "u_code_table.front_offsets[14]",
@@ -84,15 +85,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1178
+max = 1190
 
 # only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
-# storage outputs that a spare's scan input cuts, and clock nets (555, of
-# which the 43 leaf nets keep their wiring and gain a stub, and one parent
-# net keeps its wiring and gains a branch to a sibling leaf)
+# storage outputs that a spare's scan input cuts, and clock nets (571, of
+# which the 43 leaf nets keep their wiring and gain a stub, and two parent
+# nets keep their wiring and gain a branch to a sibling leaf)
 [[goal]]
 figure = "nets_rerouted"
-max = 555
+max = 571
 
 [[mode]]
 name = "func"
