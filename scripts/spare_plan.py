@@ -1367,6 +1367,7 @@ def main():
     sibling_sites = set(parent_fed)
     for line in sorted(site_lines, key=lambda line: (line[3] in sibling_sites, chains_in_reach(line))):
         name, tree, leaf, sibling, x, y = line
+        detoured = False
         best = nearest_place(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
                              tree in cut_trees)
         if best is None:
@@ -1375,13 +1376,18 @@ def main():
             # with buffers on the new scan wires at most HOP_STEP apart
             best = nearest_within(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
                                   math.inf, True, off_macros=line[3] in sibling_sites)
+            # then by the ways that a sibling site's hops may take
+            if best is None and line[3] not in sibling_sites:
+                best = nearest_within(x, y, per_site, lambda cell: CLOCK_OF[flop_tree[cell.name]] == CLOCK_OF[tree],
+                                      math.inf, True, off_macros=True)
+                detoured = best is not None
             if best is None and CLOCK_OF[tree] == "core_clk":
                 unchained.append(line)
                 continue
         if best is None:
             runs[tree].append(line)
             continue
-        hops = hop_buffers(x, y, best[1], line[3] in sibling_sites)
+        hops = hop_buffers(x, y, best[1], line[3] in sibling_sites or detoured)
         cost, ahead, chain = best
         added[chain] += per_site
         taken_ahead.add(ahead)
