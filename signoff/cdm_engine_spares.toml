@@ -33,6 +33,7 @@ except = [
   "g_code[1].u_hist_bank.write_mask[1]",
   "g_code[2].u_hist_bank.history_word[0][25]",
   "g_code[2].u_hist_bank.history_word[1][7]",
+  "g_code[2].u_hist_bank.word6[22]",
   "g_code[2].u_hist_bank.word6[26]",
   "g_code[2].u_hist_bank.word6[28]",
   "g_code[3].u_hist_bank.history_address[1][2]",
@@ -85,15 +86,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1190
+max = 1201
 
 # only the nets that gain or lose a pin: ties, scan hops, the two ts_clk
-# storage outputs that a spare's scan input cuts, and clock nets (571, of
-# which the 43 leaf nets keep their wiring and gain a stub, and two parent
+# storage outputs that a spare's scan input cuts, and clock nets (586, of
+# which the 44 leaf nets keep their wiring and gain a stub, and two parent
 # nets keep their wiring and gain a branch to a sibling leaf)
 [[goal]]
 figure = "nets_rerouted"
-max = 571
+max = 586
 
 [[mode]]
 name = "func"
