@@ -44,19 +44,32 @@ def via_points(wiring, via):
 
 
 def land_on_parent(wiring, parent, name):
-    """The branch's wiring with its via stack at the leaf's pin replaced by its
-    met2 run on to the parent's own stack there.
+    """The branch's wiring as it joins the parent's at the leaf's pin.
 
-    Two stacks on one pin a few tenths of a micron apart break the mcon and
-    metal spacing rules, so the branch must end on the parent's met2."""
+    A via of the branch on the very place of one of the parent's is dropped,
+    since the router's check takes two cuts there for a short. A via stack
+    of the branch a few tenths of a micron from the parent's, in its column,
+    is dropped too, and the branch's met2 runs on to the parent's via, since
+    the two stacks would break the mcon and metal spacing rules."""
+    segments = wiring.split("\n      NEW ")
+    parent_vias = set(re.findall(r"\( (\d+) (\d+) \) (\w+_PR)\b", parent))
+    kept = []
+    for segment in segments:
+        match = re.fullmatch(r"\S+ \( (\d+) (\d+) \) (\w+_PR)", segment.strip())
+        if not (match and tuple(match.groups()) in parent_vias):
+            kept.append(segment)
+    if not kept:
+        sys.exit(f"branch to {name} has no wiring of its own")
+    wiring = "\n      NEW ".join(kept)
+
     parent_stacks = via_points(parent, "L1M1_PR") & via_points(parent, "M1M2_PR")
     branch_stacks = via_points(wiring, "L1M1_PR") & via_points(wiring, "M1M2_PR")
     near = [(own, other) for own in branch_stacks for other in parent_stacks
             if own[0] == other[0] and 0 < abs(own[1] - other[1]) <= 1000]
     if not near:
         if any(abs(own[0] - other[0]) + abs(own[1] - other[1]) <= 1000
-               for own in branch_stacks for other in parent_stacks):
-            sys.exit(f"branch to {name} ends beside the parent's via stack off its column")
+               for own in via_points(wiring, "L1M1_PR") for other in via_points(parent, "L1M1_PR")):
+            sys.exit(f"branch to {name} has an mcon beside the parent's off its column")
         return wiring
     if len(near) > 1:
         sys.exit(f"branch to {name} has {len(near)} via stacks beside the parent's")
