@@ -383,11 +383,14 @@ is named. The status column says what has run on the design as it stands.
        had the upper clock nets laid anew, or with those nets held, moved
        the sinks below them by twice the parent's own change, and a second
        buffer level put ts_clk and host_clk past their skew limit (Spare
-       cells; runs r19, r21, r23, r25 and r26).
+       cells; runs r19, r21, r23, r25 and r26). A last round takes such
+       siblings only within every leaf's budget on the parent net, with
+       the parent's wiring held and the branch joined on the parent's via
+       stack (runs r30 to r32).
      - Clock comparison by region against 1.1 at ss and ff, every sink of
        1.1 within 20 ps (check-clock-moves); spare check, leaf distance;
        the stage's own check that every old shape of those nets stays.
-     - met: every sink of 1.1 within 12.9 ps at ss and 5.7 ps at ff (r29)
+     - met: every sink of 1.1 within 13.0 ps at ss and 5.7 ps at ff (r32)
    * - 28
      - Release 1.2: the router moves unchanged neighbours and clock trunks.
        r18 routed 2,332 unchanged nets again, and host_clk's latest sink
@@ -405,8 +408,8 @@ is named. The status column says what has run on the design as it stands.
      - Frozen figures (nets rerouted equal to the changed nets); clock
        arrival comparison; port slack within 5 ps of 1.1, the scan ports in
        shift mode.
-     - met: 535 nets routed, exactly the changed ones, the others byte for
-       byte; port slack within 3.6 ps (r29)
+     - met: 586 nets routed, exactly the changed ones, the others byte for
+       byte; port slack within 3.9 ps (r32)
    * - 29
      - Release 1.2: balancing the chains to within one flip-flop would move
        flip-flops of 1.1 between chains, with long scan hops, new lockup
@@ -421,7 +424,7 @@ is named. The status column says what has run on the design as it stands.
        logic net, behind a delay cell against hold at ff (r23).
      - Scan-shift simulation of every chain on the 1.2 netlist; shift hold
        at ff in sign-off; spare check, chain order and longest chain.
-     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r29)
+     - passes: order of 1.1 kept, chains 472 to 508, scan shift (r32)
    * - 30
      - Release 1.2: two spare flip-flops per cluster cannot cover seven
        clock trees. A later state bit of ungated readout control would take
@@ -433,19 +436,19 @@ is named. The status column says what has run on the design as it stands.
        own tree within 200 um; the free-running ones count in the idle
        budget.
      - Spare check, reach per tree; idle power on the 1.2 layout.
-     - not met: 43 flip-flops beyond 200 um (r27: 47, r24: 119, r22:
-       638), most of them host_clk result registers and the hist banks'
-       write masks in the outer strips; idle power 13.8% at ss (r29). The
-       result FIFO's free rows lie under held wiring (r28). A sibling leaf
-       on a parent net reached bank 2's masks, but its branch's join broke
-       mcon and metal spacing (r30, not landed).
+     - not met: 34 flip-flops beyond 200 um (r29: 43, r24: 119, r22:
+       638), the host_clk result registers, gate 4 and gate 3 registers
+       beside them and ts_clk's status synchroniser; idle power 13.8%
+       at ss (r32). The result FIFO's free rows lie under held wiring (r28,
+       r32). Siblings on parent nets and scan hops through the channels
+       reached the hist banks' write masks (r30 to r32).
    * - 31
      - Release 1.2: a later metal-only change cannot repair an antenna on a
        long wire to a spare input, because a diode is a base-layer cell.
      - medium
      - Three unconnected diodes in each gate cluster.
      - Spare check, cluster cells and free diodes.
-     - passes: 198 free diodes in 66 clusters (r29)
+     - passes: 201 free diodes in 67 clusters (r32)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

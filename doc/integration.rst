@@ -9,7 +9,7 @@ tell the chip team what the block expects from the top and what it gives,
 and they go with the hand-off set that ``make handoff`` writes.
 
 The current release is 1.2, the layout of release 1.1 with spare cells for
-metal-only changes (run r29). Release 1.1 is the layout of release 1.0 (run
+metal-only changes (run r32). Release 1.1 is the layout of release 1.0 (run
 r15) with the PEAK_MIN register added by an ECO (run r18). The next two
 sections give what 1.2 and 1.1 change for the chip. Every other figure below
 comes from the layout of r15 or from the sign-off run r15 itself, and holds
@@ -33,22 +33,23 @@ the layout.
 
    * - Item
      - Release 1.1 (r18)
-     - Release 1.2 (r29)
+     - Release 1.2 (r32)
    * - spare gates
      - none
-     - 66 clusters of 9 gates, a tie and 3 diodes (594 gates, dont_touch)
+     - 67 clusters of 9 gates, a tie and 3 diodes (603 gates, dont_touch)
    * - spare flip-flops
      - none
-     - 45 sites of sdfrtp_2 and sdfstp_2 (ungated 18, gate 1 6, gate 2 32,
+     - 48 sites of sdfrtp_2 and sdfstp_2 (ungated 18, gate 1 6, gate 2 38,
        gate 3 12, gate 4 14, ts_clk 4, host_clk 4 flip-flops), in the scan
        chains
    * - cells of the layout that changed
      - 822 added, 280 removed
-     - 1,150 added (952 without diodes), none removed, moved or resized
+     - 1,201 added (1,000 without diodes), none removed, moved or resized
    * - nets routed again
      - 3,440
-     - 535, exactly those that gained or lost a pin; the 43 clock leaf nets
-       among them keep their wiring and gain a stub
+     - 586, exactly those that gained or lost a pin; the 44 clock leaf nets
+       and 2 parent clock nets among them keep their wiring and gain a stub
+       or a branch
    * - core_clk insertion and skew at ss
      - 2.859 to 3.127 ns, 0.268 ns
      - 2.861 to 3.419 ns, 0.558 ns
@@ -60,19 +61,19 @@ the layout.
      - 2.533 ns, 0.402 ns; 2.677 ns, 0.386 ns
    * - scan chains
      - 468 to 508
-     - 472, 478, 490, 507, 508, 507, 501 and 487
+     - 472, 478, 492, 507, 508, 507, 503 and 489
    * - idle standard-cell power, ss and ff
      - 13.1% and 12.5%
-     - 13.8% and 13.2% (2.616 of 18.946 mW at ss)
+     - 13.8% and 13.1% (2.616 of 19.006 mW at ss)
    * - power at the workload (estimate)
      - 92.20 mW
-     - 92.96 mW
+     - 93.04 mW
    * - static IR drop, VPWR and VGND
      - 0.816 mV (0.05%), 0.747 mV (0.04%)
      - 0.816 mV (0.05%), 0.747 mV (0.04%)
    * - worst setup and hold slack (sign-off)
      - +0.631 ns, +0.099 ns
-     - +0.634 ns, +0.094 ns
+     - +0.635 ns, +0.096 ns
 
 The latest sinks of each clock are now spare flip-flops on new leaf
 buffers, one level below a leaf of their tree; the earliest sinks and
@@ -80,11 +81,11 @@ the insertion of every existing sink are those of 1.1 to within the moves
 below. A top that balances against the block's clock table should read the
 1.2 table, whose latest figures include the spares.
 
-Existing clock sinks moved by at most 12.9 ps at ss and 5.7 ps at ff, and
-the port slacks by at most 3.6 ps (the scan ports in shift mode, where they
+Existing clock sinks moved by at most 13.0 ps at ss and 5.7 ps at ff, and
+the port slacks by at most 3.9 ps (the scan ports in shift mode, where they
 carry data), against the plan's 20 ps and 5 ps. In func mode the scan
 ports' budgets count from the mean clock arrival, which the new sinks
-moved; the func figures of those ports moved by up to 24.4 ps with it. The
+moved; the func figures of those ports moved by up to 24.5 ps with it. The
 port budgets of Port budgets still hold. ts_clk's skew grew from 0.107 to
 0.386 ns with its spares, which a top that times the stamp port against
 the block's clock table sees only at the spares.

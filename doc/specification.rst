@@ -1015,6 +1015,25 @@ which a tree's sites take the feeders decides how many are built, so for
 up to six sites every order is tried and the one whose sites reach the most
 flip-flops is kept.
 
+The flip-flops that every tree's rounds leave beyond reach get a last
+round of sites on siblings of leaves: a new leaf beside a leaf, fed from
+that leaf's parent net, where every leaf on the parent net stays within its
+budget. The parent nets are driven by clkbuf_16 at about 1.05 ps per fF,
+and each leaf below sees the parent's change twice, once in its input
+slew, so a clkbuf_4 sibling costs the leaves on that net about 7 ps (run
+r25). Leaves of port registers keep their 3 ps. Siblings and their sites keep 50 um from
+the clock input nets, since a sibling between the core_clk and ts_clk
+input nets moved every ts_clk sink by 3.7 ps and stamp_ready by 5.1 ps
+(run r30). The parent keeps its wiring. A branch from the leaf's input pin
+to the sibling is routed as a net of its own in the first session, with the
+parent's shapes at that pin left out of the held wiring, which otherwise
+wall the pin in, and is then joined to the parent's entry in the DEF. Where
+the branch reaches the pin by a via stack beside the parent's, its stack is
+dropped and its met2 runs on to the parent's via, since two stacks 0.34 um
+apart break the mcon and metal spacing rules (runs r30 and r31). These
+sites take their chains last, so that they take no place that an earlier
+site needed.
+
 ts_clk and host_clk have few free-running leaves that can feed a new leaf
 away from crowded wiring (two and one on the layout of 1.1), and they
 stand 0.39 and 0.11 ns inside their 0.5 ns skew limit, where the core_clk
@@ -1058,7 +1077,15 @@ runs only where the held wiring takes at most 80% of the tracks. A spare's
 own output leg of more than 160 um through wiring that takes more than
 half the tracks gets the first buf_4 alone, since the router's detours
 there made 297 um into 558 um and 0.84 ns of slew against the 0.75 ns
-limit (run r23). host_clk's flip-flops all lie in the longest chain,
+limit (run r23). A sibling's site lies in an outer strip, from which the
+way across and then up crosses a macro row, so its hop takes the shortest
+of three ways: across then up, up then across, or across to a channel
+between two macros of a row, along it and across again, with every buffer
+off the macros and in wiring under 80%. A site that finds no chain by the
+first way tries the other two as well. Bank 0's site in the bottom strip
+reaches chain 7 through the channel between the two lower hist banks, and
+the code table's site for ``read_valid`` reaches chain 2 (run r32).
+host_clk's flip-flops all lie in the longest chain,
 so the host_clk spares enter a core_clk chain as one run, ending on a
 lockup latch (scan_lockup_spare_0) that opens while host_clk is low,
 because host_clk arrives earlier than core_clk and the next flip-flop
@@ -1107,23 +1134,19 @@ they add.
 New cells keep 2 um only from the first 8 levels, because 16 levels of the
 scan-enable tree left a third of the sites without room.
 
-Some flip-flops find no spare of their tree within 200 um. The write-mask
-registers of the hist banks in the outer strips sit on clkbuf_4 leaves of
-one or two registers, whose tables give 17 to 20 ps for a new clkbuf_4
-leaf, over the 14 ps budget. ts_clk's status synchroniser near the clock
-root has only clkbuf_4 leaves of two or three registers near it, with 17
-to 25 ps, and the lockup latch's leaf beside them gives 28 ps. The
-host_clk result registers and the last six gate 4 storage registers of the
-result FIFO stand in wiring over 50% up to the east side of the readout, where the
-nearest places with room lie just over 200 um away and no host_clk feeder
-lies within 400 um of them. Nearer, the free rows lie under the held met1
-and met2 of 1.1, so a flip-flop there would short to held metal or leave a
-pin without access. A site on a sibling of a leaf, a new leaf fed from
-the leaf's parent net, reached bank 2's write masks within the clock
-budgets, at 7.4 to 7.8 ps on the parent's sinks, but the branch that joins
-it to the parent net entered the leaf's input pin by a via stack of its
-own, 0.34 um from the parent's, which breaks the mcon and metal spacing
-rules. The figures stand in runs r27 to r30.
+Some flip-flops find no spare of their tree within 200 um. ts_clk's status
+synchroniser near the clock root has only clkbuf_4 leaves of two or three
+registers near it, with 17 to 25 ps, the lockup latch's leaf beside them
+gives 28 ps, and the last round finds no sibling for them. The host_clk result registers and the last six gate 4 storage
+registers of the result FIFO stand in wiring over 50% up to the east side
+of the readout, where the nearest places with room lie just over 200 um
+away and no host_clk feeder lies within 400 um of them. Nearer, the free
+rows lie under the held met1 and met2 of 1.1, so a flip-flop there would
+short to held metal or leave a pin without access. The host_clk leaves
+there clock the result registers, which are port registers. One gate 3
+register of the reassignment beside the result FIFO stands 202.5 um from
+its nearest spare for the same reason. The figures stand in runs r27 to
+r32.
 
 Names: ``spare_<region>_<n>_<role>``, where the region is the unit round a
 gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for

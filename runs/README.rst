@@ -284,11 +284,29 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - 0 (DRC deck and router)
      - 13,069 synthesized, 0.257 mm2
    * - `r30 <r30_spares_siblings.rst>`_
-     - 732965f with trial changes (c7ad590 on a branch), not landed
-     - release 1.2 spare plan with a last round of sites on siblings of leaves, fed from the parent nets: bank 2's write masks reached (39 beyond), clock moves pass; make ECO=2 signoff on a clean clone: SIGNOFF FAIL on routing and DRC at the one place where the sibling's branch joins the parent net (two via stacks 0.34 um apart on the leaf's input pin); dropped
+     - 732965f with trial changes (c7ad590 on a branch), landed later with r31 and r32
+     - release 1.2 spare plan with a last round of sites on siblings of leaves, fed from the parent nets: bank 2's write masks reached (39 beyond), clock moves pass; make ECO=2 signoff on a clean clone: SIGNOFF FAIL on routing and DRC at the one place where the sibling's branch joins the parent net (two via stacks 0.34 um apart on the leaf's input pin); fixed in r31
      - +0.634 (sign-off)
      - 0
      - +0.094 (sign-off)
      - n/a (changed nets only)
      - 3 (DRC deck: ct.2, m1.2, m2.2 at one join)
+     - 13,069 synthesized, 0.257 mm2
+   * - `r31 <r31_spares_sibling_join.rst>`_
+     - 2bd6812
+     - r30's layout with the sibling's branch joined on the parent's via stack; make spares, make ECO=2 signoff on a clean clone: SIGNOFF OPEN (mutants), own check of spare reach fails (39 beyond), clock moves pass
+     - +0.634 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,069 synthesized, 0.257 mm2
+   * - `r32 <r32_signoff_release_1_2.rst>`_
+     - de2c019
+     - release 1.2 with r31's join, scan hops through the channels between the macros for the sibling sites and for sites without a chain, and the splice dropping a branch via on the parent's; make spares, make ECO=2 signoff on a clean clone: SIGNOFF OPEN (mutants), own check of spare reach fails (34 beyond), clock moves pass; release run: FAIL on the mutants alone, record 20 of 20. A first clone at 9aa3122 failed the routing check on a duplicated mcon at the bottom join
+     - +0.635 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
      - 13,069 synthesized, 0.257 mm2

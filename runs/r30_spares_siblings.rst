@@ -13,7 +13,8 @@ its own and joined to the parent's wiring afterwards) came back as a last
 round of the plan, for the flip-flops still beyond reach after every tree's
 other rounds, so that no earlier site changed. The trial ran on a scratch
 build folder with the databases of 1.0 and 1.1, at 8 threads, and then on
-a clean clone. It was not landed, and release 1.2 stays the layout of r29.
+a clean clone. It was not landed then, and release 1.2 stayed the layout
+of r29.
 
 Trials
 ------
@@ -91,9 +92,10 @@ The sibling round reaches bank 2's write masks within the clock targets,
 but its join at the leaf's pin needs the branch to land on the parent's
 own via stack there, for example by cutting the branch's last via stack in
 the splice and running its met2 on to the parent's via, and then a DRC
-check of that join. That was not done in this session. The trial's
-changes stay on a branch, and the attempt is listed in
-``signoff/pending``.
+check of that join. That was not done then. The trial's
+changes stayed on a branch, and the attempt was listed in
+``signoff/pending``. They landed later with that join (r31) and with the
+scan hops of r32, which made them part of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -40,16 +40,16 @@ cdm_engine_spares,bench_idle_end_ns,208452
 cdm_engine_spares,bench_load_begin_ns,55912.3
 cdm_engine_spares,bench_load_end_ns,184932
 cdm_engine_spares,bench_zone_cycles,1550
-cdm_engine_spares,cell_area_um2,257070
+cdm_engine_spares,cell_area_um2,257590
 cdm_engine_spares,core_area_um2,4.84918e+06
 cdm_engine_spares,die_area_um2,5.00784e+06
 cdm_engine_spares,excepted_endpoints,2953
 cdm_engine_spares,exceptions,18
-cdm_engine_spares,hold_slack_ns,0.094049
+cdm_engine_spares,hold_slack_ns,0.096095
 cdm_engine_spares,max_delays_ns,31
 cdm_engine_spares,period_ns,11.9
-cdm_engine_spares,power_mw,92.9596
-cdm_engine_spares,setup_slack_ns,0.634466
+cdm_engine_spares,power_mw,93.041
+cdm_engine_spares,setup_slack_ns,0.634691
 cdm_engine_spares,synth_cells,13069
-cdm_engine_spares,timed_endpoints,23790
-cdm_engine_spares,wire_length_um,1.93212e+06
+cdm_engine_spares,timed_endpoints,23802
+cdm_engine_spares,wire_length_um,1.93688e+06

@@ -15,17 +15,18 @@ times on the receiver die.
 ## Release 1.2
 
 Release 1.2 has the function of release 1.1 and adds spare cells for
-metal-only changes: 66 clusters of spare gates (inverters, NAND2, NOR2,
-AOI21, OAI21, MUX2, XOR2, a delay cell, a tie and three diodes) and 45 sites
+metal-only changes: 67 clusters of spare gates (inverters, NAND2, NOR2,
+AOI21, OAI21, MUX2, XOR2, a delay cell, a tie and three diodes) and 48 sites
 of spare flip-flops with reset and with set on all seven clock trees, in
 the scan chains. It is an ECO on the routed layout of 1.1: no cell of 1.1
-moved or changed size, only the 535 nets that gained or lost a pin were
-routed, and the 43 clock leaf nets among them kept their wiring and gained
-a stub, so that no clock sink of 1.1 moved by more than 12.9 ps
-(specification, Spare cells; runs r21 to r29; the spares are shown in
+moved or changed size, only the 586 nets that gained or lost a pin were
+routed, and the 44 clock leaf nets and two parent clock nets among them kept
+their wiring and gained a stub or a branch, so that no clock sink of 1.1
+moved by more than 13.0 ps (specification, Spare cells; runs r21 to r32;
+the spares are shown in
 [runs/cdm_engine_spares.png](runs/cdm_engine_spares.png)). Release 1.2 is
-run r29, built by `make spares` and checked by `make ECO=2 signoff
-SIGNOFF_ARGS=--record` on a clean clone at commit 7c6890e. Every figure
+run r32, built by `make spares` and checked by `make ECO=2 signoff
+SIGNOFF_ARGS=--record` on a clean clone at commit de2c019. Every figure
 below comes from that run unless another is named.
 
 The sign-off command ended SIGNOFF OPEN for the configuration of 1.2
@@ -33,43 +34,45 @@ The sign-off command ended SIGNOFF OPEN for the configuration of 1.2
 and LVS among them, and the mutation score is open at 25 of 30 (26
 needed), with the draw and verdicts of 1.1. The release run
 (`signoff run signoff/cdm_engine_spares.toml --release`) on the same build,
-with r29's figures recorded, passed 30 checks, the record among them, and
-failed on the mutation score alone. One own check fails and is listed in
-`signoff/pending`: 43 flip-flops have no spare flip-flop of their tree
-within 200 um, against 119 in r24, most of them registers of the result
-FIFO and the hist banks' write masks in the outer strips. New leaves are
-chosen by their spares' expected clock arrival and routed length, and
-their nets are routed ahead of the other new nets (run r26), which brought
-every ungated register within reach. A last round of the plan, fed from
-leaves in crowded wiring, added one gate 4 site in the result FIFO (runs
-r28 and r29). The clock targets against 1.1 are met. Eleven attempts at
-the reach are listed. The eleventh (run r30, not landed) reached bank 2's
-write masks with a site on a sibling leaf fed from a parent net, but the
-sibling's branch met the parent's wiring at the leaf's input pin by a via
-stack of its own, which broke mcon and metal spacing. Within the rules of the ECO, where every unchanged net
-keeps its wiring, the plan finds no place within reach of the result
-FIFO's last 28 flip-flops, whose free rows lie under the held wiring of
-1.1, that a leaf of their tree could clock within the clock targets (run
-r28). So **the block is not signed off**.
+with r32's figures recorded, passed 30 checks, the record among them, and
+failed on the mutation score alone. One own check fails and is
+listed in `signoff/pending`: 34 flip-flops have no spare flip-flop of their
+tree within 200 um, against 43 in r29 and 119 in r24. They are the host_clk
+result registers (21), six gate 4 and one gate 3 register beside them, and
+ts_clk's status synchroniser (6). New leaves are chosen by their spares'
+expected clock arrival and routed length, and their nets are routed ahead
+of the other new nets (run r26), which brought every ungated register
+within reach. Later rounds feed new leaves from leaves in crowded wiring
+(runs r28 and r29) and, as siblings, from the parent nets of leaves, whose
+branches join the parent's wiring at the leaf's pin (runs r30 and r31).
+Scan hops from the outer strips pass through the channels between the
+macros (run r32), and with them every gate 2 register is within reach. The
+clock targets against 1.1 are met. Twelve attempts at the reach are
+listed. Within the rules of the ECO, where every unchanged net keeps its
+wiring, the plan finds no place within reach of the result FIFO's last 28
+flip-flops, whose free rows lie under the held wiring of 1.1, that a leaf
+of their tree could clock within the clock targets (runs r28 and r32), and
+the leaves beside ts_clk's status synchroniser cannot take a new leaf
+within their budgets. So **the block is not signed off**.
 
-| Target | Specification | Result (r29) | Status |
+| Target | Specification | Result (r32) | Status |
 |---|---|---|---|
 | Zone of 512 photons, both passes, readout and clear | at most 1,600 core_clk cycles | 1,550 (testbench, workload run) | met |
 | Function of release 1.1 | unchanged | design, bench, equivalence and rtl checks pass on the 1.1 design | met |
-| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.634 ns, hold +0.094 ns | met |
+| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.635 ns, hold +0.096 ns | met |
 | core_clk insertion delay, through the regional gates | at most 3.5 ns | 2.861 to 3.419 ns at ss, 1.031 to 1.238 ns at ff | met |
 | core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.558 ns at ss, 0.208 ns at ff | met |
 | ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.677 ns and 0.386 ns at ss | met |
 | host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.533 ns and 0.402 ns at ss | met |
-| Idle standard-cell power | at most 15% of full load | 13.8% at ss (2.616 of 18.946 mW), 13.2% at ff | met |
+| Idle standard-cell power | at most 15% of full load | 13.8% at ss (2.616 of 19.006 mW), 13.1% at ff | met |
 | Static IR drop | at most 3% per rail | VPWR 0.816 mV (0.05%), VGND 0.747 mV (0.04%) at 93.0 mW | met |
 | DRC, LVS, antennas | clean | clean | met |
-| Outline, pins, pin order, placement, clock tree and logic of 1.1 | kept | frozen check passes: 0 cells moved or resized, 952 added (1,150 with diodes), 535 nets routed | met |
-| Nets routed again | only those that gain or lose a pin | 535 of 535; the others keep their wiring, and the 43 leaf nets that gained a pin every old shape | met |
-| Spare gates | about 2%, every logic cell within 200 um of a cluster | 594 gates (2.9%), worst 191 um | met |
-| Spare flip-flops | every flip-flop within 200 um of a spare of its tree | 43 flip-flops beyond: host_clk 21, gate 2 9, gate 4 6, ts_clk 6, gate 3 1 (47 in r27, 119 in r24) | open |
-| Clock arrival of existing sinks against 1.1 | within 20 ps at ss and ff | 12.9 ps at ss, 5.7 ps at ff | met |
-| Port timing against 1.1 | within 5 ps | 3.6 ps (the scan ports in shift mode; in func mode their budget follows the mean clock arrival and moved 24.4 ps) | met |
+| Outline, pins, pin order, placement, clock tree and logic of 1.1 | kept | frozen check passes: 0 cells moved or resized, 1,000 added (1,201 with diodes), 586 nets routed | met |
+| Nets routed again | only those that gain or lose a pin | 586 of 586; the others keep their wiring, and the 44 leaf nets and 2 parent nets that gained a pin every old shape | met |
+| Spare gates | about 2%, every logic cell within 200 um of a cluster | 603 gates (2.9%), worst 191 um | met |
+| Spare flip-flops | every flip-flop within 200 um of a spare of its tree | 34 flip-flops beyond: host_clk 21, gate 4 6, ts_clk 6, gate 3 1 (43 in r29, 119 in r24) | open |
+| Clock arrival of existing sinks against 1.1 | within 20 ps at ss and ff | 13.0 ps at ss, 5.7 ps at ff | met |
+| Port timing against 1.1 | within 5 ps | 3.9 ps (the scan ports in shift mode; in func mode their budget follows the mean clock arrival and moved 24.5 ps) | met |
 | Scan chains | the stitching of 1.1 kept, the longest not longer | order of 1.1 kept, 472 to 508 (508 before); scan shift passes | met |
 | Testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs; 98.6% lines, 96.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20 | open |
@@ -82,7 +85,7 @@ lives in `eco/`, and the spare stages of 1.2 in `flow/spare_*.tcl` and
 `scripts/spare_*.py`. `make ECO=1 handoff-set` and `make ECO=0
 handoff-set` give their hand-off sets. `make signoff` runs the sign-off of
 1.0, then that of 1.1, then that of 1.2. For this release only the part of
-1.2 was run (r29); it rebuilt the layouts of 1.0 and 1.1 as its inputs,
+1.2 was run (r32); it rebuilt the layouts of 1.0 and 1.1 as its inputs,
 whose sources did not change after r15 and r18 (their DEFs came out byte
 for byte the same), and the sign-off of 1.0 and 1.1 was not run again.
 
@@ -102,7 +105,7 @@ are estimates.
 Release 1.2: spare cells (specification, Spare cells; integration notes,
 Release 1.2), with the spare-cell list `cdm_engine_spares.csv` in the
 hand-off set under `build/spares/handoff/`. Existing clock sinks moved by
-at most 12.9 ps against 1.1 and the port slacks by at most 3.6 ps; the
+at most 13.0 ps against 1.1 and the port slacks by at most 3.9 ps; the
 spare flip-flops on new leaf buffers are the latest sinks of every clock,
 and ts_clk's skew grew to 0.386 ns with its spares.
 
@@ -197,15 +200,16 @@ routed, filled and repaired layout and its GDS, with scan chains, clustered
 clock trees balanced on global routes and storage gates; the ECO stages of
 1.1 on that layout, and the spare stages of 1.2 with every unchanged net
 held; every check of the sign-off command but the mutation score, for 1.0
-(r15), 1.1 (r18) and 1.2 (r29); in 1.2 the clock and port moves against
-1.1 (r29); the project's own checks of clock
+(r15), 1.1 (r18) and 1.2 (r32); in 1.2 the clock and port moves against
+1.1 (r32); the project's own checks of clock
 insertion and skew, scan shift, four-state reset, idle power, gate windows,
 floorplan rules and the hand-off set, run by `make signoff` on both
 layouts; the hand-off sets and the integration notes.
 
 Open: the mutation score, 25 of 30 against 26 in every release; in 1.2 the
-reach of the spare flip-flops, 43 of them without a spare of their tree
-within 200 um, most in the result FIFO and the outer strips (see Release 1.2 and
+reach of the spare flip-flops, 34 of them without a spare of their tree
+within 200 um, in and beside the result FIFO and at ts_clk's status
+synchroniser (see Release 1.2 and
 `signoff/pending`). The block is therefore not signed
 off. The design review
 table has the status of every review finding.
