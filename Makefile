@@ -7,17 +7,27 @@ SHELL = /bin/bash
 include flow/config.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/fix.mk
 include tools/tools.mk
 
 # ECO=1 selects release 1.1: the patched copy of the sources, and the ECO's
 # layout in place of the flow's stages. ECO=2 selects release 1.2, the same
-# sources with spare cells added to the layout of 1.1.
+# sources with spare cells added to the layout of 1.1. ECO=3 selects release
+# 1.3, the repair of the FIFO pointer clears as an ECO on the layout of 1.2.
 ECO ?= 0
 FLOW_DIR = build/flow
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 SPARE_DIR = build/spares
-ifneq ($(filter 1 2,$(ECO)),)
+FIX_DIR = build/fix
+FIX_SRC = $(FIX_DIR)/src
+ifeq ($(ECO),3)
+RTL_FILES = $(sort $(wildcard $(FIX_SRC)/rtl/*.sv))
+DESIGN_JSON = $(FIX_SRC)/design.json
+BUILD_DIR = $(FIX_DIR)
+SIGNOFF_CONFIG = signoff/cdm_engine_fix.toml
+SIGNOFF_RUN = fix
+else ifneq ($(filter 1 2,$(ECO)),)
 RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 DESIGN_JSON = $(ECO_SRC)/design.json
 ifeq ($(ECO),1)
@@ -54,7 +64,7 @@ export GRID_PITCH_MET4 GRID_PITCH_MET5 GRID_WIDTH PLACE_DENSITY SLEW_MARGIN ENDC
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
 export CTS_TOOL_ARGS ROUTED_REPAIR_HOOK HOLD_MARGIN SETUP_MARGIN CLOCK_CLUSTER_SINKS CLOCK_CLUSTER_SPAN CLOCK_FAR_CLUSTER CLOCK_FAR_SHARE CLOCK_FAR_SINKS
 export CORE_INSERTION_LIMIT CORE_SKEW_LIMIT PORT_CLOCK_INSERTION_LIMIT PORT_CLOCK_SKEW_LIMIT
-export ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_LEAF_GROUP
+export ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_LEAF_GROUP ECO_LEAF_SHARE
 export SPARE_CLUSTER SPARE_FLOP_SITE SPARE_FLOP_TIE SPARE_TREES SPARE_REACH SPARE_LEAF_DISTANCE
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN FILL_CELLS RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL
 
@@ -187,10 +197,11 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/picture.tcl
 	STAGE=5_place QT_QPA_PLATFORM=offscreen timeout 300 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
 	  2>&1 | tee $(LOG_DIR)/5_place_picture.log
 
-# The routed layout with its wires, for the README; for release 1.2 the
-# cells, with the spares highlighted
+# The routed layout with its wires, for the README; for releases 1.2 and 1.3
+# the cells, with the spares highlighted, and the new cells of 1.3
 $(BUILD_DIR)/8_route.png: $(BUILD_DIR)/8_route.odb flow/picture.tcl
-	STAGE=8_route $(if $(filter 2,$(ECO)),SPARES=1,WIRES=1) QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
+	STAGE=8_route $(if $(filter 2 3,$(ECO)),SPARES=1,WIRES=1) $(if $(filter 3,$(ECO)),FIX_CELLS=$(FIX_DIR)/eco_added.txt) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(THREADS) -no_splash -gui flow/picture.tcl < /dev/null \
 	  2>&1 | tee $(LOG_DIR)/8_route_picture.log
 
 # The same with the places where global routing is over capacity
@@ -224,7 +235,7 @@ equiv: $(BUILD_DIR)/5_place.odb
 # Landing checks
 SIGNOFF_DIR = build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco ci-spares equiv test-model test-reassign2
+.PHONY: ci ci-function ci-flow ci-early ci-eco ci-spares ci-fix equiv test-model test-reassign2
 
 test-model:
 	python3 -m unittest discover -s model
@@ -249,7 +260,12 @@ ci-eco: eco-src
 ci-spares:
 	signoff run signoff/cdm_engine_spares.toml --only lock --out $(SIGNOFF_DIR)/ci-spares
 
-ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early ci-eco ci-spares
+# Release 1.3: the patched copy's lock, bench, coverage and mutants
+ci-fix: fix-src
+	signoff run signoff/cdm_engine_fix.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/ci-fix
+
+ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow equiv ci-early ci-eco ci-spares ci-fix
 
 # Sign-off
 # The flow to GDS, the sign-off command in both modes, and the project's own
@@ -258,17 +274,19 @@ ci: test-model ci-function test-reassign2 gate-windows test-gate-windows ci-flow
 # at the end if any of them failed.
 OWN_CHECKS = check-clocks test-check-clocks scan-shift test-scan-shift reset-x test-reset-x \
   idle-power test-idle-power check-floorplan test-check-floorplan handoff-set test-handoff \
-  gate-windows test-gate-windows $(if $(filter 2,$(ECO)),check-clock-moves test-clock-moves check-spares test-check-spares)
+  gate-windows test-gate-windows $(if $(filter 2,$(ECO)),check-clock-moves test-clock-moves check-spares test-check-spares) \
+  $(if $(filter 3,$(ECO)),check-clock-moves test-clock-moves)
 
 .PHONY: signoff signoff-level own-checks check-clocks test-check-clocks scan-shift test-scan-shift reset-x \
   test-reset-x idle-power test-idle-power handoff handoff-set
 
 # make signoff runs release 1.0, then the ECO of release 1.1, then the
-# spare cells of release 1.2
+# spare cells of release 1.2, then the repair of release 1.3
 ifeq ($(ECO),0)
 signoff: signoff-level
 	$(MAKE) eco-signoff
 	$(MAKE) spares-signoff
+	$(MAKE) fix-signoff
 else
 signoff: signoff-level
 endif
@@ -320,9 +338,13 @@ test-scan-shift: $(ROUTED_NETLIST)
 	python3 scripts/test_gate_sim.py scan --sim $(GATE_SIM) --netlist $(ROUTED_NETLIST) --report $(CHAIN_REPORT) \
 	  --work $(GATESIM_DIR)
 
+# Release 1.3 clears the FIFO pointers after power-up by a handshake, which
+# needs 500 ns of reset: held with the same 10% margin
+RESET_X_ARGS = $(if $(filter 3,$(ECO)),+reset_ns=550)
+
 reset-x: $(ROUTED_NETLIST)
 	@mkdir -p $(GATESIM_DIR)
-	$(GATE_SIM) $(ROUTED_NETLIST) tb/gate/reset_x_tb.sv reset_x_tb 2>&1 | tee $(GATESIM_DIR)/reset_x.log
+	$(GATE_SIM) $(ROUTED_NETLIST) tb/gate/reset_x_tb.sv reset_x_tb $(RESET_X_ARGS) 2>&1 | tee $(GATESIM_DIR)/reset_x.log
 
 test-reset-x: $(ROUTED_NETLIST)
 	python3 scripts/test_gate_sim.py reset --sim $(GATE_SIM) --netlist $(ROUTED_NETLIST) --work $(GATESIM_DIR)
@@ -394,25 +416,26 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF_DIR) --work $(HANDOFF
 
 .PHONY: test-handoff
 
-# make handoff gives the set of the current release, 1.2, from its layout;
-# ECO=0 and ECO=1 handoff-set give those of 1.0 and 1.1
+# make handoff gives the set of the current release, 1.3, from its layout;
+# ECO=0, ECO=1 and ECO=2 handoff-set give those of 1.0, 1.1 and 1.2
 ifeq ($(ECO),0)
 handoff:
-	$(MAKE) spares
-	$(MAKE) ECO=2 handoff-set
+	$(MAKE) fix
+	$(MAKE) ECO=3 handoff-set
 else
 handoff: handoff-set
 endif
 
-# Release 1.2 hands off the list of its spare cells too, held to the layout
-ifeq ($(ECO),2)
+# Releases 1.2 and 1.3 hand off the list of their spare cells too, held to
+# the layout
+ifneq ($(filter 2 3,$(ECO)),)
 HANDOFF_SET += $(HANDOFF_DIR)/$(DESIGN)_spares.csv
 endif
 
 handoff-set: $(HANDOFF_SET) $(HANDOFF_REPORTS)
 	VIEW=readback $(HANDOFF_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/readback.log
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_LOGS)/check.log
-ifeq ($(ECO),2)
+ifneq ($(filter 2 3,$(ECO)),)
 	python3 scripts/check_spares.py $(SPARE_CHECK_ARGUMENTS) --list $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
 	  2>&1 | tee $(HANDOFF_LOGS)/spares.log
 endif
@@ -553,16 +576,6 @@ SPARE_PLAN_INPUTS = $(SPARE_START).def $(ECO_DIR)/reports/scan_chains.rpt script
   flow/spares.mk flow/config.mk $(CELL_LEF) $(SRAM_FLOW_LEFS) $(SLOW_LIB) $(CLOCK_MOVES_DIR)/eco/sinks.csv
 SPARE_PLACE_INPUTS = $(SPARE_DIR)/spare_edits.tcl $(SPARE_START).odb flow/spare_place.tcl flow/spare_session.tcl \
   flow/spares.mk flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
-SPARE_KEPT_INPUTS = $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_kept_nets.txt \
-  $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt $(SPARE_DIR)/spare_tap_nets.txt \
-  flow/spare_route.tcl flow/spare_session.tcl \
-  flow/config.mk
-SPARE_CLOCK_INPUTS = $(SPARE_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
-SPARE_ROUTE_INPUTS = $(SPARE_DIR)/2_spare_clock.def $(SPARE_CLOCK_INPUTS)
-SPARE_REPAIR_INPUTS = $(SPARE_DIR)/2_spare_route.def $(SPARE_DIR)/spare_repair_nets.txt $(SPARE_ROUTE_INPUTS)
-SPARE_FINAL_INPUTS = $(SPARE_DIR)/2_spare_repair.def $(SPARE_DIR)/2_spare_route_splice.def \
-  $(SPARE_DIR)/spare_repair_nets.txt scripts/spare_splice.py \
-  flow/spare_final.tcl flow/spare_session.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
 SPARE_ENV = SPARE_DIR=$(SPARE_DIR) SPARE_START=$(SPARE_START).odb SPARE_EDITS=$(SPARE_DIR)/spare_edits.tcl \
   SPARE_REPORT_DIR=$(REPORT_DIR)
 
@@ -570,16 +583,6 @@ $(STAMP_DIR)/spare_plan: $(SPARE_PLAN_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_PLAN_INPUTS))
 $(STAMP_DIR)/spare_place: $(SPARE_PLACE_INPUTS) FORCE
 	$(call record_inputs,$(SPARE_PLACE_INPUTS))
-$(STAMP_DIR)/spare_kept: $(SPARE_KEPT_INPUTS) FORCE
-	$(call record_inputs,$(SPARE_KEPT_INPUTS))
-$(STAMP_DIR)/spare_clock: $(SPARE_CLOCK_INPUTS) FORCE
-	$(call record_inputs,$(SPARE_CLOCK_INPUTS))
-$(STAMP_DIR)/spare_route: $(SPARE_ROUTE_INPUTS) FORCE
-	$(call record_inputs,$(SPARE_ROUTE_INPUTS))
-$(STAMP_DIR)/spare_repair: $(SPARE_REPAIR_INPUTS) FORCE
-	$(call record_inputs,$(SPARE_REPAIR_INPUTS))
-$(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
-	$(call record_inputs,$(SPARE_FINAL_INPUTS))
 
 # Places of the clusters and sites, and the flip-flop each site goes ahead of
 $(SPARE_DIR)/spare_edits.tcl: $(STAMP_DIR)/spare_plan
@@ -597,62 +600,178 @@ $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_ke
   $(SPARE_DIR)/spare_clock_nets.txt $(SPARE_DIR)/spare_rest_nets.txt $(SPARE_DIR)/spare_tap_nets.txt: \
   $(SPARE_DIR)/1_spare_place.odb
 
+HELD_DIR = $(SPARE_DIR)
+HELD_PLACED = $(SPARE_DIR)/1_spare_place.def
+endif
+
+# Release 1.3 routes its changed nets the same way, with the wiring of every
+# other net of 1.2 held
+ifeq ($(ECO),3)
+HELD_DIR = $(FIX_DIR)
+HELD_PLACED = $(FIX_DIR)/1_fix_sites.def
+HELD_CALLS = ROUTE_CALLS=$(FIX_ROUTE_CALLS) HELD_WIDEN=0 REPAIR_NEIGHBOURS=1
+endif
+
+ifneq ($(filter 2 3,$(ECO)),)
+SPARE_KEPT_INPUTS = $(HELD_PLACED) $(HELD_DIR)/spare_nets.txt $(HELD_DIR)/spare_kept_nets.txt \
+  $(HELD_DIR)/spare_clock_nets.txt $(HELD_DIR)/spare_rest_nets.txt $(HELD_DIR)/spare_tap_nets.txt \
+  flow/spare_route.tcl flow/spare_session.tcl \
+  flow/config.mk
+SPARE_CLOCK_INPUTS = $(HELD_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
+SPARE_ROUTE_INPUTS = $(HELD_DIR)/2_spare_clock.def $(SPARE_CLOCK_INPUTS)
+SPARE_REPAIR_INPUTS = $(HELD_DIR)/2_spare_route.def $(HELD_DIR)/spare_repair_nets.txt $(SPARE_ROUTE_INPUTS)
+SPARE_FINAL_INPUTS = $(HELD_DIR)/2_spare_repair.def $(HELD_DIR)/2_spare_route_splice.def \
+  $(HELD_DIR)/spare_repair_nets.txt scripts/spare_splice.py \
+  flow/spare_final.tcl flow/spare_session.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+HELD_ENV = SPARE_DIR=$(HELD_DIR) SPARE_REPORT_DIR=$(REPORT_DIR) $(HELD_CALLS)
+
+$(STAMP_DIR)/spare_kept: $(SPARE_KEPT_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_KEPT_INPUTS))
+$(STAMP_DIR)/spare_clock: $(SPARE_CLOCK_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_CLOCK_INPUTS))
+$(STAMP_DIR)/spare_route: $(SPARE_ROUTE_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_ROUTE_INPUTS))
+$(STAMP_DIR)/spare_repair: $(SPARE_REPAIR_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_REPAIR_INPUTS))
+$(STAMP_DIR)/spare_final: $(SPARE_FINAL_INPUTS) FORCE
+	$(call record_inputs,$(SPARE_FINAL_INPUTS))
+
+
 # The changed nets routed in scratch sessions from the DEF, with every
 # other net's wiring held as special wiring: first those that keep their
 # wiring and only gain pins, then the rest
-$(SPARE_DIR)/2_spare_kept.def: $(STAMP_DIR)/spare_kept
-	$(SPARE_ENV) SPARE_PASS=kept SPARE_ROUTE_IN=$(SPARE_DIR)/1_spare_place.def SPARE_ROUTE_OUT=$@ \
+$(HELD_DIR)/2_spare_kept.def: $(STAMP_DIR)/spare_kept
+	$(HELD_ENV) SPARE_PASS=kept SPARE_ROUTE_IN=$(HELD_PLACED) SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_kept.log
 
-$(SPARE_DIR)/2_spare_kept_splice.def: $(SPARE_DIR)/2_spare_clock.def
+$(HELD_DIR)/2_spare_kept_splice.def: $(HELD_DIR)/2_spare_clock.def
 
-$(SPARE_DIR)/2_spare_clock.def: $(STAMP_DIR)/spare_clock
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/1_spare_place.def --routed $(SPARE_DIR)/2_spare_kept.def \
-	  --nets $(SPARE_DIR)/spare_kept_nets.txt --taps $(SPARE_DIR)/spare_tap_nets.txt \
-	  -o $(SPARE_DIR)/2_spare_kept_splice.def \
+$(HELD_DIR)/2_spare_clock.def: $(STAMP_DIR)/spare_clock
+	python3 scripts/spare_splice.py --placed $(HELD_PLACED) --routed $(HELD_DIR)/2_spare_kept.def \
+	  --nets $(HELD_DIR)/spare_kept_nets.txt --taps $(HELD_DIR)/spare_tap_nets.txt \
+	  -o $(HELD_DIR)/2_spare_kept_splice.def \
 	  --report $(REPORT_DIR)/spare_splice_kept.rpt
-	$(SPARE_ENV) SPARE_PASS=clock SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_kept_splice.def SPARE_ROUTE_OUT=$@ \
+	$(HELD_ENV) SPARE_PASS=clock SPARE_ROUTE_IN=$(HELD_DIR)/2_spare_kept_splice.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_clock.log
 
-$(SPARE_DIR)/2_spare_clock_splice.def: $(SPARE_DIR)/2_spare_route.def
+$(HELD_DIR)/2_spare_clock_splice.def: $(HELD_DIR)/2_spare_route.def
 
-$(SPARE_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_kept_splice.def --routed $(SPARE_DIR)/2_spare_clock.def \
-	  --nets $(SPARE_DIR)/spare_clock_nets.txt -o $(SPARE_DIR)/2_spare_clock_splice.def \
+$(HELD_DIR)/2_spare_route.def: $(STAMP_DIR)/spare_route
+	python3 scripts/spare_splice.py --placed $(HELD_DIR)/2_spare_kept_splice.def --routed $(HELD_DIR)/2_spare_clock.def \
+	  --nets $(HELD_DIR)/spare_clock_nets.txt -o $(HELD_DIR)/2_spare_clock_splice.def \
 	  --report $(REPORT_DIR)/spare_splice_clock.rpt
-	$(SPARE_ENV) SPARE_PASS=rest SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_clock_splice.def SPARE_ROUTE_OUT=$@ \
+	$(HELD_ENV) SPARE_PASS=rest SPARE_ROUTE_IN=$(HELD_DIR)/2_spare_clock_splice.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_route.log
 
-$(SPARE_DIR)/spare_repair_nets.txt: $(SPARE_DIR)/2_spare_route.def
+$(HELD_DIR)/spare_repair_nets.txt: $(HELD_DIR)/2_spare_route.def
 
 # Nets that the rest pass left in violation, routed again in a session of
 # their own with the rest pass's wiring held too
-$(SPARE_DIR)/2_spare_route_splice.def: $(SPARE_DIR)/2_spare_repair.def
+$(HELD_DIR)/2_spare_route_splice.def: $(HELD_DIR)/2_spare_repair.def
 
-$(SPARE_DIR)/2_spare_repair.def: $(STAMP_DIR)/spare_repair
-	grep -vxF -f $(SPARE_DIR)/spare_repair_nets.txt $(SPARE_DIR)/spare_rest_nets.txt > $(SPARE_DIR)/spare_rest_routed_nets.txt \
+$(HELD_DIR)/2_spare_repair.def: $(STAMP_DIR)/spare_repair
+	grep -vxF -f $(HELD_DIR)/spare_repair_nets.txt $(HELD_DIR)/spare_rest_nets.txt > $(HELD_DIR)/spare_rest_routed_nets.txt \
 	  || [ $$? -eq 1 ]
-	python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_clock_splice.def --routed $(SPARE_DIR)/2_spare_route.def \
-	  --nets $(SPARE_DIR)/spare_rest_routed_nets.txt -o $(SPARE_DIR)/2_spare_route_splice.def \
+	python3 scripts/spare_splice.py --placed $(HELD_DIR)/2_spare_clock_splice.def --routed $(HELD_DIR)/2_spare_route.def \
+	  --nets $(HELD_DIR)/spare_rest_routed_nets.txt -o $(HELD_DIR)/2_spare_route_splice.def \
 	  --report $(REPORT_DIR)/spare_splice_rest.rpt
-	$(SPARE_ENV) SPARE_PASS=repair SPARE_ROUTE_IN=$(SPARE_DIR)/2_spare_route_splice.def SPARE_ROUTE_OUT=$@ \
+	$(HELD_ENV) SPARE_PASS=repair SPARE_ROUTE_IN=$(HELD_DIR)/2_spare_route_splice.def SPARE_ROUTE_OUT=$@ \
 	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_repair.log
 
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
-$(SPARE_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
-	if [ -s $(SPARE_DIR)/spare_repair_nets.txt ]; then \
-	  python3 scripts/spare_splice.py --placed $(SPARE_DIR)/2_spare_route_splice.def \
-	    --routed $(SPARE_DIR)/2_spare_repair.def --nets $(SPARE_DIR)/spare_repair_nets.txt \
-	    -o $(SPARE_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt; \
+$(HELD_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
+	if [ -s $(HELD_DIR)/spare_repair_nets.txt ]; then \
+	  python3 scripts/spare_splice.py --placed $(HELD_DIR)/2_spare_route_splice.def \
+	    --routed $(HELD_DIR)/2_spare_repair.def --nets $(HELD_DIR)/spare_repair_nets.txt \
+	    -o $(HELD_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt; \
 	else \
-	  cp $(SPARE_DIR)/2_spare_route_splice.def $(SPARE_DIR)/3_spare_splice.def; \
+	  cp $(HELD_DIR)/2_spare_route_splice.def $(HELD_DIR)/3_spare_splice.def; \
 	  echo "no nets left for the repair pass" > $(REPORT_DIR)/spare_splice.rpt; \
 	fi
-	$(SPARE_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
+	$(HELD_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
 
-$(SPARE_DIR)/8_route.def $(SPARE_DIR)/8_route.v $(SPARE_DIR)/8_route_ss.spef $(SPARE_DIR)/8_route_ff.spef \
-  $(SPARE_DIR)/8_route_tt.spef $(REPORT_DIR)/spares_dont_touch.txt: $(SPARE_DIR)/8_route.odb
+$(HELD_DIR)/8_route.def $(HELD_DIR)/8_route.v $(HELD_DIR)/8_route_ss.spef $(HELD_DIR)/8_route_ff.spef \
+  $(HELD_DIR)/8_route_tt.spef $(REPORT_DIR)/spares_dont_touch.txt: $(HELD_DIR)/8_route.odb
+endif
+
+# Release 1.3: the repair of the FIFO pointer clears at racing resets, as a
+# functional ECO on the routed layout of release 1.2. The patches under
+# eco/fix/ apply to a copy of the sources of 1.1, which is synthesized again
+# and compared with the synthesis of 1.1. The new cells go into free sites
+# of 1.2, every cell of 1.2 stays, and the changed nets are routed with the
+# wiring of every other net held, as for the spares. ECO=3 takes every check
+# above to build/fix.
+FIX_PATCHES = $(sort $(wildcard eco/fix/*.patch))
+FIX_START = $(SPARE_DIR)/8_route
+
+.PHONY: fix-src fix fix-signoff
+
+fix-src: $(FIX_SRC)/design.json
+
+$(FIX_SRC)/design.json: $(ECO_PATCHES) $(FIX_PATCHES) design.json $(shell find rtl tb -type f) scripts/eco_design.py
+	rm -rf $(FIX_SRC)
+	mkdir -p $(FIX_SRC)
+	cp -a rtl tb design.json $(FIX_SRC)/
+	for patch in $(ECO_PATCHES) $(FIX_PATCHES); do patch -p1 -s -d $(FIX_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(FIX_SRC)
+
+# The layouts of 1.0 to 1.2 first, then the patched copy, then the ECO
+fix:
+	$(MAKE) spares
+	$(MAKE) fix-src
+	$(MAKE) ECO=3 gds
+
+fix-signoff: fix
+	$(MAKE) ECO=3 signoff
+
+ifeq ($(ECO),3)
+CLOCK_MOVES_DIR = $(FIX_DIR)/clock-moves
+FIX_EDIT_INPUTS = $(SYNTH_DIR)/1_synth.v $(ECO_DIR)/synth/1_synth.v $(FIX_START).v scripts/eco_cones.py
+FIX_PLACE_INPUTS = $(FIX_DIR)/fix_edits.tcl flow/fix.mk $(FIX_START).odb $(SPARE_DIR)/reports/scan_chains.rpt \
+  flow/eco_place.tcl flow/config.mk $(FLOW_SDC) $(SRAM_FLOW_LIBS)
+FIX_ENV = ECO_DIR=$(FIX_DIR) ECO_START=$(FIX_START).odb ECO_START_REPORTS=$(SPARE_DIR)/reports \
+  ECO_EDITS=$(FIX_DIR)/fix_edits.tcl ECO_REPORT_DIR=$(REPORT_DIR) ECO_PREFIX=$(FIX_PREFIX) \
+  ECO_LEAF_SPAN=$(FIX_LEAF_SPAN) ECO_HELD_ROUTE=1 ECO_PLACED_DEF=$(FIX_DIR)/1_fix_place.def
+
+$(STAMP_DIR)/fix_edits: $(FIX_EDIT_INPUTS) FORCE
+	$(call record_inputs,$(FIX_EDIT_INPUTS))
+$(STAMP_DIR)/fix_place: $(FIX_PLACE_INPUTS) FORCE
+	$(call record_inputs,$(FIX_PLACE_INPUTS))
+
+# The cones that the repair changes, by comparison with the synthesis of 1.1
+$(FIX_DIR)/fix_edits.tcl: $(STAMP_DIR)/fix_edits
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/eco_cones.py $(ECO_DIR)/synth/1_synth.v $(SYNTH_DIR)/1_synth.v --prefix $(FIX_PREFIX) \
+	  --layout-netlist $(FIX_START).v $(foreach lib,$(SLOW_LIB) $(SRAM_FLOW_LIBS),--liberty $(lib)) \
+	  --tcl $@ --report $(REPORT_DIR)/eco_cones.rpt
+
+# New cells placed and repaired, and the lists of the nets to route
+$(FIX_DIR)/1_fix_place.odb: $(STAMP_DIR)/fix_place
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(FIX_ENV) $(PNR) flow/eco_place.tcl 2>&1 | tee $(LOG_DIR)/1_fix_place.log
+
+$(FIX_DIR)/1_fix_place.def $(FIX_DIR)/eco_added.txt $(FIX_DIR)/changed_nets.txt $(FIX_DIR)/changed_kept_nets.txt \
+  $(FIX_DIR)/changed_clock_nets.txt $(FIX_DIR)/changed_rest_nets.txt: $(FIX_DIR)/1_fix_place.odb
+
+# The legalizer does not see the held wiring, so the new cells move to
+# sites from which the router can reach every pin
+FIX_SITES_INPUTS = $(FIX_DIR)/1_fix_place.def $(FIX_DIR)/eco_added.txt $(FIX_DIR)/changed_nets.txt \
+  $(FIX_DIR)/changed_kept_nets.txt $(FIX_DIR)/changed_clock_nets.txt $(FIX_DIR)/changed_rest_nets.txt \
+  scripts/fix_sites.py scripts/spare_plan.py scripts/layout_def.py flow/fix_sites.tcl flow/fix.mk flow/config.mk \
+  $(CELL_LEF) $(SRAM_FLOW_LEFS)
+
+$(STAMP_DIR)/fix_sites: $(FIX_SITES_INPUTS) FORCE
+	$(call record_inputs,$(FIX_SITES_INPUTS))
+
+$(FIX_DIR)/1_fix_sites.def: $(STAMP_DIR)/fix_sites
+	python3 scripts/fix_sites.py --def $(FIX_DIR)/1_fix_place.def --added $(FIX_DIR)/eco_added.txt \
+	  --config flow/config.mk $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef)) \
+	  --tcl $(FIX_DIR)/fix_sites.tcl --report $(REPORT_DIR)/fix_sites.rpt
+	FIX_DIR=$(FIX_DIR) FIX_RELEASE_GROW=$(FIX_RELEASE_GROW) $(PNR) flow/fix_sites.tcl 2>&1 | tee $(LOG_DIR)/1_fix_sites.log
+
+$(FIX_DIR)/spare_nets.txt $(FIX_DIR)/spare_kept_nets.txt $(FIX_DIR)/spare_clock_nets.txt $(FIX_DIR)/spare_rest_nets.txt \
+  $(FIX_DIR)/spare_tap_nets.txt: $(FIX_DIR)/1_fix_sites.def
 endif
 
 # Release 1.2's own checks: the clock arrival of every sink of 1.1 and the
@@ -678,21 +797,25 @@ $(CLOCK_MOVES_DIR)/%/ports_shift.csv: build/%/8_route.odb build/%/8_route_ss.spe
 	  REPORT_DIR=$(CLOCK_MOVES_DIR)/$*/shift PORT_TIMING_CSV=$@ \
 	  $(PNR) flow/report_clocks.tcl > $(CLOCK_MOVES_DIR)/$*/shift/run.log 2>&1
 
-CLOCK_MOVES = $(foreach layout,eco spares,$(foreach table,sinks ports ports_shift,$(CLOCK_MOVES_DIR)/$(layout)/$(table).csv))
+# Release 1.3 holds itself to the same limits against 1.2
+MOVES_BEFORE = $(if $(filter 3,$(ECO)),spares,eco)
+MOVES_AFTER = $(if $(filter 3,$(ECO)),fix,spares)
+CLOCK_MOVES = $(foreach layout,$(MOVES_BEFORE) $(MOVES_AFTER),$(foreach table,sinks ports ports_shift,$(CLOCK_MOVES_DIR)/$(layout)/$(table).csv))
 
 check-clock-moves: $(CLOCK_MOVES)
-	python3 scripts/compare_clocks.py --before-sinks $(CLOCK_MOVES_DIR)/eco/sinks.csv \
-	  --after-sinks $(CLOCK_MOVES_DIR)/spares/sinks.csv --before-ports $(CLOCK_MOVES_DIR)/eco/ports.csv \
-	  --after-ports $(CLOCK_MOVES_DIR)/spares/ports.csv --before-shift-ports $(CLOCK_MOVES_DIR)/eco/ports_shift.csv \
-	  --after-shift-ports $(CLOCK_MOVES_DIR)/spares/ports_shift.csv --sink-limit $(SPARE_SINK_LIMIT) \
+	python3 scripts/compare_clocks.py --before-sinks $(CLOCK_MOVES_DIR)/$(MOVES_BEFORE)/sinks.csv \
+	  --after-sinks $(CLOCK_MOVES_DIR)/$(MOVES_AFTER)/sinks.csv --before-ports $(CLOCK_MOVES_DIR)/$(MOVES_BEFORE)/ports.csv \
+	  --after-ports $(CLOCK_MOVES_DIR)/$(MOVES_AFTER)/ports.csv \
+	  --before-shift-ports $(CLOCK_MOVES_DIR)/$(MOVES_BEFORE)/ports_shift.csv \
+	  --after-shift-ports $(CLOCK_MOVES_DIR)/$(MOVES_AFTER)/ports_shift.csv --sink-limit $(SPARE_SINK_LIMIT) \
 	  --port-limit $(SPARE_PORT_LIMIT) --report $(CLOCK_MOVES_DIR)/compare.rpt
 
 test-clock-moves: $(CLOCK_MOVES)
-	python3 scripts/test_compare_clocks.py --sinks $(CLOCK_MOVES_DIR)/spares/sinks.csv \
-	  --ports $(CLOCK_MOVES_DIR)/spares/ports.csv --shift-ports $(CLOCK_MOVES_DIR)/spares/ports_shift.csv \
+	python3 scripts/test_compare_clocks.py --sinks $(CLOCK_MOVES_DIR)/$(MOVES_AFTER)/sinks.csv \
+	  --ports $(CLOCK_MOVES_DIR)/$(MOVES_AFTER)/ports.csv --shift-ports $(CLOCK_MOVES_DIR)/$(MOVES_AFTER)/ports_shift.csv \
 	  --sink-limit $(SPARE_SINK_LIMIT) --port-limit $(SPARE_PORT_LIMIT)
 
-SPARE_CHECK_ARGUMENTS = --def $(SPARE_DIR)/8_route.def --before $(ECO_DIR)/8_route.def --settings flow/spares.mk \
+SPARE_CHECK_ARGUMENTS = --def $(if $(filter 3,$(ECO)),$(FIX_DIR),$(SPARE_DIR))/8_route.def --before $(ECO_DIR)/8_route.def --settings flow/spares.mk \
   --dont-touch $(SPARE_DIR)/reports/spares_dont_touch.txt $(foreach lef,$(CELL_LEF) $(SRAM_FLOW_LEFS),--lef $(lef))
 
 check-spares: $(SPARE_DIR)/8_route.def

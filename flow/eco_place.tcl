@@ -1,6 +1,6 @@
 # Functional ECO, first stage: the patch's registers and gates go into the
-# routed database of release 1.0, beside the cells that they connect, with
-# every cell of 1.0 held in place. The edit list comes from
+# routed database of the release before, beside the cells that they connect,
+# with every cell of that release held in place. The edit list comes from
 # scripts/eco_cones.py.
 
 define_corners ss ff
@@ -23,6 +23,13 @@ foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 source $::env(ECO_EDITS)
+
+# Release 1.1 named its new cells eco1_ and routed its changed nets in this
+# database. Release 1.3 names them eco3_, spreads its clock groups less,
+# and hands its changed nets to the held routing of the spare flow.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1_"}]
+set leaf_span [expr {[info exists ::env(ECO_LEAF_SPAN)] ? $::env(ECO_LEAF_SPAN) : ""}]
+set held_route [expr {[info exists ::env(ECO_HELD_ROUTE)] && $::env(ECO_HELD_ROUTE)}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -60,7 +67,9 @@ foreach inst [$block getInsts] {
   lappend frozen [$inst getName]
 }
 
-global_route -start_incremental
+if {!$held_route} {
+  global_route -start_incremental
+}
 
 # New registers, as scan flip-flops like every other
 set added {}
@@ -113,7 +122,7 @@ proc reference_net {reference} {
     const {
       # A tie cell of its own, placed later beside its load
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] \
-        "eco1_tie_[llength [$block getInsts]]"]
+        "${::prefix}tie_[llength [$block getInsts]]"]
       set net [odb::dbNet_create $block "[$tie getName]_[expr {$name ? {HI} : {LO}}]"]
       [$tie findITerm [expr {$name ? {HI} : {LO}}]] connect $net
       lappend ::added $tie
@@ -213,10 +222,72 @@ while {[llength $candidates] > 0} {
 }
 puts $report "removed [llength $removed] cells of the old cones: [lsort $removed]"
 
+proc clock_root {net} {
+  global clock_roots
+  if {[info exists clock_roots($net)]} {
+    return $clock_roots($net)
+  }
+  set root ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      if {[regexp {clkbuf|clkinv|__buf_|__inv_} [[$driver getMaster] getName]]} {
+        set root [clock_root [[$driver findITerm A] getNet]]
+      } else {
+        set root [$driver getName]
+      }
+    }
+  }
+  set clock_roots($net) $root
+  return $root
+}
+
+proc clock_tree {root} {
+  switch -glob -- $root {
+    u_ts_clock_mux* - u_intake.u_stamp_fifo.u_memory_gate* { return ts }
+    u_host_clock_mux* { return host }
+    u_core_clock_mux* - u_gate* - u_config.u_record_gate* - u_intake.u_parser.u_field_gate* { return core }
+    default { error "clock root $root is not known" }
+  }
+}
+
 # Places: each new cell starts at the centre of the placed cells that it
 # connects by signal nets, and is legalized with the frozen cells locked
 proc signal_net {net} {
   expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL"}
+}
+
+# With a leaf span set, a register is not drawn towards a register of
+# another clock tree, so that a synchronizer stays with the domain that it
+# serves and only the crossing net is long.
+set register_tree [dict create]
+foreach entry $eco_registers {
+  lassign $entry name master root
+  dict set register_tree [db_name $name] [clock_tree $root]
+}
+proc tree_of {inst} {
+  global register_tree
+  set name [$inst getName]
+  if {[dict exists $register_tree $name]} {
+    return [dict get $register_tree $name]
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  if {[catch {clock_tree [clock_root [$clock getNet]]} tree]} {
+    set tree ""
+  }
+  dict set register_tree $name $tree
+  return $tree
+}
+proc pulls {inst other} {
+  if {$::leaf_span eq ""} {
+    return 1
+  }
+  set own [tree_of $inst]
+  set theirs [tree_of $other]
+  expr {$own eq "" || $theirs eq "" || $own eq $theirs}
 }
 
 set kept {}
@@ -244,7 +315,7 @@ for {set round 0} {$round < 6} {incr round} {
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]]} {
+        if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]] && [pulls $inst $neighbour]} {
           lassign [$neighbour getLocation] x y
           lappend xs $x
           lappend ys $y
@@ -280,7 +351,7 @@ foreach inst $added {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
+      if {[$other getInst] ne $inst && [pulls $inst [$other getInst]]} {
         lappend list [$other getInst]
       }
     }
@@ -326,43 +397,16 @@ proc legalize_new {frozen} {
 # of a sibling. The group gathers round its buffer at its centre, since a
 # leaf spread as wide as the registers' data raised the clock slew past its
 # limit (run r17).
-proc clock_root {net} {
-  global clock_roots
-  if {[info exists clock_roots($net)]} {
-    return $clock_roots($net)
-  }
-  set root ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-      if {[regexp {clkbuf|clkinv|__buf_|__inv_} [[$driver getMaster] getName]]} {
-        set root [clock_root [[$driver findITerm A] getNet]]
-      } else {
-        set root [$driver getName]
-      }
-    }
-  }
-  set clock_roots($net) $root
-  return $root
-}
-
-proc clock_tree {root} {
-  switch -glob -- $root {
-    u_ts_clock_mux* - u_intake.u_stamp_fifo.u_memory_gate* { return ts }
-    u_host_clock_mux* { return host }
-    u_core_clock_mux* - u_gate* - u_config.u_record_gate* - u_intake.u_parser.u_field_gate* { return core }
-    default { error "clock root $root is not known" }
-  }
-}
-
 proc bisect {insts limit} {
-  if {[llength $insts] <= $limit} {
-    return [list $insts]
-  }
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
   set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set compact [expr {$::leaf_span eq "" ||
+    max($width, $height) <= $::leaf_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $insts] <= $limit && $compact} {
+    return [list $insts]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -command [list apply {{axis a b} {
     expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
@@ -392,11 +436,18 @@ foreach entry $eco_registers {
 }
 set group_count 0
 set clock_groups {}
+# With the held routing, a group hangs on the net of the nearest leaf of its
+# tree instead and moves beside that leaf, since a new leaf's branch from
+# its sibling's input pin met the sibling's own wiring (run r33). A leaf net
+# only gains pins, so it keeps its wiring, as for the spare flip-flops, and
+# each leaf takes at most ECO_LEAF_SHARE new sinks.
+set leaf_taken [dict create]
 dict for {root insts} $by_root {
   if {![dict exists $leaf_buffers $root]} {
     error "no leaf buffer of the layout hangs on $root"
   }
-  foreach group [bisect $insts $::env(ECO_LEAF_GROUP)] {
+  set limit [expr {$held_route ? $::env(ECO_LEAF_SHARE) : $::env(ECO_LEAF_GROUP)}]
+  foreach group [bisect $insts $limit] {
     set sx 0
     set sy 0
     foreach inst $group {
@@ -409,6 +460,13 @@ dict for {root insts} $by_root {
     set sibling ""
     set best_distance ""
     foreach buffer [dict keys [dict get $leaf_buffers $root]] {
+      # not the new leaves of the spares, which hang on leaf nets
+      if {[string match eco2_clock_leaf_* [$buffer getName]]} {
+        continue
+      }
+      if {$held_route && [dict exists $leaf_taken [$buffer getName]]} {
+        continue
+      }
       lassign [$buffer getLocation] bx by
       set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
       if {$sibling eq "" || $distance < $best_distance} {
@@ -416,8 +474,21 @@ dict for {root insts} $by_root {
         set best_distance $distance
       }
     }
-    set buffer [odb::dbInst_create $block [$sibling getMaster] "eco1_clock_leaf_$group_count"]
-    set net [odb::dbNet_create $block "eco1_clock_leaf_${group_count}_net"]
+    if {$held_route} {
+      dict set leaf_taken [$sibling getName] 1
+      set net [[$sibling findITerm X] getNet]
+      lassign [$sibling getLocation] bx by
+      foreach inst $group {
+        [$inst findITerm CLK] connect $net
+        $inst setLocation $bx $by
+      }
+      lappend clock_groups [list $root $group]
+      puts $report "clock leaf [$sibling getName] of $root: [llength $group] new registers on [$net getName],\
+        [format %.1f [expr {$best_distance / 1000.0}]] um from their centre"
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$sibling getMaster] "${prefix}clock_leaf_$group_count"]
+    set net [odb::dbNet_create $block "${prefix}clock_leaf_${group_count}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
     [$buffer findITerm X] connect $net
@@ -429,7 +500,7 @@ dict for {root insts} $by_root {
     $buffer setLocation $cx $cy
     $buffer setPlacementStatus PLACED
     lappend added $buffer
-    puts $report "clock leaf eco1_clock_leaf_$group_count of $root: [llength $group] registers,\
+    puts $report "clock leaf ${prefix}clock_leaf_$group_count of $root: [llength $group] registers,\
       fed like [$sibling getName]"
     incr group_count
   }
@@ -617,21 +688,71 @@ legalize_new $frozen
 check_placement -verbose
 
 # Wires of every net whose connections changed go, and are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+if {!$held_route} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
   }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+  global_route -end_incremental
+  puts $report "nets to route: $rerouted"
+} else {
+  # The held routing of the spare flow takes the lists: clock nets that only
+  # gain pins keep their wiring, new clock nets go ahead of the rest. No
+  # parent net feeds a new leaf here, so the list of branches is empty.
+  foreach kind {nets kept_nets clock_nets rest_nets} {
+    set lists($kind) [open $::env(ECO_DIR)/changed_$kind.txt w]
+  }
+  set rerouted 0
+  set kept_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    puts $lists(nets) $name
+    incr rerouted
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+    set lost 0
+    foreach pin $old {
+      if {$pin ni $pins} {
+        incr lost
+      }
+    }
+    # Only clock nets keep their wiring: a signal net that gained a pin had
+    # its old wiring moved by the router when routed so (run r33), and is
+    # routed whole instead
+    if {[llength $old] > 0 && $lost == 0 && [$net getWire] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      puts $lists(kept_nets) $name
+      incr kept_count
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    if {[$net getSigType] eq "CLOCK" && [llength $old] == 0} {
+      puts $lists(clock_nets) $name
+    } else {
+      puts $lists(rest_nets) $name
+    }
   }
+  foreach kind [array names lists] {
+    close $lists($kind)
+  }
+  puts $report "nets to route: $rerouted, $kept_count of them keeping their wiring"
 }
-global_route -end_incremental
-puts $report "nets to route: $rerouted"
 
 set frozen_names [dict create]
 foreach name $frozen {
@@ -649,6 +770,11 @@ close $new_cells
 puts $report "cells: $added_count added, [llength $removed] removed"
 close $report
 
-write_db $::env(ECO_DIR)/1_eco_place.odb
+if {$held_route} {
+  write_db [file rootname $::env(ECO_PLACED_DEF)].odb
+  write_def $::env(ECO_PLACED_DEF)
+} else {
+  write_db $::env(ECO_DIR)/1_eco_place.odb
+}
 puts "ECO placed: worst setup slack [format %.3f [sta::worst_slack -max]] ns,\
   worst hold slack [format %.3f [sta::worst_slack -min]] ns"

@@ -1,7 +1,7 @@
 # Picture of a stage: cell density, SRAMs and blockages, without the grid,
 # and the congestion markers of global routing where given; with WIRES=1 the
 # routed wires instead of the density, and with SPARES=1 the spare cells
-# highlighted
+# highlighted, with FIX_CELLS the cells of that list too
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -47,6 +47,16 @@ if {[catch {
         gui::highlight_inst $name 0
       }
     }
+  }
+  # New cells of release 1.3 in the third colour
+  if {[info exists ::env(FIX_CELLS)]} {
+    set list [open $::env(FIX_CELLS)]
+    foreach name [split [string trim [read $list]] "\n"] {
+      if {[$block findInst $name] ne "NULL"} {
+        gui::highlight_inst $name 2
+      }
+    }
+    close $list
   }
   if {[info exists ::env(MARKERS)]} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(MARKERS)]

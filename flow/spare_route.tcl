@@ -52,7 +52,7 @@ if {$pass eq "kept"} {
   close $list
 }
 
-if {![dict size $changed]} {
+if {![dict size $changed] && ![llength $taps]} {
   puts "no nets to route in pass $pass"
   write_def $::env(SPARE_ROUTE_OUT)
   exit
@@ -204,7 +204,12 @@ set shape [odb::new_dbShape]
 # The repair pass holds the wiring as it is: its few nets found no way
 # through the widened wires (run r29), and the clock and port comparisons
 # measure what they add.
-set keep_off [expr {$pass in {kept repair} ? 0 : round(0.14 * [$block getDbUnitsPerMicron])}]
+#
+# Release 1.3 widens nothing (HELD_WIDEN=0): the unchanged nets that it
+# routes again start from their old wiring, which a widened neighbour would
+# put in violation (run r33).
+set widen [expr {![info exists ::env(HELD_WIDEN)] || $::env(HELD_WIDEN)}]
+set keep_off [expr {$pass in {kept repair} || !$widen ? 0 : round(0.14 * [$block getDbUnitsPerMicron])}]
 
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK" || [string match clock_* [$net getName]]} {
@@ -262,7 +267,7 @@ proc port_nets {} {
   return $found
 }
 set on_port_path [expr {$pass eq "kept" ? [dict create] : [port_nets]}]
-set port_keep_off [expr {$pass eq "repair" ? 0 : round(0.8 * [$block getDbUnitsPerMicron])}]
+set port_keep_off [expr {$pass eq "repair" || !$widen ? 0 : round(0.8 * [$block getDbUnitsPerMicron])}]
 
 # Held wires do not grow over the cells whose pins are routed in this pass:
 # a port path widened beside a logic cell on a cut scan net left its pin
@@ -444,9 +449,13 @@ proc violating_nets {report} {
   close $file
   set found [dict create]
   foreach name [regexp -all -inline {net:\S+} $text] {
-    set name [string map {\\ {}} [string range $name 4 end]]
-    if {[dict exists $changed $name]} {
-      dict set found $name 1
+    # as the lists name it, escapes and all, or without the escapes
+    set name [string range $name 4 end]
+    foreach form [list $name [string map {\\ {}} $name]] {
+      if {[dict exists $changed $form]} {
+        dict set found $form 1
+        break
+      }
     }
   }
   return [dict keys $found]
@@ -459,9 +468,24 @@ proc violating_nets {report} {
 set repair [dict create]
 set repair_limit 20
 
+# Release 1.3 crowds its new cells into the held wiring round the result
+# FIFO and takes more calls there (ROUTE_CALLS)
+set route_calls [expr {[info exists ::env(ROUTE_CALLS)] ? $::env(ROUTE_CALLS) : 2}]
+
+# A net that clocks something, which a buffer of the timing repair on a
+# scan hop (a clkbuf_1, say) does not make it
+proc clock_sinks {net} {
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] in {CLK GCLK GATE GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc route_until_clean {report} {
-  global pass repair repair_limit
-  for {set call 1} {$call <= 2} {incr call} {
+  global pass repair repair_limit route_calls
+  for {set call 1} {$call <= $route_calls} {incr call} {
     detailed_route -output_drc $report -verbose 1
     check_kept
     set violations [own_violations $report]
@@ -484,6 +508,40 @@ proc route_until_clean {report} {
     dict set repair $name 1
   }
   puts "nets left for the repair pass: [join $nets { }]"
+
+  # Release 1.3 (REPAIR_NEIGHBOURS=1) also hands the repair pass the held
+  # signal nets that those nets violate against, to be routed again from
+  # their old wiring: a released net kept meeting a scan hop at its pin (run
+  # r33). Clock nets stay held; the port comparison measures the rest.
+  if {[info exists ::env(REPAIR_NEIGHBOURS)] && $::env(REPAIR_NEIGHBOURS)} {
+    global changed
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set neighbours {}
+    foreach violation [regexp -all -inline {srcs:[^\n]*} $text] {
+      set names [lmap item [regexp -all -inline {net:\S+} $violation] {string range $item 4 end}]
+      set meets 0
+      foreach name $names {
+        if {[dict exists $repair $name]} {
+          set meets 1
+        }
+      }
+      if {!$meets} {
+        continue
+      }
+      foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [dict exists $changed $name] || [dict exists $repair $name]
+            || [$net getSigType] ne "SIGNAL" || [clock_sinks $net]} {
+          continue
+        }
+        dict set repair $name 1
+        lappend neighbours $name
+      }
+    }
+    puts "held nets that they meet, for the repair pass too: [join $neighbours { }]"
+  }
 }
 
 # Every cell placed so far, spares too, stays where it is while diodes are

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("start", help="DEF of the start layout")
     parser.add_argument("final", help="DEF of the ECO's layout")
     parser.add_argument("config", help="sign-off configuration to rewrite")
+    parser.add_argument("--prefix", default="eco1_", help="name prefix of the ECO's new cells")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -58,7 +59,7 @@ def main():
     ignored = re.compile(r"__(fill|diode)_")
     removed = sorted(name for name, master in start.items() if name not in final and not ignored.search(master))
     added = sorted(name for name, master in final.items()
-                   if name not in start and (re.search(r"__s?e?df", master) or name.startswith("eco1_clock")))
+                   if name not in start and (re.search(r"__s?e?df", master) or name.startswith(args.prefix + "clock")))
 
     text = open(args.config).read()
     if START_MARK not in text or END_MARK not in text:

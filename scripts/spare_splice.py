@@ -135,13 +135,12 @@ def main():
     routed = Path(arguments.routed).read_text()
     # names as the database writes them may keep the DEF's escapes
     changed = {name.replace("\\", "") for name in Path(arguments.nets).read_text().split()}
-    if not changed:
-        sys.exit("no changed nets")
+    taps = Path(arguments.taps).read_text().splitlines() if arguments.taps else []
 
     routed_nets = dict(entries(split_section(routed, "NETS")[2]))
     branches = defaultdict(set)
-    if arguments.taps:
-        for line in Path(arguments.taps).read_text().splitlines():
+    if taps:
+        for line in taps:
             parent, leaf, _ = line.split()
             branches[parent.replace("\\", "")].add(f"eco2_tap_{leaf}")
     placed_match = split_section(placed, "NETS")

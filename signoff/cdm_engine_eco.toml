@@ -208,7 +208,7 @@ reason = "each reset port is sampled by two plain flip-flops of every domain tha
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_intake.u_stamp_fifo.write_gray", "u_intake.u_stamp_fifo.read_gray", "u_result_fifo.write_gray", "u_result_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+reason = "Gray-coded FIFO pointers: one bit changes per write or read, and several at once in the flushes and clears at resets, where the receiving side follows or ignores the pointer except when the resets of the two sides race, which release 1.3 repairs"
 
 [[crossing]]
 scheme = "synchroniser"
