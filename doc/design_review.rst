@@ -449,6 +449,25 @@ is named. The status column says what has run on the design as it stands.
      - Three unconnected diodes in each gate cluster.
      - Spare check, cluster cells and free diodes.
      - passes: 201 free diodes in 67 clusters (r32)
+   * - 32
+     - Release 1.2: racing resets clear one side of a FIFO behind the other.
+       A host reset that ends one core_clk cycle after a core reset begins
+       lets the core clear the result FIFO's write pointer on an old view
+       of the host side, which has already stopped following it, and the
+       host receives seven old words without a header. A ts reset that
+       begins 1.5 cycles before a core reset ends clears the stamp FIFO's
+       write pointer after the core has stopped flushing, and a dropped
+       zone's packet arrives rebuilt from old words.
+     - high
+     - A write pointer is cleared only after the read side has answered a
+       clear request during its own flush; the read side follows the
+       pointer until a cycle after the request has gone (host side
+       inactive, core internal reset held). Requests rise 16 core_clk or
+       eight ts_clk cycles into a reset, so an old answer is never taken
+       for a new one. Release 1.3, an ECO on the layout of 1.2.
+     - Testbench run reset_race, each pair stepped in half cycles with
+       words in the FIFOs; four-state reset check of the 1.3 netlist.
+     - passes on 1.3 (fails on the RTL of 1.2 in both pairs)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

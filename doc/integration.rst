@@ -471,6 +471,17 @@ asynchronous in the same way. The models keep no such bound (below), so
 their reset arcs are plain setup checks against the domain's clock, which the
 top should not take as a requirement.
 
+In an event-driven, two-state RTL simulation of the chip, where the
+flip-flops of the eight instances start at random values, an instance's
+internal core reset can start low with no edge. The registers behind the
+configuration records' storage gate then keep their start values through the
+power-up reset, and after some power-ups zones are processed with a stray
+CODE_ENABLE (0x2 or 0x8, for example) until the host writes the registers.
+Silicon and a four-state simulation clear them. To avoid this, hold
+core_rst_n high for a few core_clk cycles before the power-up reset is
+asserted, so that the internal reset gets an edge, or start the simulation
+from X.
+
 Port budgets
 ------------
 

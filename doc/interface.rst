@@ -131,6 +131,14 @@ Ports
      - east
      - arrives 0 to 8.0 ns after host_clk
 
+Timing is signed off at the periods in the table. ts_clk has core_clk's
+frequency, within the 1.3% by which the testbench runs it faster to sweep
+its phase, and it may be up to 25% slower (a period of up to 14.875 ns), in
+which case the stamp port takes words at the rate of ts_clk. host_clk must
+not be faster than 50 MHz, and it may be as slow as 40 MHz (25 ns), a range
+over which the function, the reset handshakes and the minimum reset lengths
+hold.
+
 The clock, reset and scan pins sit in the middle of the south edge, the stamp
 port on the west edge and the result port on the east edge.
 
@@ -191,8 +199,8 @@ The only exception is a host reset. result_valid falls two to three host_clk
 edges after host_rst_n falls, whether the word has been taken or not. A word
 taken in those edges is an ordinary transfer, so a host that discards words
 during its own reset should hold result_ready low while host_rst_n is low.
-The packet is sent again after the reset unless the core had already seen it
-read completely (see Resets).
+After the reset, a packet cut by it is sent again from its header (see
+Resets).
 
 The host can change result_ready at any edge and can hold it low for as long
 as it likes. result_valid can be low between two words of one packet, so the
@@ -382,10 +390,14 @@ counts from 0 after a core reset and wraps from 255 to 0, so consecutive
 packets carry consecutive numbers except across a core reset.
 
 Pass 1 takes one photon per core_clk cycle and pass 2 one photon every
-REASSIGN_CYCLES cycles. With the stamp port saturated and result_ready high,
-the zone interval, from the first pass-1 read of one zone to that of the
-next, is as follows for a zone of n photons (n at least 1). An empty zone
-takes 524 cycles at either setting.
+REASSIGN_CYCLES cycles. With the stamp port saturated and the previous packet
+already confirmed, the zone interval, from the first pass-1 read of one zone
+to that of the next, is as follows for a zone of n photons (n at least 1). An
+empty zone takes 524 cycles at either setting. Small zones back to back take
+longer, even with result_ready high, because the sweep of a zone waits for
+the confirmation of the packet before it, and the host needs at least nine
+host_clk cycles to read that packet. Zones of fewer than 16 photons then take
+up to 542 cycles, or the interval below where that is larger.
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +547,9 @@ Resets
 
 Every reset port is active low and asynchronous and must be held low for at
 least 400 ns. core_clk, ts_clk and host_clk must run while any reset is held.
-At power-up the three resets must be held low together, because the pointers
-of each FIFO are cleared only when the resets of both its sides are seen at
-the same time. Inside the block each reset passes two flip-flops of every
+At power-up the three resets must be held low together for at least 500 ns,
+because the pointers of each FIFO are cleared only when the resets of both
+its sides overlap by that much. Inside the block each reset passes two flip-flops of every
 domain that uses it, for assertion and for release, and test_mode bypasses
 these synchronizers.
 
@@ -555,8 +567,10 @@ Each reset alone
    * - core
      - stamp_ready falls two to three ts_clk edges after core_rst_n falls.
        Words accepted before that and not yet taken by the parser are
-       discarded. stamp_ready rises again after the clearing sweep, about
-       520 core_clk cycles (6.2 us) after core_rst_n rises.
+       discarded. stamp_ready rises again after the clearing sweep, 523
+       core_clk cycles (6.2 us) after core_rst_n rises at nominal clocks,
+       within the two to three edges of each synchronizer on the way
+       (core_clk for the release, ts_clk for the end of the sweep).
      - A packet whose writing has begun is completed. Packets already in the
        result FIFO are delivered, and none is sent again. Zones whose packet
        has not begun give none, and the next packet carries zone number 0.
@@ -613,23 +627,38 @@ not cut and is processed as usual.
 
 A host reset in the middle of a packet discards the words that were still in
 the FIFO, and after the release the host receives the whole packet again from
-its header. A host reset just after the last word of a packet was taken,
-before the core has seen the FIFO empty, makes that packet arrive twice with
-the same zone number, and the host can drop the copy by its number.
+its header. A complete packet is sent again only when its last word was
+taken after host_rst_n fell, in the edges before result_valid falls. Such a
+packet can arrive twice with the same zone number, and the host can drop the
+copy by its number.
+
+Zone numbers start again at 0 after a core reset, so the number alone does
+not tell a copy from the first packets of a new stream. A copy can only
+follow a host reset alone, and only the last packet received before
+result_valid fell can repeat. A packet that follows a core reset applied by
+the host is therefore never taken for a copy.
 
 Resets together
 ~~~~~~~~~~~~~~~
 
-When a core reset and a host reset are held together, the pointers of the
-result FIFO are cleared. The packets in it are lost, nothing is sent again,
-and the first packet after both releases carries zone number 0. When a core
-reset and a ts reset are held together, the pointers of the stamp FIFO are
-cleared, which has the same visible effect as a core reset alone at the stamp
-port.
+When a core reset and a host reset are held together, the packets in the
+result FIFO are lost, nothing is sent again, and the first packet after both
+releases carries zone number 0. When a core reset and a ts reset are held
+together, the effect at the stamp port is that of a core reset alone, except
+that stamp_ready rises about 527 core_clk cycles after the later of the two
+releases when ts_rst_n rises more than about ten core_clk cycles after
+core_rst_n.
 
 When a host reset ends just as a core reset begins, the order is free. The
 packet held by the readout can then arrive once more, complete, or be lost,
-and in either case no word arrives without its header.
+and in either case no word arrives without its header and the next packet
+carries zone number 0. The outcome depends on whether the core sees the host
+side active again before it stops for its own reset. With core_rst_n falling
+up to 5 core_clk cycles after host_rst_n rises, or at any time before, the
+resets count as held together and the packet is lost. With core_rst_n
+falling 7 or more cycles after host_rst_n rises, they count as separate
+resets and the packet is sent once more, complete. In between, either can
+happen, depending on the phase of host_clk.
 
 A packet that was in the result FIFO at a core reset is lost if a host reset
 follows before the host has read it, because the readout no longer holds it.
@@ -638,8 +667,8 @@ What the host sees
 ~~~~~~~~~~~~~~~~~~
 
 After a host reset, the first word that the host receives is a header, and
-its packet can repeat the last packet taken before the reset. After a core
-reset alone, the host first receives the rest of the packets already
+its packet can repeat the last packet received (see In mid-transfer). After
+a core reset alone, the host first receives the rest of the packets already
 written, complete, and the first new packet carries zone number 0. No reset
 delivers words without their header.
 
@@ -659,5 +688,6 @@ chains run from scan_in[i] to scan_out[i].
 
 With test_mode at 1 and scan_en at 0, the block works as in func with
 scan_clk as its only clock. After the three resets have been held low
-together, the stamp and result handshakes of Handshakes run on scan_clk, and
+together for at least 30 scan_clk cycles (1.5 us), the stamp and result
+handshakes of Handshakes run on scan_clk, and
 each zone gives the same packet as in func. The other clocks may stop.

@@ -256,9 +256,14 @@ Throughput
 
 The block takes one photon per cycle in each pass. The zone interval, from
 the first pass-1 read of one zone to that of the next with the stamp port
-saturated, is 2n + 525 core_clk cycles for a zone of n photons (n at least
-1) at REASSIGN_CYCLES = 1, and 3n + 524 at REASSIGN_CYCLES = 2. An empty zone
-takes 524 cycles at either setting. A 512-photon zone takes 1,549 cycles
+saturated and the previous packet already confirmed, is 2n + 525 core_clk
+cycles for a zone of n photons (n at least 1) at REASSIGN_CYCLES = 1, and
+3n + 524 at REASSIGN_CYCLES = 2. An empty zone takes 524 cycles at either
+setting. Back to back, even with result_ready high, the sweep of a zone
+waits for the confirmation of the packet before it (Result FIFO and
+confirmation), and the host needs at least nine host_clk cycles to read that
+packet. Zones of fewer than 16 photons then take up to 542 cycles, or the
+interval above where that is larger. A 512-photon zone takes 1,549 cycles
 against the limit of 1,600 at REASSIGN_CYCLES = 1, and 2,060 cycles at 2,
 which misses that limit and stays within the 2,150 cycles that the fallback
 is allowed. The testbench measures the
@@ -300,6 +305,13 @@ Clocks
      - replaces all three in scan shift
      - 1.500 ns
 
+Timing is signed off at the periods in the table. ts_clk has core_clk's
+frequency, and the testbench also runs it 1.3% faster and 1.7% slower to
+sweep its phase. It may be up to 25% slower (14.875 ns), in which case the
+stamp port's rate is set by ts_clk. host_clk must not be faster than 50 MHz,
+and the function, the reset handshakes and the minimum reset lengths hold
+down to 40 MHz (25 ns), for the reason given under Resets.
+
 Hold uncertainty is 0.05 ns for every clock. The setup and hold corner is
 ss_100C_1v60 and the second hold corner is ff_n40C_1v95. Cell and net delays
 carry 5% OCV derates, and the SRAMs, which have a typical view only, 10%.
@@ -327,8 +339,9 @@ Test mode
 With test_mode at 1, scan_clk drives every flip-flop and SRAM of the block in
 place of core_clk, ts_clk and host_clk, and the three reset ports act on the
 flip-flops directly. With scan_en at 0 as well, the block then works as in
-func on scan_clk alone. After all three resets have been held low together,
-it takes stamp words and sends packets exactly as in func, with both
+func on scan_clk alone. After all three resets have been held low together
+for at least 30 scan_clk cycles (1.5 us), which the pointer clears of Resets
+take on scan_clk, it takes stamp words and sends packets exactly as in func, with both
 handshakes on scan_clk, and the packet of a zone is the same. This is the
 capture state of a scan test. The testbench runs one zone in it at the
 50 ns scan_clk period.
@@ -450,7 +463,8 @@ about 30%.
      - a word is taken from the FIFO or consumed
 
 Each storage gate opens in exactly the cycles in which its registers load,
-so the registers hold the same values as on a free clock wherever they are
+so once the registers have been loaded, or cleared by a reset edge after
+power-up, they hold the same values as on a free clock wherever they are
 used. The write fields of the parser and the configuration keep their last
 write between writes, and they are read only together with their strobes.
 
@@ -481,7 +495,10 @@ Core reset alone
    clears every other core register asynchronously while the gated clocks are
    stopped. The stamp FIFO is flushed for as long as the internal reset is
    held. After the release the readout clears every histogram bin with one
-   512-cycle sweep, and only then does stamp_ready rise. Registers return to
+   512-cycle sweep, and only then does stamp_ready rise. At nominal clocks
+   this is 523 core_clk cycles after core_rst_n rises, within the two to
+   three edges of each synchronizer on the way (core_clk for the release,
+   ts_clk for the end of the sweep). Registers return to
    their reset values, queued and open zones are dropped, the code table is
    kept, and packets already written into the result FIFO are still
    delivered.
@@ -501,29 +518,63 @@ Host reset alone
    the host side reports itself active again, so that the core always sees
    the inactive state before the flush and the active state after it. The
    core then sends again, from its header, the packet that it had not seen
-   read completely. The host may therefore receive a packet twice when the
-   reset comes within a few cycles of the packet's last word, but it never
-   receives words without their header.
+   read completely. The host side turns inactive three host_clk edges after
+   host_rst_n falls at the earliest, two for the synchronizer and one for its
+   state, and by then the core has seen every word taken before the fall. A
+   complete packet is therefore sent again only when its last word was taken
+   after host_rst_n fell. The host never receives words without their
+   header.
 
 Resets together
-   The pointers of both FIFOs are cleared only when the resets of both of
-   their sides are seen together. This gives known pointers after power-up
-   without clearing one side of a FIFO behind the back of the other.
+   A FIFO's write side clears its pointer only after the read side has
+   answered a clear request, and the read side answers only while it
+   flushes for its own reset. The core raises the result FIFO's request 16
+   core_clk cycles into a core reset request, at the end of the drain bound,
+   and the ts side raises the stamp FIFO's request eight ts_clk cycles into a
+   ts reset. The host side answers during its flush and then goes on
+   following the write pointer, inactive and with result_valid low, until
+   one host_clk cycle after the request has gone. The core answers while its
+   internal reset is held and then holds the internal reset, and with it the
+   flush, until one core_clk cycle after the request has gone, so that the
+   parser never reads a pointer that jumped. The extra cycle covers the
+   cleared pointer and the end of the request crossing in either order. A
+   request that meets no flush gets no answer, and both pointers keep their
+   values, which agree because the read side has flushed to the write
+   pointer. Either way neither side compares its pointer with one that
+   jumped, and the pointers are known after power-up.
+
+   A request stays low for at least 17 core_clk or nine ts_clk cycles
+   between two resets. That is longer than the round trip of a request's
+   end and of its answer's end through both synchronizers, at most five
+   host_clk and three core_clk cycles (136 ns) for the result FIFO and five
+   core_clk and three ts_clk cycles (95 ns) for the stamp FIFO, so an answer
+   is never taken for that of an earlier request. The first bound is why
+   host_clk must not be slower than 40 MHz.
+
+   When a core reset and a ts reset overlap so that the stamp FIFO's request
+   is answered, the internal core reset lasts until ts_rst_n has risen and
+   the answer has gone, and stamp_ready rises about 527 core_clk cycles after
+   ts_rst_n rises instead of 523 after core_rst_n.
 
 After any core or ts reset the parser is outside a zone and drops photons
 until a start marker.
 
-Every reset port must be held low for at least 400 ns. The longest chain is a
-core reset together with a host reset after power-up: two to three core_clk
-cycles for the synchronizer, up to 16 cycles for the drain bound, two cycles
-to stop the SRAMs and assert the internal reset, and then three host_clk
-cycles until the host side has flushed to the cleared write pointer. That is
-at most 21 core_clk cycles (250 ns) plus 60 ns. A core reset alone needs
-three ts_clk and three core_clk cycles for the stamp-port handshake, and a
-host reset alone needs six host_clk cycles (120 ns). The 400 ns leave margin
-for a ts_clk that is slower than its nominal period by up to 25%. Every clock
-must run while a reset is held. After power-up all three resets must be held
-low together for at least 400 ns.
+Every reset port must be held low for at least 400 ns, and after power-up
+all three resets must be held low together for at least 500 ns. Every clock
+must run while a reset is held. The power-up length is set by the result
+FIFO's clear: up to three core_clk cycles for the synchronizer, 16 for the
+drain bound, two to stop the SRAMs and raise the request, up to five
+host_clk cycles until the host side has answered, and three core_clk cycles
+until the core sees the answer and clears. That is at most 24 core_clk and
+five host_clk cycles, 386 ns at nominal clocks and 411 ns with host_clk at
+25 ns. The stamp FIFO's clear needs at most 23 core_clk and four ts_clk
+cycles (322 ns). Outside power-up a clear that a shorter reset leaves out
+does no harm, because the pointers agree, so 400 ns is set by the other
+chains. A core reset needs at most 21 core_clk cycles (250 ns) until the
+internal reset is asserted, including three ts_clk and three core_clk cycles
+for the stamp-port handshake, and a host reset alone needs six host_clk
+cycles (150 ns at 25 ns). The margins cover a ts_clk that is slower than its
+nominal period by up to 25%.
 
 Units and pipeline
 ------------------
@@ -635,8 +686,8 @@ The drain of two cycles after pass 1 makes the first pass-2 read come after
 the last pass-1 write. The sweep starts after the last pass-2 write, and the
 next zone's first bank read comes after the last zero write. The buffer half
 is freed when pass 2 has read its last photon. The sweep of a zone also waits
-until the previous packet has been confirmed (below); with result_ready high
-that happens long before.
+until the previous packet has been confirmed (below). With result_ready high
+that happens in time for every zone of 16 photons or more (see Throughput).
 
 REASSIGN_CYCLES (1 or 2, default 1) sets the cycles per photon in pass 2. At
 2 the same pipeline with its four multipliers reads a photon every second
@@ -1153,3 +1204,32 @@ gate cluster or the tree of a flip-flop site, ``eco2_clock_leaf_<n>`` for
 the new leaf buffers, ``scan_hop_spare_<n>`` for the buffers of long scan
 hops, ``scan_hold_spare_<n>`` for the delay cells ahead of ts_clk spares,
 and ``scan_lockup_spare_<n>`` for the lockup latch.
+
+Pointer clears (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has the function of release 1.2 with the pointer clears of
+Resets together, and is a functional ECO on the routed layout of 1.2. The
+RTL and testbench change is a patch under ``eco/fix/``, applied after those
+of 1.1 to a copy of ``rtl/`` and ``tb/``. The copy is synthesized again and
+compared with the synthesis of 1.1 sink by sink, as for 1.1, which gives 22
+new flip-flops and 109 gates in the changed cones, and the old cones' cells
+that drive nothing are removed. No cell of 1.2 moves or changes size, and
+the spares stay where they are, unused.
+
+The new flip-flops do not get leaf buffers of their own. Each group of at
+most three, of one clock tree and within 150 um, hangs on the net of the
+nearest leaf of that tree and moves beside it, so that the leaf net keeps
+its wiring and only gains a stub, as the spare flip-flops of 1.2 do. The
+legalizer does not see the held wiring, so every new cell then moves to the
+nearest free site, with a free site on each side where there is room, from
+which every signal pin can be reached past the held met1 and met2, by the
+rule that placed the spares.
+
+The changed nets are routed in the scratch sessions of the spare flow, with
+every other net's wiring held. Round the result FIFO the new cells sit in
+wiring that held nets crowd, so the unchanged signal nets whose wiring runs
+within 2 um of a new cell are routed again with the changed nets, starting
+from their old wiring, and held wires are not widened in this release. Nets
+left in violation after three calls go to the repair pass, together with the
+held signal nets that they meet. Clock nets keep their wiring throughout.
