@@ -346,7 +346,8 @@ reset-x: $(ROUTED_NETLIST)
 	$(GATE_SIM) $(ROUTED_NETLIST) tb/gate/reset_x_tb.sv reset_x_tb $(RESET_X_ARGS) 2>&1 | tee $(GATESIM_DIR)/reset_x.log
 
 test-reset-x: $(ROUTED_NETLIST)
-	python3 scripts/test_gate_sim.py reset --sim $(GATE_SIM) --netlist $(ROUTED_NETLIST) --work $(GATESIM_DIR)
+	python3 scripts/test_gate_sim.py reset --sim $(GATE_SIM) --netlist $(ROUTED_NETLIST) --work $(GATESIM_DIR) \
+	  $(if $(filter 3,$(ECO)),--reset-ns 550)
 
 # Idle standard-cell power against full load, from the workload run on the
 # routed netlist at both sign-off corners

@@ -562,10 +562,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set chain_added($chain) 0
 }
 
+# Spare flip-flops are left out: their scan enable is tied high, and a new
+# register ahead of one took that tie (run r33)
 set by_tree [dict create]
 foreach name $frozen {
   set inst [$block findInst $name]
-  if {![regexp {__se?df} [[$inst getMaster] getName]] || ![dict exists $chain_of $name]} {
+  if {![regexp {__se?df} [[$inst getMaster] getName]] || ![dict exists $chain_of $name]
+      || [string match spare_* $name]} {
     continue
   }
   dict lappend by_tree [clock_tree [clock_root [[$inst findITerm CLK] getNet]]] $inst

@@ -79,8 +79,8 @@ def test_scan(runner, netlist, report):
     runner.record(caught, f"broken chain {BROKEN_CHAIN} caught, the other seven pass (exit {code}, {seconds:.0f} s)")
 
 
-def test_reset(runner, netlist):
-    code, output, seconds = runner.simulate("reset_good", netlist, RESET_BENCH)
+def test_reset(runner, netlist, reset_args):
+    code, output, seconds = runner.simulate("reset_good", netlist, RESET_BENCH, reset_args)
     runner.record(code == 0 and "RESET X PASS" in output,
                   f"routed netlist leaves reset with known control outputs (exit {code}, {seconds:.0f} s)")
 
@@ -91,7 +91,7 @@ def test_reset(runner, netlist):
             runner.record(False, f"netlist with {port} held not written: {message}")
             continue
         print(f"      {message}")
-        code, output, seconds = runner.simulate(f"reset_{port}_held", held, RESET_BENCH)
+        code, output, seconds = runner.simulate(f"reset_{port}_held", held, RESET_BENCH, reset_args)
         caught = code not in (0, None) and "RESET X FAIL" in output and f"{port} is " in output
         runner.record(caught, f"{port} left at X caught (exit {code}, {seconds:.0f} s)")
 
@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "flow" / "8_route.v")
     parser.add_argument("--report", type=Path, default=ROOT / "build" / "flow" / "reports" / "scan_chains.rpt")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "gatesim")
+    parser.add_argument("--reset-ns", type=float, help="length of the power-up reset, where not the bench's own")
     args = parser.parse_args()
 
     # Private copies, so that a flow run that rewrites its results in the
@@ -126,7 +127,7 @@ def main():
         if args.check == "scan":
             test_scan(runner, netlist, report)
         else:
-            test_reset(runner, netlist)
+            test_reset(runner, netlist, [f"+reset_ns={args.reset_ns}"] if args.reset_ns else [])
 
     failed = runner.results.count(False)
     print(f"{len(runner.results) - failed} passed, {failed} failed")
