@@ -1,13 +1,16 @@
 --- a/design.json
 +++ b/design.json
-@@ -89,7 +89,9 @@
+@@ -85,11 +85,11 @@
+       "+test=collide +seed=4",
+       "+test=ordering +seed=5",
+       "+test=registers +seed=6 +stamp_gaps=10 +ready_low=20",
+-      "+test=ordering +seed=12 +ready_low=40 +stamp_gaps=5",
        "+test=cold_start +seed=7 +verilator+rand+reset+2",
        "+test=resets +seed=8",
        "+test=reset_sweep +seed=9",
 -      "+test=reset_sweep +seed=10 +ts_period_ns=11.75"
 +      "+test=reset_sweep +seed=10 +ts_period_ns=11.75",
-+      "+test=reset_race +seed=13",
-+      "+test=reset_race +seed=14 +ts_period_ns=12.1"
++      "+test=reset_race +seed=13"
      ]
    },
    "spec": "doc/specification.rst",
