@@ -602,6 +602,7 @@ $(SPARE_DIR)/1_spare_place.def $(SPARE_DIR)/spare_nets.txt $(SPARE_DIR)/spare_ke
 
 HELD_DIR = $(SPARE_DIR)
 HELD_PLACED = $(SPARE_DIR)/1_spare_place.def
+HELD_FINAL = 8_route
 endif
 
 # Release 1.3 routes its changed nets the same way, with the wiring of every
@@ -610,6 +611,8 @@ ifeq ($(ECO),3)
 HELD_DIR = $(FIX_DIR)
 HELD_PLACED = $(FIX_DIR)/1_fix_sites.def
 HELD_CALLS = ROUTE_CALLS=$(FIX_ROUTE_CALLS) HELD_WIDEN=0 REPAIR_NEIGHBOURS=1
+# the held routing's layout, which a last repair stage turns into 8_route
+HELD_FINAL = 7_held
 endif
 
 ifneq ($(filter 2 3,$(ECO)),)
@@ -680,7 +683,7 @@ $(HELD_DIR)/2_spare_repair.def: $(STAMP_DIR)/spare_repair
 
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
-$(HELD_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
+$(HELD_DIR)/$(HELD_FINAL).odb: $(STAMP_DIR)/spare_final
 	if [ -s $(HELD_DIR)/spare_repair_nets.txt ]; then \
 	  python3 scripts/spare_splice.py --placed $(HELD_DIR)/2_spare_route_splice.def \
 	    --routed $(HELD_DIR)/2_spare_repair.def --nets $(HELD_DIR)/spare_repair_nets.txt \
@@ -689,10 +692,11 @@ $(HELD_DIR)/8_route.odb: $(STAMP_DIR)/spare_final
 	  cp $(HELD_DIR)/2_spare_route_splice.def $(HELD_DIR)/3_spare_splice.def; \
 	  echo "no nets left for the repair pass" > $(REPORT_DIR)/spare_splice.rpt; \
 	fi
-	$(HELD_ENV) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
+	$(HELD_ENV) SPARE_FINAL_STAGE=$(HELD_FINAL) $(PNR) flow/spare_final.tcl 2>&1 | tee $(LOG_DIR)/8_spare_final.log
 
-$(HELD_DIR)/8_route.def $(HELD_DIR)/8_route.v $(HELD_DIR)/8_route_ss.spef $(HELD_DIR)/8_route_ff.spef \
-  $(HELD_DIR)/8_route_tt.spef $(REPORT_DIR)/spares_dont_touch.txt: $(HELD_DIR)/8_route.odb
+$(HELD_DIR)/$(HELD_FINAL).def $(HELD_DIR)/$(HELD_FINAL).v $(HELD_DIR)/$(HELD_FINAL)_ss.spef \
+  $(HELD_DIR)/$(HELD_FINAL)_ff.spef $(HELD_DIR)/$(HELD_FINAL)_tt.spef $(REPORT_DIR)/spares_dont_touch.txt: \
+  $(HELD_DIR)/$(HELD_FINAL).odb
 endif
 
 # Release 1.3: the repair of the FIFO pointer clears at racing resets, as a
@@ -772,6 +776,20 @@ $(FIX_DIR)/1_fix_sites.def: $(STAMP_DIR)/fix_sites
 
 $(FIX_DIR)/spare_nets.txt $(FIX_DIR)/spare_kept_nets.txt $(FIX_DIR)/spare_clock_nets.txt $(FIX_DIR)/spare_rest_nets.txt \
   $(FIX_DIR)/spare_tap_nets.txt: $(FIX_DIR)/1_fix_sites.def
+
+# Slew and capacitance of the new cells repaired on the extracted wiring
+FIX_REPAIR_INPUTS = $(FIX_DIR)/7_held.odb $(FIX_DIR)/7_held_ss.spef $(FIX_DIR)/7_held_ff.spef $(FIX_DIR)/eco_added.txt \
+  flow/fix_repair.tcl flow/spare_session.tcl $(ROUTED_REPAIR_HOOK) flow/config.mk flow/spares.mk $(FLOW_SDC) \
+  $(SRAM_FLOW_LIBS)
+
+$(STAMP_DIR)/fix_repair: $(FIX_REPAIR_INPUTS) FORCE
+	$(call record_inputs,$(FIX_REPAIR_INPUTS))
+
+$(FIX_DIR)/8_route.odb: $(STAMP_DIR)/fix_repair
+	FIX_DIR=$(FIX_DIR) SPARE_REPORT_DIR=$(REPORT_DIR) $(PNR) flow/fix_repair.tcl 2>&1 | tee $(LOG_DIR)/8_fix_repair.log
+
+$(FIX_DIR)/8_route.def $(FIX_DIR)/8_route.v $(FIX_DIR)/8_route_ss.spef $(FIX_DIR)/8_route_ff.spef \
+  $(FIX_DIR)/8_route_tt.spef: $(FIX_DIR)/8_route.odb
 endif
 
 # Release 1.2's own checks: the clock arrival of every sink of 1.1 and the
