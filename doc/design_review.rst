@@ -467,7 +467,8 @@ is named. The status column says what has run on the design as it stands.
        for a new one. Release 1.3, an ECO on the layout of 1.2.
      - Testbench run reset_race, each pair stepped in half cycles with
        words in the FIFOs; four-state reset check of the 1.3 netlist.
-     - passes on 1.3 (fails on the RTL of 1.2 in both pairs)
+     - passes on 1.3 (fails on the RTL of 1.2 in both pairs, r33;
+       sign-off bench and reset check, r34)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

@@ -8,13 +8,78 @@ ends in horizontal met5 straps that are the block's supply pins. These notes
 tell the chip team what the block expects from the top and what it gives,
 and they go with the hand-off set that ``make handoff`` writes.
 
-The current release is 1.2, the layout of release 1.1 with spare cells for
-metal-only changes (run r32). Release 1.1 is the layout of release 1.0 (run
-r15) with the PEAK_MIN register added by an ECO (run r18). The next two
-sections give what 1.2 and 1.1 change for the chip. Every other figure below
+The current release is 1.3, the layout of release 1.2 with the repair of
+the FIFO pointer clears at racing resets added by an ECO (run r34). Release
+1.2 is the layout of release 1.1 with spare cells for metal-only changes
+(run r32), and release 1.1 the layout of release 1.0 (run r15) with the
+PEAK_MIN register added by an ECO (run r18). The next three sections give
+what 1.3, 1.2 and 1.1 change for the chip. Every other figure below
 comes from the layout of r15 or from the sign-off run r15 itself, and holds
 for 1.1 and 1.2 except where those sections say otherwise. Insertion delays are read without OCV derates, and
 slacks with them.
+
+Release 1.3
+-----------
+
+Release 1.3 has the ports, pins, outline, grid, macros and spares of 1.2.
+Its function differs only where resets of two domains race: the pointer
+clears of both FIFOs go through a request and answer (cdm_engine
+specification, Resets together), so no reset delivers words without their
+header or a packet of a dropped zone. The top must now hold all three
+resets low together for 500 ns at power-up (Resets below), and host_clk
+must run at 40 to 50 MHz. ``make handoff`` writes the 1.3 set under
+``build/fix/handoff/``, with the spare-cell list of 1.2, which the ECO left
+in place, and ``make ECO=2 handoff-set`` still writes that of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (r32)
+     - Release 1.3 (r34)
+   * - cells of the layout that changed
+     - 1,201 added, none removed, moved or resized
+     - 196 added (22 flip-flops, 109 gates, repair buffers, antenna
+       diodes), 87 removed, none moved or resized
+   * - nets routed again
+     - 586
+     - 997, the changed ones, the unchanged signal nets within 2 um of a
+       new cell and those that the last repair moved, 30 clock nets among
+       them
+   * - core_clk insertion and skew at ss
+     - 2.861 to 3.419 ns, 0.558 ns
+     - 2.877 to 3.456 ns, 0.579 ns
+   * - core_clk insertion and skew at ff
+     - 1.031 to 1.238 ns, 0.208 ns
+     - 1.036 to 1.252 ns, 0.216 ns
+   * - host_clk and ts_clk insertion and skew at ss
+     - 2.533 ns, 0.402 ns; 2.677 ns, 0.386 ns
+     - 2.560 ns, 0.423 ns; 2.715 ns, 0.422 ns
+   * - scan chains
+     - 472, 478, 492, 507, 508, 507, 503 and 489
+     - 481, 480, 492, 510, 515, 508, 503 and 489
+   * - idle standard-cell power, ss and ff
+     - 13.8% and 13.1% (2.616 of 19.006 mW at ss)
+     - 14.2% and 13.5% (2.707 of 19.105 mW at ss)
+   * - power at the workload (estimate)
+     - 93.04 mW
+     - 93.13 mW
+   * - static IR drop, VPWR and VGND
+     - 0.816 mV (0.05%), 0.747 mV (0.04%)
+     - 0.815 mV (0.05%), 0.746 mV (0.04%)
+   * - worst setup and hold slack (sign-off)
+     - +0.635 ns, +0.096 ns
+     - +0.631 ns, +0.097 ns
+
+The new flip-flops hang on leaf nets of 1.2, three at most on one leaf,
+and the wiring routed again near the trunk has no keep-off from it, so
+every core_clk sink is 14 to 19 ps later at ss than in 1.2, and the sinks
+of the leaves that took new flip-flops up to 70 ps later (ts_clk 58 ps,
+host_clk 45 ps). A top that balances against the block's clock table should
+read the 1.3 table. The port slacks move where the new logic lies on the
+port paths, by up to 0.55 ns at ss (result_valid 0.55 ns less slack,
+result_ready 0.28 ns more, stamp_valid 0.21 ns less hold slack), and every
+port budget of Port budgets still holds.
 
 Release 1.2
 -----------
@@ -461,8 +526,11 @@ the ports.
 * Every reset must be held low for at least 400 ns.
 * All three clocks must run while any reset is held.
 * After power-up all three resets must be held low together for at least
-  400 ns, because each FIFO's pointers are cleared only when the resets of
-  both its sides are seen at the same time.
+  500 ns (release 1.3; 400 ns for 1.0 to 1.2), because each FIFO's pointers
+  are cleared only by a request and answer between the resets of its two
+  sides. In test mode the block needs 30 scan_clk cycles for the same.
+* host_clk runs at 40 to 50 MHz, and ts_clk at core_clk's frequency or up
+  to 25% slower (interface description, Ports).
 * In shift, test_mode bypasses the synchronizers and the resets are held high.
 
 The block's constraints bound each reset from its pin to the first stages of

@@ -1232,4 +1232,7 @@ wiring that held nets crowd, so the unchanged signal nets whose wiring runs
 within 2 um of a new cell are routed again with the changed nets, starting
 from their old wiring, and held wires are not widened in this release. Nets
 left in violation after three calls go to the repair pass, together with the
-held signal nets that they meet. Clock nets keep their wiring throughout.
+held signal nets that they meet. Clock nets keep their wiring through these
+passes. A last stage repairs the slew and capacitance of the new cells on
+the extracted wiring, with every cell of 1.2 locked, and the router then
+moves the wiring it needs round the repairs, some clock nets included.

@@ -310,3 +310,21 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,069 synthesized, 0.257 mm2
+   * - `r33 <r33_fix_development.rst>`_
+     - cb1f813 to c16c86c and the work that followed
+     - release 1.3 development: the request-and-answer pointer clears and the racing-reset run (fails on 1.2 in both pairs, passes on the repair); the ECO on the layout of 1.2 in seven tries (pin access, kept signal nets, new leaves' branches, crowding round the result FIFO, a released net at a scan pin, a new register on a spare's tied scan enable, slew of a detoured new net)
+     - +0.481 (extracted, before the last repair)
+     - 0
+     - +0.099 (extracted)
+     - n/a (changed nets only)
+     - 0 (router)
+     - 13,139 synthesized
+   * - `r34 <r34_signoff_release_1_3.rst>`_
+     - 387578d
+     - release 1.3: make fix, make ECO=3 signoff on a clean clone: SIGNOFF OPEN (mutants, 24 of 30 in 1.3's own draw), frozen, DRC, LVS and goals pass (196 cells added, 997 nets rerouted); every own check passes
+     - +0.631 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,139 synthesized, 0.259 mm2
