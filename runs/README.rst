@@ -321,7 +321,7 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - 13,139 synthesized
    * - `r34 <r34_signoff_release_1_3.rst>`_
      - 387578d
-     - release 1.3: make fix, make ECO=3 signoff on a clean clone: SIGNOFF OPEN (mutants, 24 of 30 in 1.3's own draw), frozen, DRC, LVS and goals pass (196 cells added, 997 nets rerouted); every own check passes
+     - release 1.3: make fix, make ECO=3 signoff on a clean clone: SIGNOFF OPEN (mutants, 24 of 30 in 1.3's own draw), frozen, DRC, LVS and goals pass (196 cells added, 997 nets rerouted); every own check passes; release run: FAIL on the mutants alone, record 20 of 20
      - +0.631 (sign-off)
      - 0
      - +0.097 (sign-off)

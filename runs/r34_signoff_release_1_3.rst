@@ -32,7 +32,20 @@ allows twelve testbench runs, so the racing-reset run took the place of the
 second ordering run, and the first sign-off attempt, which had both seeds of
 the racing-reset run, stopped at the design check with 14.
 
-@RELEASE@
+The release run (``signoff run signoff/cdm_engine_fix.toml --release``) on
+the same build, with r34's figures recorded:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 959 s
+   PASS  lvs          11 of 11 items passed, 1471 s
+   PASS  drc          3 of 3 items passed, 2130 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL cdm_engine_fix (not signed off): 30 passed; failed: mutants
+
+Under the release bars an open item fails, so the mutation score fails here
+as in r32.
 
 Worst paths
 -----------
