@@ -1,21 +1,17 @@
 --- a/rtl/cdm_core_reset.sv
 +++ b/rtl/cdm_core_reset.sv
-@@ -3,7 +3,9 @@
+@@ -3,7 +3,8 @@
  // stamp port and no packet write is in progress, or for 16 cycles at most.
  // The SRAM selects and gate enables are then cleared for one cycle (quiesce)
  // before the internal reset is asserted. Both are released together when the
 -// synchronized request falls.
-+// synchronized request falls, or later while the stamp FIFO clears its
-+// pointers. The result FIFO's clear request is raised only once the request
-+// has lasted 16 cycles.
++// synchronized request falls. The result FIFO's clear request is raised only
++// once the request has lasted 16 cycles.
  
  module cdm_core_reset (
    input  logic clk,
-@@ -11,9 +13,11 @@
-   input  logic core_rst_n,
-   input  logic ts_blocked,
+@@ -13,7 +14,8 @@
    input  logic packet_writing,
-+  input  logic fifo_clearing,
    output logic quiesce,
    output logic core_reset_n,
 -  output logic fifo_flush
@@ -24,7 +20,7 @@
  );
  
    logic        request_sync_n;
-@@ -42,10 +46,14 @@
+@@ -42,10 +44,14 @@
  
    assign drained = drain_time[15] || (ts_blocked && !packet_writing);
  
@@ -33,22 +29,15 @@
 +  // before it sees the next.
    always_ff @(posedge clk) begin
      quiesce <= request && (quiesce || drained);
--    reset_hold_n <= !(request && quiesce);
--    flush_hold <= request && quiesce;
-+    reset_hold_n <= !((request && quiesce) || fifo_clearing);
-+    flush_hold <= (request && quiesce) || fifo_clearing;
+     reset_hold_n <= !(request && quiesce);
+     flush_hold <= request && quiesce;
 +    result_clear <= request && quiesce && drain_time[15];
    end
  
    // The stamp FIFO flush is a copy of the internal reset, used synchronously.
 --- a/rtl/cdm_config.sv
 +++ b/rtl/cdm_config.sv
-@@ -14,10 +14,12 @@
-   // reset
-   input  logic        core_rst_n,
-   input  logic        ts_blocked,
-+  input  logic        fifo_clearing,
-   input  logic        packet_writing,
+@@ -18,6 +18,7 @@
    output logic        core_reset_n,
    output logic        quiesce,
    output logic        fifo_flush,
@@ -56,11 +45,8 @@
    output logic        core_busy,
  
    // parser
-@@ -103,9 +105,11 @@
-     .core_rst_n     (core_rst_n),
-     .ts_blocked     (ts_blocked),
+@@ -105,7 +106,8 @@
      .packet_writing (packet_writing),
-+    .fifo_clearing  (fifo_clearing),
      .quiesce        (quiesce),
      .core_reset_n   (core_reset_n),
 -    .fifo_flush     (fifo_flush)
@@ -71,28 +57,15 @@
    // Registers, zone records and code-table write fields
 --- a/rtl/cdm_engine.sv
 +++ b/rtl/cdm_engine.sv
-@@ -36,6 +36,8 @@
+@@ -36,6 +36,7 @@
    logic        core_reset_n;
    logic        quiesce;
    logic        fifo_flush;
 +  logic        result_clear;
-+  logic        fifo_clearing;
    logic        core_busy;
    logic        ts_blocked;
  
-@@ -180,6 +182,7 @@
-     .fifo_flush       (fifo_flush),
-     .core_busy        (core_busy),
-     .ts_blocked       (ts_blocked),
-+    .fifo_clearing    (fifo_clearing),
-     .stamp_data       (stamp_data),
-     .stamp_valid      (stamp_valid),
-     .stamp_ready      (stamp_ready),
-@@ -214,9 +217,11 @@
-     .core_rst_n       (core_rst_n),
-     .ts_blocked       (ts_blocked),
-     .packet_writing   (packet_writing),
-+    .fifo_clearing    (fifo_clearing),
+@@ -217,6 +218,7 @@
      .core_reset_n     (core_reset_n),
      .quiesce          (quiesce),
      .fifo_flush       (fifo_flush),
@@ -100,7 +73,7 @@
      .core_busy        (core_busy),
      .register_write   (register_write),
      .register_address (register_address),
-@@ -372,7 +377,7 @@
+@@ -372,7 +374,7 @@
    cdm_result_fifo u_result_fifo (
      .clk_write    (clk_g4),
      .clk_core     (clk_core),
@@ -109,24 +82,6 @@
      .write        (result_write),
      .word         (result_word),
      .empty        (result_empty),
---- a/rtl/cdm_intake.sv
-+++ b/rtl/cdm_intake.sv
-@@ -11,6 +11,7 @@
-   input  logic        fifo_flush,
-   input  logic        core_busy,
-   output logic        ts_blocked,
-+  output logic        fifo_clearing,
- 
-   // timestamp port
-   input  logic [31:0] stamp_data,
-@@ -64,6 +65,7 @@
-     .stamp_valid  (stamp_valid),
-     .stamp_ready  (stamp_ready),
-     .ts_blocked   (ts_blocked),
-+    .clearing     (fifo_clearing),
-     .pop          (fifo_pop),
-     .empty        (fifo_empty),
-     .word         (fifo_word)
 --- a/rtl/cdm_result_fifo.sv
 +++ b/rtl/cdm_result_fifo.sv
 @@ -5,13 +5,15 @@
@@ -239,20 +194,12 @@
 +// side clears them on its own reset. The read side follows the write pointer
 +// while the internal core reset is held (flush). A ts reset clears the write
 +// pointer only when the core side answers its clear request, which it does
-+// only during the flush, and the core then holds its internal reset, and so
-+// the flush, until the request ends.
++// only during the flush. The read side then follows the write pointer, and
++// reads the FIFO as empty, until the request ends.
  
  module cdm_stamp_fifo (
    input  logic        clk_ts,
-@@ -18,6 +20,7 @@
-   input  logic        stamp_valid,
-   output logic        stamp_ready,
-   output logic        ts_blocked,
-+  output logic        clearing,
-   input  logic        pop,
-   output logic        empty,
-   output logic [32:0] word
-@@ -32,6 +35,9 @@
+@@ -32,6 +34,9 @@
    logic       ts_reset;
    logic       core_reset_ts;
    logic       ts_block;
@@ -262,13 +209,14 @@
    logic       restart;
    logic       push;
    logic       full_next;
-@@ -47,6 +53,9 @@
+@@ -47,6 +52,10 @@
    logic [4:0] read_gray;
    logic [4:0] write_gray_core;
    logic [4:0] write_binary_core;
 +  logic       clear_core;
 +  logic       clear_answer;
 +  logic       answer_hold;
++  logic       follow;
  
    // Reset and status synchronizers, ts side
    cdm_sync #(
@@ -310,7 +258,7 @@
        write_binary <= '0;
        write_gray <= '0;
      end else if (push) begin
-@@ -115,23 +136,34 @@
+@@ -115,30 +136,42 @@
  
    // Port flow control and the blocking state returned to the core
    always_ff @(posedge clk_ts) begin
@@ -335,17 +283,28 @@
      assign write_binary_core[i] = ^write_gray_core[4:i];
    end
  
-+  // A clear request seen during the flush is answered. The internal reset,
-+  // and with it the flush, is then held until one cycle after the request
-+  // has gone, since the cleared pointer and the end of the request can cross
-+  // in either order.
++  // A clear request seen during the flush is answered. The read side then
++  // follows the write pointer until one cycle after the request has gone,
++  // since the cleared pointer and the end of the request can cross in either
++  // order. The core runs meanwhile and sees the FIFO empty, so no word
++  // written before the clear is read.
 +  always_ff @(posedge clk_core) begin
 +    clear_answer <= clear_core && (clear_answer || flush);
 +    answer_hold <= clear_answer;
 +  end
 +
-+  assign clearing = clear_answer || answer_hold;
++  assign follow = flush || clear_answer || answer_hold;
 +
    assign read_binary_next = read_binary + 5'd1;
-   assign empty = (read_gray == write_gray_core);
+-  assign empty = (read_gray == write_gray_core);
++  assign empty = follow || (read_gray == write_gray_core);
    assign word = memory[read_binary[3:0]];
+ 
+-  // Flush while the internal reset is held, by following the write pointer.
++  // Follow the write pointer during the flush and the clear
+   always_ff @(posedge clk_core) begin
+-    if (flush) begin
++    if (follow) begin
+       read_binary <= write_binary_core;
+       read_gray <= write_gray_core;
+     end else if (pop && !empty) begin

@@ -25,7 +25,7 @@
  them together, offers the first stamp word in the first ts_clk cycle and
  keeps result_ready high unless the run stalls the host.
  
-@@ -98,6 +98,15 @@
+@@ -98,6 +98,18 @@
         and all resets from 150 ns before to 300 ns after the header that the
         packet period foresees. 40 steps by default (``+sweep_steps``), with
         offsets that interleave between seeds.
@@ -35,13 +35,16 @@
 +       core_clk cycles: core_rst_n falling around the rise of host_rst_n
 +       while a packet waits in the result FIFO, and ts_rst_n falling around
 +       the rise of core_rst_n while a zone is in its passes and words wait
-+       in the stamp FIFO. ``+race=host`` or ``+race=ts`` runs one pair
-+       alone, and ``+race_steps=N`` sets the steps of each pair. Described
-+       in Racing resets.
++       in the stamp FIFO. Then core and ts resets held together, with
++       ts_rst_n rising from 20 core_clk cycles before to 2,000 after
++       core_rst_n, where the rise of stamp_ready is timed against both
++       releases. ``+race=host``, ``+race=ts`` or ``+race=together`` runs one
++       part alone, and ``+race_steps=N`` sets the steps of each pair.
++       Described in Racing resets.
  
  The two reset tests run the zones of the ``reset`` case over and over after
  its code table, and resume the stream where it stopped after each reset.
-@@ -122,6 +131,85 @@
+@@ -122,6 +134,109 @@
  no stall of the testbench or reset came after the last word of the packet
  before them.
  
@@ -58,10 +61,10 @@
 +n times the weight w of the specification for n_c = 511n and S = 2,044n. For
 +20 photons w is 32, so the peak words carry 0x14 and the weight words 0x280.
 +
-+Each step begins with all three resets held low together for 500 ns, as at
-+power-up, so every step starts from the same state with the code table
-+kept. During that reset ts_clk and host_clk are stretched once by a
-+fraction of their period that changes from step to step, which moves their
++Each step of the two pairs begins with all three resets held low together for
++500 ns, as at power-up, so every step starts from the same state with the
++code table kept. During that reset ts_clk and host_clk are stretched once by
++a fraction of their period that changes from step to step, which moves their
 +phase against core_clk. The moving reset edge is also placed at a phase of
 +core_clk that changes from step to step.
 +
@@ -99,6 +102,26 @@
 +     - The zone of 2 photons alone, as zone 0 with its outside count. The
 +       zones of 3 and 5 photons give no packet.
 +
++A third part (``together``) holds core_rst_n low for 400 ns while the stamp
++port offers a start marker, followed by a zone of 2 photons. ts_rst_n rises D
++core_clk cycles after core_rst_n, in 23 steps with D = -20, -15, -10, -7, -5
++to 3, 5, 8, 12, 20, 50, 100, 300, 600, 1,000 and 2,000. It falls 100 to
++120 ns after core_rst_n, or earlier where it would otherwise be held for
++less than 400 ns. These steps bring their own resets and skip the power-up
++reset, but ts_clk and host_clk are moved as in the pairs. The zone of 2
++photons must arrive as zone 0.
++
++The specification lets stamp_ready rise at the later of 523 core_clk cycles
++after the core release and the end of the stamp FIFO's clear handshake, 7 to
++13 cycles after the ts release. The core term is checked from 520 to 526
++cycles, which allows one edge either way in each of its two synchronizers and
++the edge between the rise and the first word taken. That is much tighter
++than the stamp port check below. A step fails when stamp_ready rises before
++the later of 520 and D + 7 cycles after the core_rst_n rise, or after the
++later of 526 and D + 13. Both terms are counted in core_clk cycles, which
++equal ts_clk cycles at the nominal clocks. Only the steps from D = 600 on
++depend on the handshake.
++
 +Every packet must equal the next one expected, word for word, and a packet
 +that may be lost is skipped when the next one arrives. The checks of every
 +run apply as well, so the first word after a host reset must be a header and
@@ -109,7 +132,7 @@
 +range (90 host steps and 60 ts steps), all shifted by a fraction of a step
 +that follows from the seed, so that the offsets of different seeds
 +interleave. ``+race_steps=N`` spreads N steps over each range instead. A
-+run of both pairs takes 6 to 15 s.
++whole run takes 6 to 16 s.
 +
 +The testbench prints one line for each step, with the offset in core_clk
 +cycles, the words waiting in the FIFO, the time from the last edge of
@@ -117,9 +140,13 @@
 +outcome. For the host pair the outcome is
 +``sent again`` or ``lost``, and for the ts pair ``clean``. The ts line also
 +gives the core_clk cycles from the core_rst_n rise to the first word taken
-+after the releases. A failed step is marked ``FAILED`` and followed by a
++after the releases. A line of the third part gives D, the fall of ts_rst_n
++in ns from that of core_rst_n, the time from the last edge of ts_clk to the
++ts_rst_n rise, the core_clk cycles from each release to the rise of
++stamp_ready and the window in cycles after the core_rst_n rise, with the
++outcome ``clean``. A failed step is marked ``FAILED`` and followed by a
 +line with every result word taken after the releases and the packets
-+expected. At the end of each pair a line lists the outcomes as ranges of
++expected. At the end of each part a line lists the outcomes as ranges of
 +offset, for example::
 +
 +   RACE host window, in core_clk cycles: lost -29.98 to 6.52 (74), sent again 7.02 to 14.52 (16)
@@ -127,7 +154,17 @@
  Release 1.1 cases
  -----------------
  
-@@ -336,7 +424,7 @@
+@@ -195,7 +310,8 @@
+      - stamp_ready is 0 at every ts_clk edge from the fourth after ts_rst_n
+        or core_rst_n falls until it rises, and for 512 core_clk cycles after
+        core_rst_n rises, whether a word is offered or not. It must rise
+-       within 700 core_clk cycles of the release when a word waits.
++       within 700 core_clk cycles of the core release when a word waits, or
++       within 13 cycles of a ts release that comes later.
+    * - result port in reset
+      - result_valid is 0 from the fourth host_clk edge after host_rst_n
+        falls until it rises.
+@@ -336,7 +452,7 @@
  ``reset_sweep`` runs spend 240 to 290 edges in that state.
  
  ``scripts/gate_windows.sh [BUILD_DIR]`` builds the bench with the checker
@@ -136,7 +173,7 @@
  configuration, four at a time (``make gate-windows``, in
  ``build/gate-windows`` unless ``GATE_WINDOWS_DIR`` says otherwise). A run
  passes when the bench prints ``BENCH PASS`` and, for each gate, a
-@@ -346,7 +434,7 @@
+@@ -346,7 +462,7 @@
  exactly at its used edges, and gate 4 at most one edge past them.
  
  With ``--test`` (``make test-gate-windows``) the script builds two copies of
@@ -145,7 +182,7 @@
  and passes only when at least one run of each fails with the window message
  of its gate. It fails at once when a ``sed`` changes nothing.
  
-@@ -399,7 +487,7 @@
+@@ -399,7 +515,7 @@
  ``scripts/bench_reassign2.sh [BUILD_DIR]`` runs the bench at
  REASSIGN_CYCLES = 2 (``build/reassign2`` by default). It copies the RTL
  into the build folder, changes the default of the top's parameter to 2,
@@ -156,7 +193,7 @@
  fails or the parameter was not found. The simulator commands are kept with
 --- a/tb/cdm_engine_tb.sv
 +++ b/tb/cdm_engine_tb.sv
-@@ -9,6 +9,7 @@
+@@ -9,9 +9,12 @@
    localparam int ZONE_LIMIT = RESULT_DEPTH / PACKET_WORDS;
  
    localparam real RESET_MIN_NS = 400.0;
@@ -164,7 +201,12 @@
    localparam int RESET_LAG = 3;
    localparam int CLEAR_SWEEP_CYCLES = 512;
    localparam int READY_RISE_CYCLES = 700;
-@@ -19,6 +20,26 @@
++  localparam int TS_CLEAR_FIRST = 7;
++  localparam int TS_CLEAR_LAST = 13;
+   localparam real ZONE_JITTER_CYCLES = 2.5;
+   localparam int FULL_ZONE = 512;
+   localparam real DRIVE_NS = 1.0;
+@@ -19,6 +22,34 @@
    localparam int SCAN_PHASE_CYCLES = 4000;
    localparam real QUIET_NS = 1000.0;
  
@@ -181,6 +223,14 @@
 +  localparam real RACE_TIMEOUT_NS = 60000.0;
 +  localparam real RACE_QUIET_NS = 2000.0;
 +  localparam int RACE_QUEUE [5] = '{0, 1, 4, 9, 16};
++  localparam int RACE_TOGETHER [23] = '{-20, -15, -10, -7, -5, -4, -3, -2, -1, 0, 1, 2, 3, 5, 8, 12, 20, 50, 100,
++                                        300, 600, 1000, 2000};
++
++  // The 523 core_clk cycles from a core release to stamp_ready can move by one
++  // edge in each of the two synchronizers on the way, and by the edge between
++  // the rise and the first word taken.
++  localparam int CORE_READY_FIRST = 520;
++  localparam int CORE_READY_LAST = 526;
 +
 +  // Code-table offsets and coarse times of the generated photons. Shot s has
 +  // offsets 40 + 16 c + s % 64 and its photons a coarse time of 300 + s % 64,
@@ -191,7 +241,7 @@
    localparam logic [3:0] ENTRY_STAMP = 4'h0;
    localparam logic [3:0] ENTRY_IDLE = 4'h1;
    localparam logic [3:0] ENTRY_RESET = 4'h2;
-@@ -93,6 +114,9 @@
+@@ -93,6 +124,9 @@
    bit verbose;
    bit settings_ready = 1'b0;
    bit functional_clocks = 1'b1;
@@ -201,7 +251,13 @@
  
    // Reporting
    int errors;
-@@ -169,6 +193,8 @@
+@@ -165,10 +199,14 @@
+   int ts_low_edges;
+   int core_low_ts_edges;
+   real core_release_time;
++  real ts_release_time;
++  real ready_rise_time;
+   bit ready_rise_pending;
    real zone_open_time [ZONE_LIMIT];
    real zone_close_time [ZONE_LIMIT];
    event stamp_event;
@@ -210,7 +266,7 @@
  
    // Result port state
    bit ready_enabled;
-@@ -186,6 +212,9 @@
+@@ -186,6 +224,9 @@
    longint packets_done;
    event header_event;
    event packet_event;
@@ -220,7 +276,7 @@
  
    // Zone interval
    real history_time [3];
-@@ -217,6 +246,19 @@
+@@ -217,6 +258,19 @@
    real last_matched_open_time;
    longint packets_matched;
  
@@ -240,7 +296,7 @@
    // Settings
    task automatic read_settings();
      real value;
-@@ -259,6 +301,7 @@
+@@ -259,6 +313,7 @@
      sweep_steps = 40;
      table_positions = 12;
      loose = 1'b0;
@@ -248,7 +304,7 @@
      cycle_stream = 1'b0;
      stall_windows = 1'b0;
      watchdog_ns = 1.5e6;
-@@ -278,6 +321,10 @@
+@@ -278,6 +333,10 @@
          cycle_stream = 1'b1;
          watchdog_ns = 8.0e6;
        end
@@ -259,15 +315,15 @@
        default: case_name = test_name;
      endcase
      if ($value$plusargs("case=%s", text))
-@@ -293,6 +340,18 @@
+@@ -293,6 +352,18 @@
        sweep_steps = number;
      if ($value$plusargs("table_resets=%d", number))
        table_positions = number;
-+    race_pairs = "both";
++    race_pairs = "all";
 +    if ($value$plusargs("race=%s", text))
 +      race_pairs = text;
-+    if (race_pairs != "both" && race_pairs != "host" && race_pairs != "ts") begin
-+      fail({"+race=", race_pairs, ", where only host, ts and both exist"});
++    if (race_pairs != "all" && race_pairs != "host" && race_pairs != "ts" && race_pairs != "together") begin
++      fail({"+race=", race_pairs, ", where only host, ts, together and all exist"});
 +      end_run();
 +    end
 +    race_steps = 0;
@@ -278,12 +334,14 @@
      if ($value$plusargs("watchdog_us=%f", value))
        watchdog_ns = value * 1000.0;
      verbose = $test$plusargs("verbose");
-@@ -347,10 +406,11 @@
+@@ -347,10 +418,13 @@
      last_disturb_time = 0.0;
      ts_low_edges = 0;
      core_low_ts_edges = 0;
 -    core_release_time = RESET_MIN_NS;
 +    core_release_time = POWER_UP_NS;
++    ts_release_time = POWER_UP_NS;
++    ready_rise_time = -1.0;
      ready_rise_pending = 1'b1;
      ready_enabled = 1'b0;
      ready_hold = 0;
@@ -291,7 +349,7 @@
      host_low_edges = 0;
      hold_pending = 1'b0;
      held_data = 32'h0;
-@@ -369,7 +429,7 @@
+@@ -369,7 +443,7 @@
      steady_end = -1.0;
      last_core_reset_time = 0.0;
      last_host_reset_time = -1.0;
@@ -300,7 +358,7 @@
      pair_reset_time = -1.0;
      pair_release_time = -1.0;
      resets_applied = 0;
-@@ -598,6 +658,7 @@
+@@ -598,6 +672,7 @@
    always @(posedge ts_clk) begin : stamp_port
      bit taken;
      taken = 1'b0;
@@ -308,8 +366,27 @@
      ts_low_edges = ts_rst_n ? 0 : ts_low_edges + 1;
      core_low_ts_edges = core_rst_n ? 0 : core_low_ts_edges + 1;
      if (settings_ready && !finished) begin
-@@ -631,7 +692,7 @@
+@@ -613,8 +688,10 @@
+         ready_rise_pending = 1'b0;
+         take_stamp();
+       end else if (stamp_valid && ready_rise_pending && core_rst_n && ts_rst_n
+-                   && $realtime - core_release_time > READY_RISE_CYCLES * core_period) begin
+-        fail($sformatf("stamp_ready still low %0d core_clk cycles after the core reset ended", READY_RISE_CYCLES));
++                   && $realtime - core_release_time > READY_RISE_CYCLES * core_period
++                   && $realtime - ts_release_time > TS_CLEAR_LAST * core_period) begin
++        fail($sformatf("stamp_ready still low %0.0f core_clk cycles after the core reset and %0.0f after the ts reset ended",
++                       ($realtime - core_release_time) / core_period, ($realtime - ts_release_time) / core_period));
+         ready_rise_pending = 1'b0;
+       end else if (stamp_valid && prologue_flow && !ready_rise_pending && !replay_active && stream_index < prologue_end
+                    && core_rst_n && ts_rst_n) begin
+@@ -629,9 +706,13 @@
+     end
+   end
  
++  // Last rise of stamp_ready
++  always @(posedge stamp_ready)
++    ready_rise_time = $realtime;
++
    // Result port
    task automatic drive_ready();
 -    if (!ready_enabled) begin
@@ -317,7 +394,7 @@
        result_ready = 1'b0;
        return;
      end
-@@ -654,6 +715,7 @@
+@@ -654,6 +735,7 @@
    endtask
  
    always @(posedge host_clk) begin : result_port
@@ -325,7 +402,7 @@
      host_low_edges = host_rst_n ? 0 : host_low_edges + 1;
      if (settings_ready && !finished) begin
        if (host_low_edges > RESET_LAG && result_valid !== 1'b0) begin
-@@ -691,7 +753,9 @@
+@@ -691,7 +773,9 @@
        fail($sformatf("result word %0d has unknown bits: %08h", results_taken - 1, word));
        return;
      end
@@ -336,7 +413,7 @@
        compare_word(word);
      assemble(word);
    endtask
-@@ -744,6 +808,8 @@
+@@ -744,6 +828,8 @@
      measure_interval(stored);
      if (loose)
        match_packet();
@@ -345,7 +422,7 @@
      ->packet_event;
    endtask
  
-@@ -897,16 +963,7 @@
+@@ -897,16 +983,7 @@
      end
    endtask
  
@@ -363,7 +440,7 @@
      if (core) begin
        core_rst_n = 1'b0;
        cdm_checks::core_resets++;
-@@ -924,18 +981,15 @@
+@@ -924,26 +1001,45 @@
      end
      last_disturb_time = $realtime;
      resets_applied++;
@@ -381,10 +458,14 @@
 -      pair_reset_time = $realtime - width;
 -      pair_release_time = $realtime;
 -    end
-     if (ts)
+-    if (ts)
++    if (ts) begin
        ts_rst_n = 1'b1;
++      ts_release_time = $realtime;
++    end
      if (host) begin
-@@ -944,6 +998,26 @@
+       host_rst_n = 1'b1;
+       host_released();
      end
      last_release_time = $realtime;
      last_disturb_time = $realtime;
@@ -411,7 +492,7 @@
  
      // Offer a word and take a result in the first cycle after the release
      gap_left = 0;
-@@ -1195,6 +1269,480 @@
+@@ -1195,6 +1291,572 @@
      end
    endtask
  
@@ -569,8 +650,9 @@
 +  endtask
 +
 +  // Every step begins with all three resets held together for the power-up
-+  // length, and ts_clk and host_clk are moved against core_clk meanwhile
-+  task automatic race_restart(input int step);
++  // length, and ts_clk and host_clk are moved against core_clk meanwhile. A
++  // step that applies resets of its own skips the power-up reset.
++  task automatic race_restart(input int step, input bit power_up = 1'b1);
 +    stamp_enabled = 1'b0;
 +    ready_stop_at = -1;
 +    race_recording = 1'b0;
@@ -583,7 +665,8 @@
 +    race_resent = 0;
 +    ts_stretch = fraction((step + 1 + seed * 7) * 0.754878) * ts_period;
 +    host_stretch = fraction((step + 1 + seed * 7) * 0.569840) * host_period;
-+    pulse_reset(1'b1, 1'b1, 1'b1, POWER_UP_NS, "");
++    if (power_up)
++      pulse_reset(1'b1, 1'b1, 1'b1, POWER_UP_NS, "");
 +    stream_index = prologue_end;
 +    race_tail = prologue_end;
 +    stream_mem[race_tail] = {ENTRY_END, 32'h0};
@@ -820,6 +903,90 @@
 +      note($sformatf("RACE ts %0d: %s, expected zone 0 (%08h) alone", step, race_seen(), next_packet[31:0]));
 +  endtask
 +
++  // Core and ts resets held together, with ts_rst_n rising at a whole
++  // number of core_clk cycles from the core_rst_n rise while a start marker
++  // waits at the stamp port
++  task automatic race_together_step(input int step, input int offset);
++    int errors_before;
++    longint stamps_before;
++    real ts_fall;
++    real ts_lead;
++    real ts_phase_seen;
++    real core_fall_time;
++    real core_cycles;
++    real ts_cycles;
++    real earliest;
++    real latest;
++    real deadline;
++    logic [PACKET_WORDS*32-1:0] next_packet;
++    string outcome;
++
++    race_restart(step, 1'b0);
++    errors_before = errors + cdm_checks::errors;
++    while (!finished && stamp_ready !== 1'b1)
++      @(posedge ts_clk);
++
++    // ts_rst_n falls about 100 ns after core_rst_n, or earlier where it would
++    // otherwise be held for less than the 400 ns minimum
++    ts_fall = 100.0 + 20.0 * fraction((step + seed) * 0.618034);
++    if (ts_fall > offset * core_period)
++      ts_fall = offset * core_period;
++    ts_lead = ts_fall < 0.0 ? -ts_fall : 0.0;
++    next_packet = race_packet_bits(0, 0, RACE_TS_NEW_ZONE);
++    race_expect(next_packet, 1'b0, "zone 0 after the resets");
++    race_recording = 1'b1;
++    stamps_before = stamps_taken;
++    @(posedge core_clk);
++    #(fraction((step + seed) * 0.381966) * core_period);
++    fork
++      begin
++        #(ts_lead);
++        assert_resets(1'b1, 1'b0, 1'b0);
++        core_fall_time = $realtime;
++        #(RESET_MIN_NS);
++        release_resets(1'b1, 1'b0, 1'b0);
++      end
++      begin
++        #(ts_lead + ts_fall);
++        assert_resets(1'b0, 1'b1, 1'b0);
++        #(RESET_MIN_NS - ts_fall + offset * core_period);
++        release_resets(1'b0, 1'b1, 1'b0);
++        ts_phase_seen = $realtime - ts_edge_time;
++      end
++      begin
++        #(ts_lead);
++        repeat (RESET_LAG + 1)
++          @(posedge ts_clk);
++        race_zone(0, RACE_TS_NEW_ZONE);
++      end
++    join
++
++    deadline = $realtime + RACE_TIMEOUT_NS;
++    while (!finished && stamps_taken == stamps_before && $realtime < deadline)
++      @(posedge ts_clk);
++    core_cycles = (ready_rise_time - core_release_time) / core_period;
++    ts_cycles = (ready_rise_time - ts_release_time) / core_period;
++
++    // Later of the clearing sweep and the clear handshake
++    earliest = CORE_READY_FIRST > offset + TS_CLEAR_FIRST ? CORE_READY_FIRST : offset + TS_CLEAR_FIRST;
++    latest = CORE_READY_LAST > offset + TS_CLEAR_LAST ? CORE_READY_LAST : offset + TS_CLEAR_LAST;
++    if (stamps_taken == stamps_before)
++      fail($sformatf("together race %0d: no word taken within %0.0f us of the releases", step,
++                     RACE_TIMEOUT_NS / 1000.0));
++    else if (ready_rise_time < core_fall_time || core_cycles < earliest || core_cycles > latest)
++      fail($sformatf("together race %0d: stamp_ready rose %0.1f core_clk cycles after core_rst_n and %0.1f after ts_rst_n, not %0.0f to %0.0f after core_rst_n",
++                     step, core_cycles, ts_cycles, earliest, latest));
++    race_settle();
++
++    outcome = errors + cdm_checks::errors > errors_before ? "FAILED" : "clean";
++    race_offsets.push_back(offset);
++    race_outcomes.push_back(outcome);
++    note($sformatf("RACE together %0d: ts_rst_n falls at %0.1f ns from the core_rst_n fall and rises at %0.2f cycles from the core_rst_n rise, ts_clk edge %0.1f ns before, stamp_ready up %0.1f cycles after the core_rst_n rise and %0.1f after the ts_rst_n rise, window %0.0f to %0.0f: %s",
++                   step, ts_fall, real'(offset), ts_phase_seen, core_cycles, ts_cycles, earliest, latest, outcome));
++    if (outcome == "FAILED")
++      note($sformatf("RACE together %0d: %s, expected zone 0 (%08h) alone", step, race_seen(), next_packet[31:0]));
++  endtask
++
 +  // Outcomes in order of offset, one range per outcome
 +  task automatic race_summary(input string pair);
 +    int order [$];
@@ -872,7 +1039,7 @@
 +    #(QUIET_NS);
 +    shift = fraction(seed * 0.618034);
 +    for (int pair = 0; pair < 2 && !finished; pair++) begin
-+      if ((pair == 0 && race_pairs == "ts") || (pair == 1 && race_pairs == "host"))
++      if (race_pairs != "all" && race_pairs != (pair == 0 ? "host" : "ts"))
 +        continue;
 +      first = pair == 0 ? HOST_RACE_FIRST : TS_RACE_FIRST;
 +      last = pair == 0 ? HOST_RACE_LAST : TS_RACE_LAST;
@@ -886,13 +1053,19 @@
 +      end
 +      race_summary(pair == 0 ? "host" : "ts");
 +    end
++    if (race_pairs == "all" || race_pairs == "together") begin
++      foreach (RACE_TOGETHER[step])
++        if (!finished)
++          race_together_step(step, RACE_TOGETHER[step]);
++      race_summary("together");
++    end
 +    ready_stop_at = -1;
 +  endtask
 +
    // Whole cases
    task automatic wait_case_done();
      real quiet_since;
-@@ -1404,19 +1952,30 @@
+@@ -1404,23 +2066,35 @@
        forever #(core_period / 2.0) core_clk = functional_clocks ? ~core_clk : core_clk;
        begin
          #(ts_phase);
@@ -928,7 +1101,12 @@
      core_rst_n = 1'b1;
      ts_rst_n = 1'b1;
      host_rst_n = 1'b1;
-@@ -1441,6 +2000,8 @@
+     core_release_time = $realtime;
++    ts_release_time = $realtime;
+     last_release_time = $realtime;
+     cdm_checks::table_words_at_release = cdm_checks::table_words_taken;
+     stamp_enabled = 1'b1;
+@@ -1441,6 +2115,8 @@
          run_resets();
        "reset_sweep":
          run_sweep();
