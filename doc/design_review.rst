@@ -462,9 +462,10 @@ is named. The status column says what has run on the design as it stands.
      - A write pointer is cleared only after the read side has answered a
        clear request during its own flush; the read side follows the
        pointer until a cycle after the request has gone (host side
-       inactive, core internal reset held). Requests rise 16 core_clk or
-       eight ts_clk cycles into a reset, so an old answer is never taken
-       for a new one. Release 1.3, an ECO on the layout of 1.2.
+       inactive, stamp FIFO read as empty while the core runs). Requests
+       rise 16 core_clk or eight ts_clk cycles into a reset, so an old
+       answer is never taken for a new one. Release 1.3, an ECO on the
+       layout of 1.2.
      - Testbench run reset_race, each pair stepped in half cycles with
        words in the FIFOs; four-state reset check of the 1.3 netlist.
      - passes on 1.3 (fails on the RTL of 1.2 in both pairs, r33;

@@ -579,7 +579,7 @@ Each reset alone
        whole or not at all.
    * - ts
      - stamp_ready falls two to three ts_clk edges after ts_rst_n falls and
-       rises two to three edges after it rises, when the FIFO has room.
+       rises three to four edges after it rises, when the FIFO has room.
        Words accepted before stamp_ready falls are kept and processed. The
        first word accepted after the reset carries a restart flag.
      - Not affected.
@@ -633,32 +633,62 @@ packet can arrive twice with the same zone number, and the host can drop the
 copy by its number.
 
 Zone numbers start again at 0 after a core reset, so the number alone does
-not tell a copy from the first packets of a new stream. A copy can only
-follow a host reset alone, and only the last packet received before
-result_valid fell can repeat. A packet that follows a core reset applied by
-the host is therefore never taken for a copy.
+not tell a copy from the first packets of a new stream. Only the first
+packet after a host reset can be a copy, and only of the last packet
+received before result_valid fell. This holds also when a core reset follows
+the host reset as a separate reset (Resets together), and the copy then
+arrives after core_rst_n has fallen, ahead of zone 0 of the new stream. If
+the last packet received was zone 0 and the core reset began inside the
+window where either outcome can happen, the number does not tell the copy
+from the new stream's zone 0.
 
 Resets together
 ~~~~~~~~~~~~~~~
 
 When a core reset and a host reset are held together, the packets in the
 result FIFO are lost, nothing is sent again, and the first packet after both
-releases carries zone number 0. When a core reset and a ts reset are held
-together, the effect at the stamp port is that of a core reset alone, except
-that stamp_ready rises about 527 core_clk cycles after the later of the two
-releases when ts_rst_n rises more than about ten core_clk cycles after
-core_rst_n.
+releases carries zone number 0.
+
+When a core reset and a ts reset are held together, the pointers of the
+stamp FIFO are cleared, which has the same visible effect as a core reset
+alone at the stamp port. stamp_ready rises at the later of 523 core_clk
+cycles after core_rst_n rises and the end of the FIFO's clear handshake, 7
+to 13 cycles after ts_rst_n rises at nominal clocks (specification, Resets
+together). The resets count as held together when ts_rst_n falls at least
+13 cycles before core_rst_n rises (12 ts_clk and one core_clk cycle) and
+rises at least 21 core_clk cycles after core_rst_n falls, and as separate
+when ts_rst_n falls less than 7 cycles before core_rst_n rises or rises
+before core_rst_n falls. In between, either can happen. For separate resets
+each acts as alone, and stamp_ready rises at the later of 523 cycles after
+core_rst_n rises and three to four ts_clk edges after ts_rst_n rises.
 
 When a host reset ends just as a core reset begins, the order is free. The
 packet held by the readout can then arrive once more, complete, or be lost,
 and in either case no word arrives without its header and the next packet
 carries zone number 0. The outcome depends on whether the core sees the host
-side active again before it stops for its own reset. With core_rst_n falling
-up to 5 core_clk cycles after host_rst_n rises, or at any time before, the
-resets count as held together and the packet is lost. With core_rst_n
-falling 7 or more cycles after host_rst_n rises, they count as separate
-resets and the packet is sent once more, complete. In between, either can
-happen, depending on the phase of host_clk.
+side active again before it sees the stamp port blocked for its own reset.
+The host side turns active on the sixth or seventh host_clk edge after
+host_rst_n rises, and the core sees it on the second or third core_clk edge
+after that. The stamp port is blocked on the third or fourth ts_clk edge
+after core_rst_n falls, and the core sees it on the second or third core_clk
+edge after that. The bounds below follow from these edge counts, which take
+every synchronizer at two or three edges, and hold over the allowed clock
+ranges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - core_rst_n falls, from the rise of host_rst_n
+     - Packet held by the readout
+   * - while host_rst_n is low, or up to five host_clk cycles less four
+       ts_clk and two core_clk cycles after (28 ns at nominal clocks, 16 ns
+       at the least)
+     - lost, as for resets held together
+   * - seven host_clk cycles or more after (140 ns at nominal clocks)
+     - sent once more, complete, as for separate resets
+   * - in between
+     - either, depending on the phases of the clocks
 
 A packet that was in the result FIFO at a core reset is lost if a host reset
 follows before the host has read it, because the readout no longer holds it.

@@ -504,7 +504,8 @@ Core reset alone
    delivered.
 
 ts reset alone
-   stamp_ready is low for as long as the reset is seen in the ts domain. The
+   stamp_ready is low for as long as the reset is seen in the ts domain, and
+   one ts_clk cycle more while the FIFO's clear request (below) falls. The
    stamp FIFO keeps the words that it holds, and the zones that they close are
    processed. The first word accepted after the reset carries a restart flag
    through the FIFO, and the parser then abandons any open zone before it
@@ -534,13 +535,14 @@ Resets together
    ts reset. The host side answers during its flush and then goes on
    following the write pointer, inactive and with result_valid low, until
    one host_clk cycle after the request has gone. The core answers while its
-   internal reset is held and then holds the internal reset, and with it the
-   flush, until one core_clk cycle after the request has gone, so that the
-   parser never reads a pointer that jumped. The extra cycle covers the
-   cleared pointer and the end of the request crossing in either order. A
-   request that meets no flush gets no answer, and both pointers keep their
-   values, which agree because the read side has flushed to the write
-   pointer. Either way neither side compares its pointer with one that
+   internal reset is held, and the stamp FIFO's read side then goes on
+   following the write pointer, with the FIFO read as empty, until one
+   core_clk cycle after the request has gone. The rest of the core runs
+   meanwhile, and the parser never reads a pointer that jumped or a word
+   written before the clear. The extra cycle covers the cleared pointer and
+   the end of the request crossing in either order. A request that meets no
+   flush gets no answer, and both pointers keep their values, which agree
+   because the read side has flushed to the write pointer. Either way neither side compares its pointer with one that
    jumped, and the pointers are known after power-up.
 
    A request stays low for at least 17 core_clk or nine ts_clk cycles
@@ -551,10 +553,15 @@ Resets together
    is never taken for that of an earlier request. The first bound is why
    host_clk must not be slower than 40 MHz.
 
-   When a core reset and a ts reset overlap so that the stamp FIFO's request
-   is answered, the internal core reset lasts until ts_rst_n has risen and
-   the answer has gone, and stamp_ready rises about 527 core_clk cycles after
-   ts_rst_n rises instead of 523 after core_rst_n.
+   A request lasts as long as its reset, but the other side only follows
+   the write pointer meanwhile, which it can do without loss because the
+   side in reset sends nothing. When a core reset and a ts reset overlap so
+   that the stamp FIFO's request is answered, stamp_ready rises at the later
+   of 523 core_clk cycles after core_rst_n rises (Core reset alone) and the
+   end of the clear handshake after ts_rst_n rises. The handshake takes
+   three or four ts_clk edges until the request falls, four or five core_clk
+   edges until the answer has gone, and three or four ts_clk edges until
+   stamp_ready rises, 7 to 13 cycles in all at nominal clocks.
 
 After any core or ts reset the parser is outside a zone and drops photons
 until a start marker.
