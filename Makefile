@@ -610,16 +610,20 @@ endif
 ifeq ($(ECO),3)
 HELD_DIR = $(FIX_DIR)
 HELD_PLACED = $(FIX_DIR)/1_fix_sites.def
-HELD_CALLS = ROUTE_CALLS=$(FIX_ROUTE_CALLS) HELD_WIDEN=0 REPAIR_NEIGHBOURS=1
+HELD_CALLS = ROUTE_CALLS=$(FIX_ROUTE_CALLS) HELD_WIDEN=0 REPAIR_NEIGHBOURS=1 REPAIR_REACH=$(FIX_REPAIR_REACH) \
+  REPAIR_ROUNDS=$(FIX_REPAIR_ROUNDS)
+HELD_SETTINGS = flow/fix.mk
+HELD_REPAIR_ROUNDS = $(FIX_REPAIR_ROUNDS)
 # the held routing's layout, which a last repair stage turns into 8_route
 HELD_FINAL = 7_held
 endif
 
 ifneq ($(filter 2 3,$(ECO)),)
+HELD_REPAIR_ROUNDS ?= 1
 SPARE_KEPT_INPUTS = $(HELD_PLACED) $(HELD_DIR)/spare_nets.txt $(HELD_DIR)/spare_kept_nets.txt \
   $(HELD_DIR)/spare_clock_nets.txt $(HELD_DIR)/spare_rest_nets.txt $(HELD_DIR)/spare_tap_nets.txt \
   flow/spare_route.tcl flow/spare_session.tcl \
-  flow/config.mk
+  flow/config.mk $(HELD_SETTINGS)
 SPARE_CLOCK_INPUTS = $(HELD_DIR)/2_spare_kept.def scripts/spare_splice.py $(SPARE_KEPT_INPUTS)
 SPARE_ROUTE_INPUTS = $(HELD_DIR)/2_spare_clock.def $(SPARE_CLOCK_INPUTS)
 SPARE_REPAIR_INPUTS = $(HELD_DIR)/2_spare_route.def $(HELD_DIR)/spare_repair_nets.txt $(SPARE_ROUTE_INPUTS)
@@ -678,15 +682,24 @@ $(HELD_DIR)/2_spare_repair.def: $(STAMP_DIR)/spare_repair
 	python3 scripts/spare_splice.py --placed $(HELD_DIR)/2_spare_clock_splice.def --routed $(HELD_DIR)/2_spare_route.def \
 	  --nets $(HELD_DIR)/spare_rest_routed_nets.txt -o $(HELD_DIR)/2_spare_route_splice.def \
 	  --report $(REPORT_DIR)/spare_splice_rest.rpt
-	$(HELD_ENV) SPARE_PASS=repair SPARE_ROUTE_IN=$(HELD_DIR)/2_spare_route_splice.def SPARE_ROUTE_OUT=$@ \
-	  $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_repair.log
+	rm -f $(HELD_DIR)/spare_released_nets.txt
+	touch $(HELD_DIR)/spare_released_nets.txt
+	for round in $$(seq 1 $(HELD_REPAIR_ROUNDS)); do \
+	  $(HELD_ENV) SPARE_PASS=repair SPARE_REPAIR_ROUND=$$round SPARE_ROUTE_IN=$(HELD_DIR)/2_spare_route_splice.def \
+	    SPARE_ROUTE_OUT=$@ $(PNR) flow/spare_route.tcl 2>&1 | tee $(LOG_DIR)/2_spare_repair_$$round.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "the repair pass leaves violations after $(HELD_REPAIR_ROUNDS) rounds"; \
+	exit 1
 
 # The new wiring spliced into the placed DEF, then fill, extraction and the
 # final files, named as those of the flow's last stage
 $(HELD_DIR)/$(HELD_FINAL).odb: $(STAMP_DIR)/spare_final
 	if [ -s $(HELD_DIR)/spare_repair_nets.txt ]; then \
+	  cat $(HELD_DIR)/spare_repair_nets.txt $(HELD_DIR)/spare_released_nets.txt > $(HELD_DIR)/spare_repair_all_nets.txt && \
 	  python3 scripts/spare_splice.py --placed $(HELD_DIR)/2_spare_route_splice.def \
-	    --routed $(HELD_DIR)/2_spare_repair.def --nets $(HELD_DIR)/spare_repair_nets.txt \
+	    --routed $(HELD_DIR)/2_spare_repair.def --nets $(HELD_DIR)/spare_repair_all_nets.txt \
 	    -o $(HELD_DIR)/3_spare_splice.def --report $(REPORT_DIR)/spare_splice.rpt; \
 	else \
 	  cp $(HELD_DIR)/2_spare_route_splice.def $(HELD_DIR)/3_spare_splice.def; \

@@ -1234,12 +1234,16 @@ which every signal pin can be reached past the held met1 and met2, by the
 rule that placed the spares.
 
 The changed nets are routed in the scratch sessions of the spare flow, with
-every other net's wiring held. Round the result FIFO the new cells sit in
-wiring that held nets crowd, so the unchanged signal nets whose wiring runs
-within 2 um of a new cell are routed again with the changed nets, starting
-from their old wiring, and held wires are not widened in this release. Nets
-left in violation after three calls go to the repair pass, together with the
-held signal nets that they meet. Clock nets keep their wiring through these
+every other net's wiring held. A net that only gained pins starts from its
+old wiring, and the router adds the way to the new pins. Round the result
+FIFO the new cells sit in wiring that held nets crowd, so the unchanged
+signal nets whose wiring runs within 2 um of a new cell are routed again
+with the changed nets, also starting from their old wiring, and held wires
+are not widened in this release. Nets left in violation after three calls
+go to the repair pass, together with the held signal nets that they meet or
+that pass within 2 um of the violation. Where the repair pass still leaves
+violations, the held signal nets within 2 um of them join it and it runs
+again, three times at most. Clock nets keep their wiring through these
 passes. A last stage repairs the slew and capacitance of the new cells on
 the extracted wiring, with every cell of 1.2 locked, and the router then
 moves the wiring it needs round the repairs, some clock nets included.

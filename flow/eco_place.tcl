@@ -734,11 +734,17 @@ if {!$held_route} {
         incr lost
       }
     }
-    # Only clock nets keep their wiring: a signal net that gained a pin had
-    # its old wiring moved by the router when routed so (run r33), and is
-    # routed whole instead
-    if {[llength $old] > 0 && $lost == 0 && [$net getWire] ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      puts $lists(kept_nets) $name
+    # Nets that only gained pins keep their wiring. Clock nets are held to
+    # it in a pass of their own. A signal net goes with the rest and may be
+    # moved, since held so the router moved its old wiring (run r33), and
+    # routed whole a scan-enable net met a neighbour at an old pin far from
+    # the new register, which the router never cleared (run r35).
+    if {[llength $old] > 0 && $lost == 0 && [$net getWire] ne "NULL"} {
+      if {[$net getSigType] eq "CLOCK"} {
+        puts $lists(kept_nets) $name
+      } else {
+        puts $lists(rest_nets) $name
+      }
       incr kept_count
       continue
     }

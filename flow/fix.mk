@@ -20,3 +20,11 @@ FIX_ROUTE_CALLS = 3
 # Unchanged signal nets whose wiring runs within this distance (um) of a new
 # cell are routed again with the changed nets, from their old wiring
 FIX_RELEASE_GROW = 2.0
+
+# Held signal nets within this distance (um) of a violation that the rest
+# pass leaves go to the repair pass with its nets, routed again from their
+# old wiring. Where the repair pass's calls still leave violations, the held
+# signal nets within the same distance of them are routed anew, for up to
+# FIX_REPAIR_ROUNDS rounds of calls in all.
+FIX_REPAIR_REACH = 2.0
+FIX_REPAIR_ROUNDS = 3

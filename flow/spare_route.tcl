@@ -35,6 +35,15 @@ foreach each $passes {
   }
   close $list
 }
+# and the held nets that an earlier repair round released (REPAIR_ROUNDS)
+set released_list $::env(SPARE_DIR)/spare_released_nets.txt
+if {$pass eq "repair" && [file exists $released_list]} {
+  set list [open $released_list]
+  while {[gets $list name] >= 0} {
+    dict set changed $name 1
+  }
+  close $list
+}
 set kept [expr {$pass eq "kept" ? $changed : [dict create]}]
 
 # A sibling leaf on a parent net joins that net by a branch from the input
@@ -483,8 +492,71 @@ proc clock_sinks {net} {
   return 0
 }
 
+# Held signal nets, clock nets aside, whose wiring passes within
+# REPAIR_REACH um of a violation of the report that names one of the given
+# nets
+proc held_nets_near {report members} {
+  global changed
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(REPAIR_REACH) * $dbu)}]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set areas {}
+  foreach entry [lrange [split [string map {"violation type" \x01} $text] \x01] 1 end] {
+    set meets 0
+    foreach item [regexp -all -inline {net:\S+} $entry] {
+      set name [string range $item 4 end]
+      if {[dict exists $members $name] || [dict exists $members [string map {\\ {}} $name]]} {
+        set meets 1
+      }
+    }
+    if {$meets && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $entry -> x1 y1 x2 y2]} {
+      lappend areas [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+                          [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+    }
+  }
+  set nearby {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $changed $name] || [dict exists $members $name]
+        || [clock_sinks $net]} {
+      continue
+    }
+    set near 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        foreach area $areas {
+          lassign $area a1 b1 a2 b2
+          if {[$box xMin] < $a2 && [$box xMax] > $a1 && [$box yMin] < $b2 && [$box yMax] > $b1} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend nearby $name
+    }
+  }
+  return $nearby
+}
+
+# Release 1.3 (REPAIR_ROUNDS): where the repair pass's calls leave
+# violations, the held signal nets within REPAIR_REACH of them join the
+# pass's nets, and the pass runs again from its input, in which they have
+# their old wiring, up to that many times in all (SPARE_REPAIR_ROUND counts
+# them). Released in the same session with their wiring destroyed, 30 such
+# nets round the result FIFO left 86 violations (run r35).
 proc route_until_clean {report} {
-  global pass repair repair_limit route_calls
+  global pass repair repair_limit route_calls changed released_list
   for {set call 1} {$call <= $route_calls} {incr call} {
     detailed_route -output_drc $report -verbose 1
     check_kept
@@ -492,6 +564,17 @@ proc route_until_clean {report} {
     puts "detailed route call $call: $violations violations on routed nets"
     if {$violations == 0} {
       return
+    }
+  }
+  if {$pass eq "repair" && [info exists ::env(REPAIR_ROUNDS)] && $::env(SPARE_REPAIR_ROUND) < $::env(REPAIR_ROUNDS)} {
+    set nearby [held_nets_near $report $changed]
+    if {[llength $nearby]} {
+      set list [open $released_list a]
+      puts $list [join $nearby "\n"]
+      close $list
+      puts "repair round $::env(SPARE_REPAIR_ROUND) ends with $violations violations;\
+        held nets released for the next round: [join $nearby { }]"
+      exit 3
     }
   }
   set nets [violating_nets $report]
@@ -541,6 +624,18 @@ proc route_until_clean {report} {
       }
     }
     puts "held nets that they meet, for the repair pass too: [join $neighbours { }]"
+
+    # With REPAIR_REACH, the held signal nets that pass within that many um
+    # of such a violation go too: routed again alone, a scan-enable net kept
+    # its via beside a neighbour's pin, walled in by held wires half a micron
+    # off (run r35).
+    if {[info exists ::env(REPAIR_REACH)]} {
+      set nearby [held_nets_near $report $repair]
+      foreach name $nearby {
+        dict set repair $name 1
+      }
+      puts "held nets within $::env(REPAIR_REACH) um of them, for the repair pass too: [join $nearby { }]"
+    }
   }
 }
 

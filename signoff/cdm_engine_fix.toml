@@ -13,30 +13,42 @@ gds = "build/fix/8_route.gds"
 [frozen]
 start = "build/spares/8_route.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-reason = "release 1.3 is a functional ECO on the routed layout of release 1.2: the old cones of the changed pointer and handshake registers lose their loads and are removed, and the 22 new flip-flops hang on new leaf buffers fed like leaves of their trees"
+reason = "release 1.3 is a functional ECO on the routed layout of release 1.2: the old cones of the changed registers lose their loads and are removed, and the 22 new flip-flops hang on existing leaf nets of their trees"
 
 # Cells of the old cones that the repair leaves driving nothing, removed by
 # the ECO, and the new flip-flops and clock leaves
 # except list, written by scripts/eco_frozen_except.py
 except = [
-  "_14238_", "_14239_", "_14245_", "_14246_", "_14247_", "_14248_", "_14249_", "_14250_",
-  "_14251_", "_14252_", "_14253_", "_14936_", "_14937_", "_14938_", "_14939_", "_14940_",
-  "_14941_", "_14943_", "_14944_", "_14945_", "_14954_", "_14955_", "_14957_", "_14958_",
+  "_13757_", "_14238_", "_14239_", "_14245_", "_14246_", "_14247_", "_14248_", "_14249_",
+  "_14250_", "_14251_", "_14252_", "_14253_", "_14936_", "_14937_", "_14938_", "_14939_",
+  "_14940_", "_14943_", "_14944_", "_14945_", "_14954_", "_14955_", "_14957_", "_14958_",
   "_14959_", "_14960_", "_14965_", "_14980_", "_15127_", "_15128_", "_15129_", "_15130_",
-  "_15131_", "_15132_", "_18326_", "_18327_", "_18328_", "_18329_", "_18330_", "_18333_",
-  "_18334_", "_18337_", "_18338_", "_18341_", "_18342_", "_18343_", "_18344_", "_18345_",
-  "_18346_", "_18347_", "_18525_", "_18526_", "_18527_", "_18528_", "_18529_", "_18530_",
-  "_18531_", "_18532_", "_18698_", "_18699_", "_18700_", "_18701_", "_18702_", "_18703_",
-  "_18704_", "_18705_", "_18712_", "_18713_", "_18766_", "hold7030", "hold7036", "hold7037",
-  "hold7039", "hold7067", "hold8149", "hold8150", "hold8151", "hold8154", "rebuffer1410",
-  "rebuffer1436", "rebuffer1704", "rebuffer1980", "rebuffer2124", "rebuffer2583", "rebuffer4136",
-  "rebuffer513", "rebuffer514", "u_config.u_core_reset.result_clear$_DFF_P_",
-  "u_intake.u_stamp_fifo.answer_hold$_DFF_P_", "u_intake.u_stamp_fifo.clear_answer$_DFF_P_",
-  "u_intake.u_stamp_fifo.clear_request$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[0]$_DFF_P_",
-  "u_intake.u_stamp_fifo.reset_age[1]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[2]$_DFF_P_",
-  "u_intake.u_stamp_fifo.reset_age[3]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[4]$_DFF_P_",
-  "u_intake.u_stamp_fifo.reset_age[5]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[6]$_DFF_P_",
-  "u_intake.u_stamp_fifo.reset_age[7]$_DFF_P_",
+  "_15131_", "_15132_", "_17959_", "_17970_", "_17971_", "_17972_", "_17982_", "_17992_",
+  "_18002_", "_18012_", "_18022_", "_18032_", "_18042_", "_18052_", "_18062_", "_18072_",
+  "_18082_", "_18092_", "_18102_", "_18112_", "_18122_", "_18132_", "_18142_", "_18152_",
+  "_18162_", "_18172_", "_18182_", "_18255_", "_18256_", "_18257_", "_18258_", "_18260_",
+  "_18261_", "_18263_", "_18268_", "_18270_", "_18326_", "_18327_", "_18328_", "_18329_",
+  "_18330_", "_18332_", "_18333_", "_18334_", "_18337_", "_18338_", "_18339_", "_18340_",
+  "_18341_", "_18342_", "_18343_", "_18344_", "_18345_", "_18346_", "_18347_", "_18413_",
+  "_18423_", "_18433_", "_18443_", "_18453_", "_18463_", "_18464_", "_18465_", "_18475_",
+  "_18485_", "_18525_", "_18526_", "_18527_", "_18528_", "_18529_", "_18530_", "_18531_",
+  "_18532_", "_18533_", "_18534_", "_18535_", "_18536_", "_18537_", "_18538_", "_18539_",
+  "_18540_", "_18541_", "_18698_", "_18699_", "_18700_", "_18701_", "_18702_", "_18703_",
+  "_18704_", "_18705_", "_18755_", "_18766_", "hold7030", "hold7036", "hold7037", "hold7039",
+  "hold7067", "hold7114", "hold7135", "hold7144", "hold7148", "hold7149", "hold7151", "hold7152",
+  "hold7166", "hold7167", "hold8149", "hold8150", "hold8151", "hold8154", "hold8198",
+  "load_slew6224", "load_slew6225", "load_slew6438", "load_slew7294", "load_slew7295",
+  "rebuffer1410", "rebuffer1431", "rebuffer1436", "rebuffer1704", "rebuffer1789", "rebuffer1980",
+  "rebuffer2062", "rebuffer2124", "rebuffer2242", "rebuffer2243", "rebuffer2244", "rebuffer2245",
+  "rebuffer2407", "rebuffer2408", "rebuffer2409", "rebuffer2410", "rebuffer2443", "rebuffer2444",
+  "rebuffer2445", "rebuffer2446", "rebuffer2447", "rebuffer2448", "rebuffer2450", "rebuffer2583",
+  "rebuffer4136", "rebuffer513", "rebuffer514", "rebuffer545", "rebuffer546",
+  "u_config.u_core_reset.result_clear$_DFF_P_", "u_intake.u_stamp_fifo.answer_hold$_DFF_P_",
+  "u_intake.u_stamp_fifo.clear_answer$_DFF_P_", "u_intake.u_stamp_fifo.clear_request$_DFF_P_",
+  "u_intake.u_stamp_fifo.reset_age[0]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[1]$_DFF_P_",
+  "u_intake.u_stamp_fifo.reset_age[2]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[3]$_DFF_P_",
+  "u_intake.u_stamp_fifo.reset_age[4]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[5]$_DFF_P_",
+  "u_intake.u_stamp_fifo.reset_age[6]$_DFF_P_", "u_intake.u_stamp_fifo.reset_age[7]$_DFF_P_",
   "u_intake.u_stamp_fifo.u_core_status_sync.meta[6]$_DFF_P_",
   "u_intake.u_stamp_fifo.u_core_status_sync.q[6]$_DFF_P_",
   "u_intake.u_stamp_fifo.u_read_pointer_sync.meta[5]$_DFF_P_",
@@ -48,9 +60,9 @@ except = [
 # end of the except list
 
 # No cell of 1.2 moves or changes size. The cells added are the 22 new
-# flip-flops, the 109 gates of the changed cones, their repair buffers from
-# placement and from the last stage on the extracted wiring, and antenna
-# diodes (196 as the frozen check counts them, run r34).
+# flip-flops, the 168 gates of the changed cones, their repair buffers from
+# placement and antenna diodes (289 as the frozen check counts them, run
+# r35).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -61,14 +73,14 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 196
+max = 289
 
-# The changed nets, the unchanged signal nets within 2 um of a new cell,
-# which are routed again from their old wiring, and the nets that the last
-# stage's repair moved: 997 whose wiring changed (run r34)
+# The changed nets, the unchanged signal nets within 2 um of a new cell and
+# those that the repair pass took, which are routed again from their old
+# wiring: 1,321 whose wiring changed (run r35)
 [[goal]]
 figure = "nets_rerouted"
-max = 997
+max = 1321
 
 [[mode]]
 name = "func"
