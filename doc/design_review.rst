@@ -9,7 +9,9 @@ changed the clock structure, so it went through the same review. Rows 20 to
 24 came from a reading of the landed layout, its records and the mutation
 survivors; row 22 changed the flow, and none changed the RTL. Rows 25 and
 26 came from the review of the PEAK_MIN change of release 1.1 and its
-layout, and both changed the ECO's RTL patch.
+layout, and both changed the ECO's RTL patch. Row 33 came from a reading
+of release 1.3 against the interface description of 1.2 and changed the
+RTL patch of 1.3.
 The fixes are in the cdm_engine specification, except where a row says
 otherwise. A second reading of the plan
 found six further cases (13 to 18). The specification already answers each
@@ -470,6 +472,23 @@ is named. The status column says what has run on the design as it stands.
        words in the FIFOs; four-state reset check of the 1.3 netlist.
      - passes on 1.3 (fails on the RTL of 1.2 in both pairs, r33;
        sign-off bench and reset check, r34)
+   * - 33
+     - Release 1.3: a ts reset that meets a core reset holds the core in
+       reset until the ts reset ends, because the core held its internal
+       reset while it answered the stamp FIFO's clear request. With
+       core_rst_n low for 400 ns, and ts_rst_n falling 100 ns after it and
+       rising 2,000 core_clk cycles after core_rst_n, stamp_ready rose 2,528
+       cycles after core_rst_n, where 1.2 gave 2,005.
+     - medium
+     - The read side follows the write pointer, and the parser sees the FIFO
+       empty, while the core answers; the internal reset and the clearing
+       sweep no longer wait. stamp_ready rises at the later of 523 cycles
+       after core_rst_n and 7 to 13 after ts_rst_n. Resets together.
+     - Testbench run reset_race, third part: ts_rst_n rising from 20 cycles
+       before to 2,000 after core_rst_n, stamp_ready's rise timed against
+       both releases.
+     - passes on 1.3 (fails on the earlier patch of 1.3 from 0 cycles on,
+       r35)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

@@ -25,7 +25,10 @@ Release 1.3 has the ports, pins, outline, grid, macros and spares of 1.2.
 Its function differs only where resets of two domains race: the pointer
 clears of both FIFOs go through a request and answer (cdm_engine
 specification, Resets together), so no reset delivers words without their
-header or a packet of a dropped zone. The top must now hold all three
+header or a packet of a dropped zone. A ts reset held together with a core
+reset gives stamp_ready back at the later of 523 core_clk cycles after
+core_rst_n and 7 to 13 cycles after ts_rst_n, as in 1.2 up to the few
+cycles of the handshake. The top must now hold all three
 resets low together for 500 ns at power-up (Resets below), and host_clk
 must run at 40 to 50 MHz. ``make handoff`` writes the 1.3 set under
 ``build/fix/handoff/``, with the spare-cell list of 1.2, which the ECO left

@@ -328,3 +328,12 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - n/a (changed nets only)
      - 0 (DRC deck and router)
      - 13,139 synthesized, 0.259 mm2
+   * - `r35 <r35_fix_handshake_development.rst>`_
+     - b72af8e to d23e6f3
+     - release 1.3 again: the stamp FIFO's read side follows and reads empty while the core answers, so a ts reset no longer holds the core in reset; the racing-reset run's third part (fails on r34's patch from D = 0, passes on this one); the ECO from the layout of 1.2 in four tries (a grown signal net routed whole, a released net walled in, a repair pass walled in, repair rounds from old wiring)
+     - +0.630 (sign-off slack)
+     - 0
+     - +0.097 (sign-off slack)
+     - n/a (changed nets only)
+     - 0 (router)
+     - 13,178 synthesized
