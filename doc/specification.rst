@@ -1220,8 +1220,10 @@ Resets together, and is a functional ECO on the routed layout of 1.2. The
 RTL and testbench change is a patch under ``eco/fix/``, applied after those
 of 1.1 to a copy of ``rtl/`` and ``tb/``. The copy is synthesized again and
 compared with the synthesis of 1.1 sink by sink, as for 1.1, which gives 22
-new flip-flops and 109 gates in the changed cones, and the old cones' cells
-that drive nothing are removed. No cell of 1.2 moves or changes size, and
+new flip-flops and 168 gates in the changed cones, and the old cones' cells
+that drive nothing are removed. The stamp FIFO's empty flag reaches the
+enable of the parser's word register, so that register's cone is among
+them. No cell of 1.2 moves or changes size, and
 the spares stay where they are, unused.
 
 The new flip-flops do not get leaf buffers of their own. Each group of at

@@ -25,7 +25,7 @@
  them together, offers the first stamp word in the first ts_clk cycle and
  keeps result_ready high unless the run stalls the host.
  
-@@ -98,6 +98,18 @@
+@@ -98,6 +98,20 @@
         and all resets from 150 ns before to 300 ns after the header that the
         packet period foresees. 40 steps by default (``+sweep_steps``), with
         offsets that interleave between seeds.
@@ -38,13 +38,15 @@
 +       in the stamp FIFO. Then core and ts resets held together, with
 +       ts_rst_n rising from 20 core_clk cycles before to 2,000 after
 +       core_rst_n, where the rise of stamp_ready is timed against both
-+       releases. ``+race=host``, ``+race=ts`` or ``+race=together`` runs one
-+       part alone, and ``+race_steps=N`` sets the steps of each pair.
-+       Described in Racing resets.
++       releases. Last, a ts reset alone while words wait in the stamp FIFO
++       behind a code-table write, which must all be processed.
++       ``+race=host``, ``+race=ts``, ``+race=together`` or ``+race=queued``
++       runs one part alone, and ``+race_steps=N`` sets the steps of each
++       pair. Described in Racing resets.
  
  The two reset tests run the zones of the ``reset`` case over and over after
  its code table, and resume the stream where it stopped after each reset.
-@@ -122,6 +134,109 @@
+@@ -122,6 +136,124 @@
  no stall of the testbench or reset came after the last word of the packet
  before them.
  
@@ -122,6 +124,19 @@
 +equal ts_clk cycles at the nominal clocks. Only the steps from D = 600 on
 +depend on the handshake.
 +
++A fourth part (``queued``) holds ts_rst_n low alone for 400 ns, in three
++steps. A zone of 64 photons closes and is followed by the first 9, 13 or 16
++words of the ts pair's tail. They wait in the stamp FIFO behind the
++code-table write for as long as the zone is in its passes, and ts_rst_n falls
++0 to 3 ts_clk cycles after the last of them was taken. After the release the
++stream sends 1 to 3 photons outside a zone and a zone of 2 photons. The
++queued words are kept, so the zone of 64 photons must arrive as zone 0 and
++the zone of 5 photons as zone 1. The open zone at the end of the 13 and 16
++word tails is abandoned at the first word after the release, and the zone of
++2 photons must follow as zone 2 with its outside count. A stamp FIFO that
++also cleared its pointers on a ts reset alone would lose the zone of 5
++photons.
++
 +Every packet must equal the next one expected, word for word, and a packet
 +that may be lost is skipped when the next one arrives. The checks of every
 +run apply as well, so the first word after a host reset must be a header and
@@ -135,26 +150,28 @@
 +whole run takes 6 to 16 s.
 +
 +The testbench prints one line for each step, with the offset in core_clk
-+cycles, the words waiting in the FIFO, the time from the last edge of
-+host_clk to the host_rst_n rise (or of ts_clk to the ts_rst_n fall) and the
-+outcome. For the host pair the outcome is
-+``sent again`` or ``lost``, and for the ts pair ``clean``. The ts line also
-+gives the core_clk cycles from the core_rst_n rise to the first word taken
-+after the releases. A line of the third part gives D, the fall of ts_rst_n
-+in ns from that of core_rst_n, the time from the last edge of ts_clk to the
-+ts_rst_n rise, the core_clk cycles from each release to the rise of
-+stamp_ready and the window in cycles after the core_rst_n rise, with the
-+outcome ``clean``. A failed step is marked ``FAILED`` and followed by a
-+line with every result word taken after the releases and the packets
-+expected. At the end of each part a line lists the outcomes as ranges of
-+offset, for example::
++cycles, the words waiting in the FIFO, the time from the last edge of host_clk
++to the host_rst_n rise (or of ts_clk to the ts_rst_n fall) and the outcome.
++For the host pair the outcome is ``sent again`` or ``lost``, and for the ts
++pair ``clean``. The ts line also gives the core_clk cycles from the core_rst_n
++rise to the first word taken after the releases. A line of the third part
++gives D, the fall of ts_rst_n in ns from that of core_rst_n, the time from the
++last edge of ts_clk to the ts_rst_n rise, the core_clk cycles from each
++release to the rise of stamp_ready and the window in cycles after the
++core_rst_n rise, with the outcome ``clean``. A line of the fourth part gives
++the words queued, the time from the last edge of ts_clk to the ts_rst_n fall
++and the ts_clk cycles from the ts_rst_n rise to the rise of stamp_ready, with
++the outcome ``clean``. A failed step is marked ``FAILED`` and followed by a
++line with every result word taken after the releases and the packets expected.
++At the end of each of the first three parts a line lists the outcomes as
++ranges of offset, for example::
 +
 +   RACE host window, in core_clk cycles: lost -29.98 to 6.52 (74), sent again 7.02 to 14.52 (16)
 +
  Release 1.1 cases
  -----------------
  
-@@ -195,7 +310,8 @@
+@@ -195,7 +327,8 @@
       - stamp_ready is 0 at every ts_clk edge from the fourth after ts_rst_n
         or core_rst_n falls until it rises, and for 512 core_clk cycles after
         core_rst_n rises, whether a word is offered or not. It must rise
@@ -164,7 +181,7 @@
     * - result port in reset
       - result_valid is 0 from the fourth host_clk edge after host_rst_n
         falls until it rises.
-@@ -336,7 +452,7 @@
+@@ -336,7 +469,7 @@
  ``reset_sweep`` runs spend 240 to 290 edges in that state.
  
  ``scripts/gate_windows.sh [BUILD_DIR]`` builds the bench with the checker
@@ -173,7 +190,7 @@
  configuration, four at a time (``make gate-windows``, in
  ``build/gate-windows`` unless ``GATE_WINDOWS_DIR`` says otherwise). A run
  passes when the bench prints ``BENCH PASS`` and, for each gate, a
-@@ -346,7 +462,7 @@
+@@ -346,7 +479,7 @@
  exactly at its used edges, and gate 4 at most one edge past them.
  
  With ``--test`` (``make test-gate-windows``) the script builds two copies of
@@ -182,7 +199,7 @@
  and passes only when at least one run of each fails with the window message
  of its gate. It fails at once when a ``sed`` changes nothing.
  
-@@ -399,7 +515,7 @@
+@@ -399,7 +532,7 @@
  ``scripts/bench_reassign2.sh [BUILD_DIR]`` runs the bench at
  REASSIGN_CYCLES = 2 (``build/reassign2`` by default). It copies the RTL
  into the build folder, changes the default of the top's parameter to 2,
@@ -206,7 +223,7 @@
    localparam real ZONE_JITTER_CYCLES = 2.5;
    localparam int FULL_ZONE = 512;
    localparam real DRIVE_NS = 1.0;
-@@ -19,6 +22,34 @@
+@@ -19,6 +22,36 @@
    localparam int SCAN_PHASE_CYCLES = 4000;
    localparam real QUIET_NS = 1000.0;
  
@@ -223,6 +240,8 @@
 +  localparam real RACE_TIMEOUT_NS = 60000.0;
 +  localparam real RACE_QUIET_NS = 2000.0;
 +  localparam int RACE_QUEUE [5] = '{0, 1, 4, 9, 16};
++  localparam int RACE_HELD_ZONE = 64;
++  localparam int RACE_KEPT [3] = '{9, 13, 16};
 +  localparam int RACE_TOGETHER [23] = '{-20, -15, -10, -7, -5, -4, -3, -2, -1, 0, 1, 2, 3, 5, 8, 12, 20, 50, 100,
 +                                        300, 600, 1000, 2000};
 +
@@ -241,7 +260,7 @@
    localparam logic [3:0] ENTRY_STAMP = 4'h0;
    localparam logic [3:0] ENTRY_IDLE = 4'h1;
    localparam logic [3:0] ENTRY_RESET = 4'h2;
-@@ -93,6 +124,9 @@
+@@ -93,6 +126,9 @@
    bit verbose;
    bit settings_ready = 1'b0;
    bit functional_clocks = 1'b1;
@@ -251,7 +270,7 @@
  
    // Reporting
    int errors;
-@@ -165,10 +199,14 @@
+@@ -165,10 +201,14 @@
    int ts_low_edges;
    int core_low_ts_edges;
    real core_release_time;
@@ -266,7 +285,7 @@
  
    // Result port state
    bit ready_enabled;
-@@ -186,6 +224,9 @@
+@@ -186,6 +226,9 @@
    longint packets_done;
    event header_event;
    event packet_event;
@@ -276,7 +295,7 @@
  
    // Zone interval
    real history_time [3];
-@@ -217,6 +258,19 @@
+@@ -217,6 +260,19 @@
    real last_matched_open_time;
    longint packets_matched;
  
@@ -296,7 +315,7 @@
    // Settings
    task automatic read_settings();
      real value;
-@@ -259,6 +313,7 @@
+@@ -259,6 +315,7 @@
      sweep_steps = 40;
      table_positions = 12;
      loose = 1'b0;
@@ -304,7 +323,7 @@
      cycle_stream = 1'b0;
      stall_windows = 1'b0;
      watchdog_ns = 1.5e6;
-@@ -278,6 +333,10 @@
+@@ -278,6 +335,10 @@
          cycle_stream = 1'b1;
          watchdog_ns = 8.0e6;
        end
@@ -315,15 +334,16 @@
        default: case_name = test_name;
      endcase
      if ($value$plusargs("case=%s", text))
-@@ -293,6 +352,18 @@
+@@ -293,6 +354,19 @@
        sweep_steps = number;
      if ($value$plusargs("table_resets=%d", number))
        table_positions = number;
 +    race_pairs = "all";
 +    if ($value$plusargs("race=%s", text))
 +      race_pairs = text;
-+    if (race_pairs != "all" && race_pairs != "host" && race_pairs != "ts" && race_pairs != "together") begin
-+      fail({"+race=", race_pairs, ", where only host, ts, together and all exist"});
++    if (race_pairs != "all" && race_pairs != "host" && race_pairs != "ts" && race_pairs != "together"
++        && race_pairs != "queued") begin
++      fail({"+race=", race_pairs, ", where only host, ts, together, queued and all exist"});
 +      end_run();
 +    end
 +    race_steps = 0;
@@ -334,7 +354,7 @@
      if ($value$plusargs("watchdog_us=%f", value))
        watchdog_ns = value * 1000.0;
      verbose = $test$plusargs("verbose");
-@@ -347,10 +418,13 @@
+@@ -347,10 +421,13 @@
      last_disturb_time = 0.0;
      ts_low_edges = 0;
      core_low_ts_edges = 0;
@@ -349,7 +369,7 @@
      host_low_edges = 0;
      hold_pending = 1'b0;
      held_data = 32'h0;
-@@ -369,7 +443,7 @@
+@@ -369,7 +446,7 @@
      steady_end = -1.0;
      last_core_reset_time = 0.0;
      last_host_reset_time = -1.0;
@@ -358,7 +378,7 @@
      pair_reset_time = -1.0;
      pair_release_time = -1.0;
      resets_applied = 0;
-@@ -598,6 +672,7 @@
+@@ -598,6 +675,7 @@
    always @(posedge ts_clk) begin : stamp_port
      bit taken;
      taken = 1'b0;
@@ -366,7 +386,7 @@
      ts_low_edges = ts_rst_n ? 0 : ts_low_edges + 1;
      core_low_ts_edges = core_rst_n ? 0 : core_low_ts_edges + 1;
      if (settings_ready && !finished) begin
-@@ -613,8 +688,10 @@
+@@ -613,8 +691,10 @@
          ready_rise_pending = 1'b0;
          take_stamp();
        end else if (stamp_valid && ready_rise_pending && core_rst_n && ts_rst_n
@@ -379,7 +399,7 @@
          ready_rise_pending = 1'b0;
        end else if (stamp_valid && prologue_flow && !ready_rise_pending && !replay_active && stream_index < prologue_end
                     && core_rst_n && ts_rst_n) begin
-@@ -629,9 +706,13 @@
+@@ -629,9 +709,13 @@
      end
    end
  
@@ -394,7 +414,7 @@
        result_ready = 1'b0;
        return;
      end
-@@ -654,6 +735,7 @@
+@@ -654,6 +738,7 @@
    endtask
  
    always @(posedge host_clk) begin : result_port
@@ -402,7 +422,7 @@
      host_low_edges = host_rst_n ? 0 : host_low_edges + 1;
      if (settings_ready && !finished) begin
        if (host_low_edges > RESET_LAG && result_valid !== 1'b0) begin
-@@ -691,7 +773,9 @@
+@@ -691,7 +776,9 @@
        fail($sformatf("result word %0d has unknown bits: %08h", results_taken - 1, word));
        return;
      end
@@ -413,7 +433,7 @@
        compare_word(word);
      assemble(word);
    endtask
-@@ -744,6 +828,8 @@
+@@ -744,6 +831,8 @@
      measure_interval(stored);
      if (loose)
        match_packet();
@@ -422,7 +442,7 @@
      ->packet_event;
    endtask
  
-@@ -897,16 +983,7 @@
+@@ -897,16 +986,7 @@
      end
    endtask
  
@@ -440,7 +460,7 @@
      if (core) begin
        core_rst_n = 1'b0;
        cdm_checks::core_resets++;
-@@ -924,26 +1001,45 @@
+@@ -924,26 +1004,45 @@
      end
      last_disturb_time = $realtime;
      resets_applied++;
@@ -492,7 +512,7 @@
  
      // Offer a word and take a result in the first cycle after the release
      gap_left = 0;
-@@ -1195,6 +1291,572 @@
+@@ -1195,6 +1294,639 @@
      end
    endtask
  
@@ -803,6 +823,27 @@
 +      note($sformatf("RACE host %0d: %s, expected %s", step, race_seen(), expected));
 +  endtask
 +
++  // The code-table write waits for the zone before it to leave its passes,
++  // so the words behind it stay in the stamp FIFO. From 9 words on they hold
++  // a whole zone of 5 photons with 1 photon outside, and from 12 on a zone
++  // that is still open.
++  task automatic race_send_tail(input int count);
++    logic [31:0] tail [16];
++    tail[0] = table_word(int'(pick(plan_draw, 512)), int'(pick(plan_draw, 4)));
++    tail[1] = race_photon();
++    tail[2] = 32'hE000_0000;
++    for (int index = 3; index < 8; index++)
++      tail[index] = race_photon();
++    tail[8] = 32'hC000_0000;
++    tail[9] = race_photon();
++    tail[10] = race_photon();
++    tail[11] = 32'hE000_0000;
++    for (int index = 12; index < 16; index++)
++      tail[index] = race_photon();
++    for (int index = 0; index < count; index++)
++      race_send(tail[index]);
++  endtask
++
 +  // Core reset 30 cycles after a zone has closed, with a ts reset stepped
 +  // across its release and words queued behind a code-table write
 +  task automatic race_ts_step(input int step, input real offset);
@@ -816,7 +857,6 @@
 +    real ready_cycles;
 +    real deadline;
 +    bit done;
-+    logic [31:0] tail [16];
 +    logic [PACKET_WORDS*32-1:0] next_packet;
 +    string outcome;
 +
@@ -829,21 +869,7 @@
 +    race_dropped.push_back(race_packet_bits(0, 0, RACE_CUT_ZONE));
 +    race_dropped_names.push_back($sformatf("the zone of %0d photons in its passes at the core reset", RACE_CUT_ZONE));
 +
-+    // The code-table write waits for zone 0 to leave its passes, so the
-+    // words behind it stay in the stamp FIFO
-+    tail[0] = table_word(int'(pick(plan_draw, 512)), int'(pick(plan_draw, 4)));
-+    tail[1] = race_photon();
-+    tail[2] = 32'hE000_0000;
-+    for (int index = 3; index < 8; index++)
-+      tail[index] = race_photon();
-+    tail[8] = 32'hC000_0000;
-+    tail[9] = race_photon();
-+    tail[10] = race_photon();
-+    tail[11] = 32'hE000_0000;
-+    for (int index = 12; index < 16; index++)
-+      tail[index] = race_photon();
-+    for (int index = 0; index < queued; index++)
-+      race_send(tail[index]);
++    race_send_tail(queued);
 +    if (queued > 8) begin
 +      race_dropped.push_back(race_packet_bits(1, 1, 5));
 +      race_dropped_names.push_back("the zone of 5 photons queued at the core reset");
@@ -987,6 +1013,64 @@
 +      note($sformatf("RACE together %0d: %s, expected zone 0 (%08h) alone", step, race_seen(), next_packet[31:0]));
 +  endtask
 +
++  // ts reset alone while words wait in the stamp FIFO behind a code-table
++  // write. The zone in front is long enough to keep the write waiting well
++  // past the reset.
++  task automatic race_queued_step(input int step);
++    int queued;
++    int outside;
++    int errors_before;
++    real ts_phase_seen;
++    real ready_cycles;
++    real deadline;
++    bit done;
++    logic [PACKET_WORDS*32-1:0] kept_packet;
++    logic [PACKET_WORDS*32-1:0] next_packet;
++    string outcome;
++
++    queued = RACE_KEPT[step % 3];
++    race_restart(step);
++    errors_before = errors + cdm_checks::errors;
++
++    kept_packet = race_packet_bits(1, 1, 5);
++    race_expect(race_packet_bits(0, 0, RACE_HELD_ZONE), 1'b0, "zone 0");
++    race_expect(kept_packet, 1'b0, "the zone of 5 photons queued at the ts reset");
++    race_zone(0, RACE_HELD_ZONE);
++    race_send_tail(queued);
++    race_wait_taken(race_tail - 1, done);
++    if (!done) begin
++      fail($sformatf("queued race %0d: the queued words were not taken", step));
++      return;
++    end
++
++    repeat (pick(plan_draw, 4))
++      @(posedge ts_clk);
++    #(fraction((step + seed) * 0.381966) * ts_period);
++    assert_resets(1'b0, 1'b1, 1'b0);
++    ts_phase_seen = $realtime - ts_edge_time;
++    #(RESET_MIN_NS);
++    release_resets(1'b0, 1'b1, 1'b0);
++
++    // The first word after the release abandons the open zone, if any
++    outside = 1 + step;
++    next_packet = race_packet_bits(2, outside, RACE_TS_NEW_ZONE);
++    race_expect(next_packet, 1'b0, "zone 2 after the ts reset");
++    race_recording = 1'b1;
++    race_zone(outside, RACE_TS_NEW_ZONE);
++    deadline = $realtime + RACE_TIMEOUT_NS;
++    while (!finished && stamp_ready !== 1'b1 && $realtime < deadline)
++      @(posedge ts_clk);
++    ready_cycles = (ready_rise_time - ts_release_time) / ts_period;
++    race_settle();
++
++    outcome = errors + cdm_checks::errors > errors_before ? "FAILED" : "clean";
++    note($sformatf("RACE queued %0d: ts_rst_n alone for %0.0f ns, %s queued, ts_clk edge %0.1f ns before, stamp_ready up %0.1f ts_clk cycles after the ts_rst_n rise: %s",
++                   step, RESET_MIN_NS, count_words(queued), ts_phase_seen, ready_cycles, outcome));
++    if (outcome == "FAILED")
++      note($sformatf("RACE queued %0d: %s, expected zones 1 (%08h) and 2 (%08h)", step, race_seen(),
++                     kept_packet[31:0], next_packet[31:0]));
++  endtask
++
 +  // Outcomes in order of offset, one range per outcome
 +  task automatic race_summary(input string pair);
 +    int order [$];
@@ -1059,13 +1143,16 @@
 +          race_together_step(step, RACE_TOGETHER[step]);
 +      race_summary("together");
 +    end
++    if (race_pairs == "all" || race_pairs == "queued")
++      for (int step = 0; step < 3 && !finished; step++)
++        race_queued_step(step);
 +    ready_stop_at = -1;
 +  endtask
 +
    // Whole cases
    task automatic wait_case_done();
      real quiet_since;
-@@ -1404,23 +2066,35 @@
+@@ -1404,23 +2136,35 @@
        forever #(core_period / 2.0) core_clk = functional_clocks ? ~core_clk : core_clk;
        begin
          #(ts_phase);
@@ -1106,7 +1193,7 @@
      last_release_time = $realtime;
      cdm_checks::table_words_at_release = cdm_checks::table_words_taken;
      stamp_enabled = 1'b1;
-@@ -1441,6 +2115,8 @@
+@@ -1441,6 +2185,8 @@
          run_resets();
        "reset_sweep":
          run_sweep();
