@@ -39,50 +39,50 @@ in place, and ``make ECO=2 handoff-set`` still writes that of 1.2.
 
    * - Item
      - Release 1.2 (r32)
-     - Release 1.3 (r34)
+     - Release 1.3 (r36)
    * - cells of the layout that changed
      - 1,201 added, none removed, moved or resized
-     - 196 added (22 flip-flops, 109 gates, repair buffers, antenna
-       diodes), 87 removed, none moved or resized
+     - 289 added (22 flip-flops, 168 gates, repair buffers, antenna
+       diodes), 177 removed, none moved or resized
    * - nets routed again
      - 586
-     - 997, the changed ones, the unchanged signal nets within 2 um of a
-       new cell and those that the last repair moved, 30 clock nets among
-       them
+     - 1,321, the changed ones, the unchanged signal nets within 2 um of a
+       new cell, the held nets round the repair pass's violations and those
+       that the last repair moved
    * - core_clk insertion and skew at ss
      - 2.861 to 3.419 ns, 0.558 ns
-     - 2.877 to 3.456 ns, 0.579 ns
+     - 2.879 to 3.440 ns, 0.562 ns
    * - core_clk insertion and skew at ff
      - 1.031 to 1.238 ns, 0.208 ns
-     - 1.036 to 1.252 ns, 0.216 ns
+     - 1.037 to 1.246 ns, 0.209 ns
    * - host_clk and ts_clk insertion and skew at ss
      - 2.533 ns, 0.402 ns; 2.677 ns, 0.386 ns
-     - 2.560 ns, 0.423 ns; 2.715 ns, 0.422 ns
+     - 2.593 ns, 0.454 ns; 2.732 ns, 0.435 ns
    * - scan chains
      - 472, 478, 492, 507, 508, 507, 503 and 489
-     - 481, 480, 492, 510, 515, 508, 503 and 489
+     - 480, 481, 492, 509, 516, 508, 503 and 489
    * - idle standard-cell power, ss and ff
      - 13.8% and 13.1% (2.616 of 19.006 mW at ss)
-     - 14.2% and 13.5% (2.707 of 19.105 mW at ss)
+     - 14.1% and 13.5% (2.701 of 19.119 mW at ss)
    * - power at the workload (estimate)
      - 93.04 mW
-     - 93.13 mW
+     - 93.17 mW
    * - static IR drop, VPWR and VGND
      - 0.816 mV (0.05%), 0.747 mV (0.04%)
-     - 0.815 mV (0.05%), 0.746 mV (0.04%)
+     - 0.816 mV (0.05%), 0.746 mV (0.04%)
    * - worst setup and hold slack (sign-off)
      - +0.635 ns, +0.096 ns
-     - +0.631 ns, +0.097 ns
+     - +0.630 ns, +0.097 ns
 
-The new flip-flops hang on leaf nets of 1.2, three at most on one leaf,
-and the wiring routed again near the trunk has no keep-off from it, so
-every core_clk sink is 14 to 19 ps later at ss than in 1.2, and the sinks
-of the leaves that took new flip-flops up to 70 ps later (ts_clk 58 ps,
-host_clk 45 ps). A top that balances against the block's clock table should
-read the 1.3 table. The port slacks move where the new logic lies on the
-port paths, by up to 0.55 ns at ss (result_valid 0.55 ns less slack,
-result_ready 0.28 ns more, stamp_valid 0.21 ns less hold slack), and every
-port budget of Port budgets still holds.
+The new flip-flops hang on leaf nets of 1.2, three at most on one leaf, and
+the wiring routed again near the trunk has no keep-off from it, so core_clk
+sinks are 2.8 to 50.3 ps later at ss than in 1.2 (6.6 ps at the median),
+the most at the leaves that took new flip-flops (ts_clk 71 ps, host_clk
+60 ps). A top that balances against the block's clock table should read the
+1.3 table. The port slacks move where the new logic lies on the port paths,
+by up to 0.37 ns at ss (stamp_valid 0.37 ns less hold slack, result_ready
+0.30 ns less, result_valid 0.12 ns less setup slack), and every port budget
+of Port budgets still holds.
 
 Release 1.2
 -----------

@@ -336,4 +336,13 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - +0.097 (sign-off slack)
      - n/a (changed nets only)
      - 0 (router)
-     - 13,178 synthesized
+     - 13,170 synthesized
+   * - `r36 <r36_signoff_release_1_3.rst>`_
+     - d23e6f3 (layout), 999e942 (sign-off)
+     - release 1.3 with the repaired stamp FIFO clear: make fix and make ECO=3 signoff on a clean clone: SIGNOFF OPEN (mutants, 24 of 30 in 1.3's draw), frozen, DRC, LVS and goals pass (289 cells added, 1,321 nets rerouted); every own check passes
+     - +0.630 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - n/a (changed nets only)
+     - 0 (DRC deck and router)
+     - 13,170 synthesized, 0.259 mm2

@@ -48,7 +48,18 @@ Seeds 1 to 6 of the part pass as well: the core term came to 521.3 to 522.9
 cycles and the handshake to 8.1 to 9.0 cycles after ts_rst_n. The other
 eleven runs of the bench pass on this patch. On the patch of r34, D = -5 to
 -1 pass too, because there the rise lands at D + 527, inside the window.
-The run grew by about 0.5 s, to 5.05 ms of simulated time.
+
+A first sign-off run on this patch left a control mutant that no run
+caught: the core answering the clear request without a core reset, so that
+a ts reset alone dropped the words waiting in the stamp FIFO. Those words
+wait only while the parser is stalled, and no run held it stalled through a
+ts reset alone. A fourth part of the run now queues 9 to 16 words behind a
+held code-table write, applies a ts reset alone while they wait, and checks
+the queued zone's packet (zone 1, header 0x80810005) and the next one in
+order. With the mutant applied by hand all three steps fail (the queued
+zone is lost and the next arrives as zone 1); on the patch they pass
+(seeds 1 to 4 and 13). The run takes 5.14 ms of simulated time, against
+4.68 ms before this release's change.
 
 The ECO
 -------
@@ -122,7 +133,7 @@ Figures
      - 0.454 ns, 0.435 ns
    * - synthesized cells
      - 13,139
-     - 13,178
+     - 13,170
 
 ``make ECO=3 check-clock-moves`` against 1.2 (a report for 1.3, not a
 check): the largest moves at ss are ts_clk +71.0 ps, host_clk +60.0 ps (a

@@ -35,24 +35,24 @@ cdm_engine_eco,setup_slack_ns,0.631549
 cdm_engine_eco,synth_cells,13069
 cdm_engine_eco,timed_endpoints,23608
 cdm_engine_eco,wire_length_um,1.90357e+06
-cdm_engine_fix,bench_idle_begin_ns,188112
-cdm_engine_fix,bench_idle_end_ns,208612
-cdm_engine_fix,bench_load_begin_ns,56052.3
-cdm_engine_fix,bench_load_end_ns,185092
+cdm_engine_fix,bench_idle_begin_ns,188052
+cdm_engine_fix,bench_idle_end_ns,208552
+cdm_engine_fix,bench_load_begin_ns,55992.3
+cdm_engine_fix,bench_load_end_ns,185032
 cdm_engine_fix,bench_zone_cycles,1550
-cdm_engine_fix,cell_area_um2,258657
+cdm_engine_fix,cell_area_um2,258823
 cdm_engine_fix,core_area_um2,4.84918e+06
 cdm_engine_fix,die_area_um2,5.00784e+06
-cdm_engine_fix,excepted_endpoints,2947
+cdm_engine_fix,excepted_endpoints,3017
 cdm_engine_fix,exceptions,18
-cdm_engine_fix,hold_slack_ns,0.096572
+cdm_engine_fix,hold_slack_ns,0.097163
 cdm_engine_fix,max_delays_ns,31
 cdm_engine_fix,period_ns,11.9
-cdm_engine_fix,power_mw,93.1323
-cdm_engine_fix,setup_slack_ns,0.631386
-cdm_engine_fix,synth_cells,13139
-cdm_engine_fix,timed_endpoints,23912
-cdm_engine_fix,wire_length_um,1.95537e+06
+cdm_engine_fix,power_mw,93.1685
+cdm_engine_fix,setup_slack_ns,0.629543
+cdm_engine_fix,synth_cells,13170
+cdm_engine_fix,timed_endpoints,23914
+cdm_engine_fix,wire_length_um,1.9632e+06
 cdm_engine_spares,bench_idle_begin_ns,187952
 cdm_engine_spares,bench_idle_end_ns,208452
 cdm_engine_spares,bench_load_begin_ns,55912.3

@@ -10,7 +10,7 @@ The core runs at 84 MHz (core_clk, 11.9 ns) with four regional clock gates.
 The block is hardened flat with eight SRAM macros and is instanced eight
 times on the receiver die.
 
-![Routed layout of release 1.3 between its two SRAM rows: the spare gate clusters (green) and spare flip-flop sites (yellow) of 1.2, and the new cells of 1.3 (cyan) at the stamp FIFO and the result FIFO](runs/cdm_engine_fix.png)
+![Routed layout of release 1.3 between its two SRAM rows: the spare gate clusters (green) and spare flip-flop sites (yellow) of 1.2, and the new cells of 1.3 (cyan) at the stamp FIFO and parser and at the result FIFO](runs/cdm_engine_fix.png)
 
 ## Release 1.3
 
@@ -21,59 +21,65 @@ ending just as a core reset began delivered words without their header,
 and a ts reset beginning just before a core reset ended made a dropped zone
 give a packet. A write side now clears its pointer only after the read side
 has answered a clear request, which it does only during its own flush, and
-the read side follows the pointer until the request has gone
-(specification, Resets together). After power-up the three resets must now
-be held low together for 500 ns, and host_clk must run at 40 to 50 MHz
-(interface description, Resets and Ports). The testbench's new run
-`reset_race` steps each pair of racing resets across each other in half
-core_clk cycles with words in both FIFOs; it fails on the RTL of 1.2 in
-both pairs and passes on 1.3 (run r33).
+the read side follows the pointer, reading the FIFO as empty, until the
+request has gone (specification, Resets together). The rest of the block
+runs meanwhile, so a ts reset held together with a core reset gives
+stamp_ready back at the later of 523 core_clk cycles after core_rst_n and 7
+to 13 cycles after ts_rst_n. After power-up the three resets must be held
+low together for 500 ns, and host_clk must run at 40 to 50 MHz (interface
+description, Resets and Ports). The testbench's run `reset_race` steps each
+pair of racing resets across each other in half core_clk cycles with words
+in both FIFOs, holds core and ts resets together with ts_rst_n rising from
+20 cycles before to 2,000 after core_rst_n, and applies a ts reset alone
+with words queued in the stamp FIFO (runs r33 and r35).
 
 Release 1.3 is a functional ECO on the routed layout of 1.2
-(specification, Pointer clears): 22 flip-flops and 109 gates, placed in
+(specification, Pointer clears): 22 flip-flops and 168 gates, placed in
 free sites whose pins the router can reach past the held wiring, on leaf
 nets of 1.2; no cell of 1.2 moved or changed size, and the spares are left
-as they were. Release 1.3 is run r34, built by `make fix` and checked by
-`make ECO=3 signoff SIGNOFF_ARGS=--record` on a clean clone at commit
-387578d. Every figure below comes from that run unless another is named.
+as they were. Release 1.3 is run r36, built by `make fix` on a clean clone
+at commit d23e6f3 and checked by `make ECO=3 signoff SIGNOFF_ARGS=--record`
+at 999e942, which changes only the bench patch and documents. Every figure
+below comes from that run unless another is named. An earlier layout of
+1.3, in which the core held its internal reset for the whole of a ts reset
+that met a core reset (r34), is built by the same commands at commit
+387578d.
 
 The sign-off command ended SIGNOFF OPEN for the configuration of 1.3
 (`signoff/cdm_engine_fix.toml`): 29 of its checks passed, frozen, DRC and
 LVS among them, and the mutation score is open at 24 of 30 (26 needed), a
-draw of its own for the repaired RTL (`signoff/pending`). The release run
-(`signoff run signoff/cdm_engine_fix.toml --release`) on the same build,
-with r34's figures recorded, passed 30 checks, the record among them, and
-failed on the mutation score alone. Every own check passes on the 1.3 layout. The reach of the
-spare flip-flops is that of 1.2, 34 flip-flops short (Release notes below),
-and the mutation score is below its bar, so **the block is not signed off**.
+draw of its own for the repaired RTL (`signoff/pending`). Every own check
+passes on the 1.3 layout. The reach of the spare flip-flops is that of 1.2,
+34 flip-flops short (Release notes below), and the mutation score is below
+its bar, so **the block is not signed off**.
 
-| Target | Specification | Result (r34) | Status |
+| Target | Specification | Result (r36) | Status |
 |---|---|---|---|
 | Zone of 512 photons, both passes, readout and clear | at most 1,600 core_clk cycles | 1,550 (testbench, workload run) | met |
-| Racing resets | no word without its header, no packet of a dropped zone, next zone numbered 0 | testbench reset_race passes (seed 13, 90 host and 60 ts steps); fails on 1.2 | met |
-| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.631 ns, hold +0.097 ns | met |
-| core_clk insertion delay, through the regional gates | at most 3.5 ns | 2.877 to 3.456 ns at ss, 1.036 to 1.252 ns at ff | met |
-| core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.579 ns at ss, 0.216 ns at ff | met |
-| ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.715 ns and 0.422 ns at ss | met |
-| host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.560 ns and 0.423 ns at ss | met |
-| Idle standard-cell power | at most 15% of full load | 14.2% at ss (2.707 of 19.105 mW), 13.5% at ff | met |
-| Static IR drop | at most 3% per rail | VPWR 0.815 mV (0.05%), VGND 0.746 mV (0.04%) at 93.1 mW | met |
+| Racing resets | no word without its header, no packet of a dropped zone, next zone numbered 0; stamp_ready at the later of 523 cycles after core_rst_n and 7 to 13 after ts_rst_n when they are held together | testbench reset_race passes (seed 13, 90 host, 60 ts, 23 held-together and 3 queued steps); fails on 1.2, and on r34's RTL from 0 cycles on | met |
+| Setup and hold, func and shift, ss_100C_1v60 and ff_n40C_1v95, extracted, 5% OCV | no negative slack | setup +0.630 ns, hold +0.097 ns | met |
+| core_clk insertion delay, through the regional gates | at most 3.5 ns | 2.879 to 3.440 ns at ss, 1.037 to 1.246 ns at ff | met |
+| core_clk skew, gated and ungated regions together | at most 0.6 ns | 0.562 ns at ss, 0.209 ns at ff | met |
+| ts_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.732 ns and 0.435 ns at ss | met |
+| host_clk insertion delay and skew | 3.0 ns, 0.5 ns | 2.593 ns and 0.454 ns at ss | met |
+| Idle standard-cell power | at most 15% of full load | 14.1% at ss (2.701 of 19.119 mW), 13.5% at ff | met |
+| Static IR drop | at most 3% per rail | VPWR 0.816 mV (0.05%), VGND 0.746 mV (0.04%) at 93.2 mW | met |
 | DRC, LVS, antennas | clean | clean | met |
-| Outline, pins, pin order, placement and clock tree of 1.2 | kept | frozen check passes: 0 cells moved or resized, 196 added, 87 removed, 997 nets rerouted | met |
-| Scan chains | balanced within 10% | 480 to 515; scan shift passes | met |
+| Outline, pins, pin order, placement and clock tree of 1.2 | kept | frozen check passes: 0 cells moved or resized, 289 added, 177 removed, 1,321 nets rerouted | met |
+| Scan chains | balanced within 10% | 480 to 516; scan shift passes | met |
 | Testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs; 98.6% lines, 97.0% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (1 more proved equivalent), 19 of 20 | open |
 | Spare flip-flops (of 1.2) | every flip-flop within 200 um of a spare of its tree | 34 flip-flops beyond, as in 1.2 | open |
 | Hand-off set | agrees with the block | `make handoff` check passes on the 1.3 set with the spare-cell list | met |
 
-The ECO's wiring has its cost. The unchanged nets near the new cells were
-routed again from their old wiring, and a last stage repaired the slew of
-new cells whose nets the router led round the crowded result FIFO, so 997
-nets have new wiring, 30 clock nets among them. Every core_clk sink is 14
-to 19 ps later than in 1.2 at ss, the leaves that took new flip-flops up to
-70 ps, and the port paths through the new logic moved by up to 0.55 ns at
-ss (integration notes, Release 1.3; `make ECO=3 check-clock-moves`). The
-clock targets hold with less margin (core_clk skew 0.579 of 0.6 ns).
+The ECO's wiring has its cost. A net that only gained pins and the
+unchanged nets near the new cells were routed again from their old wiring,
+and the repair pass took the held nets round its last violations, so 1,321
+nets have new wiring. core_clk sinks are 2.8 to 50.3 ps later than in 1.2
+at ss (6.6 ps at the median), the largest at the leaves that took new
+flip-flops, and the port paths through the new logic moved by up to 0.37
+ns at ss (integration notes, Release 1.3; `make ECO=3 check-clock-moves`).
+The clock targets hold (core_clk skew 0.562 of 0.6 ns).
 
 Releases 1.0 (run r15), 1.1 (run r18) and 1.2 (run r32) are still built by
 `make gds`, `make eco` and `make spares`, from the sources as they were
@@ -85,7 +91,7 @@ layouts of 1.0 to 1.2 were rebuilt from sources and settings that did not
 change, on a machine where r32's files were not at hand, so their byte
 identity with r32 was not checked. `make signoff`
 runs the sign-off of 1.0, then 1.1, 1.2 and 1.3. For this release only the
-part of 1.3 was run (r34); the sign-off of 1.0 to 1.2 was not run again.
+part of 1.3 was run (r36); the sign-off of 1.0 to 1.2 was not run again.
 
 Insertion delay and skew are read without the OCV derates. The block is one
 level, hardened flat. SRAM timing and power rest on typical-only views and
@@ -191,7 +197,7 @@ content of its inputs changes.
 ## Closed and open
 
 Closed: the specification, the interface description and the review table
-(32 rows); the reference model and its cases, for release 1.0 and 1.1; the
+(33 rows); the reference model and its cases, for release 1.0 and 1.1; the
 whole RTL at full size, frozen at 1.0, and the RTL and bench patches of 1.1
 and 1.3; the testbench (12 runs, with schedule checks in the SRAM models and
 a scan-clock phase, also at REASSIGN_CYCLES = 2, in 1.1 the peak_min case
@@ -201,7 +207,7 @@ GDS, with scan chains, clustered clock trees balanced on global routes and
 storage gates; the ECO stages of 1.1 on that layout, the spare stages of 1.2
 with every unchanged net held, and the ECO of 1.3 on the layout of 1.2;
 every check of the sign-off command but the mutation score, for 1.0 (r15),
-1.1 (r18), 1.2 (r32) and 1.3 (r34); in 1.2 the clock and port moves against
+1.1 (r18), 1.2 (r32) and 1.3 (r36); in 1.2 the clock and port moves against
 1.1 (r32); the project's own checks of clock insertion and skew, scan
 shift, four-state reset, idle power, gate windows, floorplan rules and the
 hand-off set, run by `make signoff` on every layout; the hand-off sets and
