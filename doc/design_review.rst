@@ -471,7 +471,7 @@ is named. The status column says what has run on the design as it stands.
      - Testbench run reset_race, each pair stepped in half cycles with
        words in the FIFOs; four-state reset check of the 1.3 netlist.
      - passes on 1.3 (fails on the RTL of 1.2 in both pairs, r33;
-       sign-off bench and reset check, r34)
+       sign-off bench and reset check, r36)
    * - 33
      - Release 1.3: a ts reset that meets a core reset holds the core in
        reset until the ts reset ends, because the core held its internal
@@ -488,7 +488,7 @@ is named. The status column says what has run on the design as it stands.
        before to 2,000 after core_rst_n, stamp_ready's rise timed against
        both releases.
      - passes on 1.3 (fails on the earlier patch of 1.3 from 0 cycles on,
-       r35)
+       r35; sign-off bench, r36)
 
 The reviews also checked and found sound the pass-1 forwarding depth, the
 drain between the passes, the bin range of -255 to 511, saturation of the

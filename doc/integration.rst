@@ -9,7 +9,7 @@ tell the chip team what the block expects from the top and what it gives,
 and they go with the hand-off set that ``make handoff`` writes.
 
 The current release is 1.3, the layout of release 1.2 with the repair of
-the FIFO pointer clears at racing resets added by an ECO (run r34). Release
+the FIFO pointer clears at racing resets added by an ECO (run r36). Release
 1.2 is the layout of release 1.1 with spare cells for metal-only changes
 (run r32), and release 1.1 the layout of release 1.0 (run r15) with the
 PEAK_MIN register added by an ECO (run r18). The next three sections give
