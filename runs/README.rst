@@ -339,7 +339,7 @@ crossing bound (r05), so the core_clk slack stands beside it.
      - 13,170 synthesized
    * - `r36 <r36_signoff_release_1_3.rst>`_
      - d23e6f3 (layout), 999e942 (sign-off)
-     - release 1.3 with the repaired stamp FIFO clear: make fix and make ECO=3 signoff on a clean clone: SIGNOFF OPEN (mutants, 24 of 30 in 1.3's draw), frozen, DRC, LVS and goals pass (289 cells added, 1,321 nets rerouted); every own check passes
+     - release 1.3 with the repaired stamp FIFO clear: make fix and make ECO=3 signoff on a clean clone: SIGNOFF OPEN (mutants, 24 of 30 in 1.3's draw), frozen, DRC, LVS and goals pass (289 cells added, 1,321 nets rerouted); every own check passes; release run: FAIL on the mutants alone, record 20 of 20
      - +0.630 (sign-off)
      - 0
      - +0.097 (sign-off)

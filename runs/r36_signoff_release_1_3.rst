@@ -41,6 +41,21 @@ The third ran on patched sources that ``make ECO=3 signoff`` had not
 rebuilt after the bench patch changed, since only ``make fix`` rebuilds
 them. In this run that mutant is caught, by ``reset_race`` seed 13.
 
+The release run (``signoff run signoff/cdm_engine_fix.toml --release``) on
+the same build, with r36's figures recorded:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 731 s
+   PASS  lvs          11 of 11 items passed, 999 s
+   PASS  drc          3 of 3 items passed, 1596 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL cdm_engine_fix (not signed off): 30 passed; failed: mutants
+
+Under the release bars an open item fails, so the mutation score fails here
+as in r34.
+
 Mutants
 -------
 

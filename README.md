@@ -48,8 +48,11 @@ that met a core reset (r34), is built by the same commands at commit
 The sign-off command ended SIGNOFF OPEN for the configuration of 1.3
 (`signoff/cdm_engine_fix.toml`): 29 of its checks passed, frozen, DRC and
 LVS among them, and the mutation score is open at 24 of 30 (26 needed), a
-draw of its own for the repaired RTL (`signoff/pending`). Every own check
-passes on the 1.3 layout. The reach of the spare flip-flops is that of 1.2,
+draw of its own for the repaired RTL (`signoff/pending`). The release run
+(`signoff run signoff/cdm_engine_fix.toml --release`) on the same build,
+with r36's figures recorded, passed 30 checks, the record among them, and
+failed on the mutation score alone. Every own check passes on the 1.3
+layout. The reach of the spare flip-flops is that of 1.2,
 34 flip-flops short (Release notes below), and the mutation score is below
 its bar, so **the block is not signed off**.
 
